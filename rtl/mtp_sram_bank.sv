@@ -1,0 +1,21 @@
+// Register bank macro, 256 rows of 128 bits, one port.
+// rdata is valid in the cycle after a read and holds until the next access.
+module mtp_sram_bank (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

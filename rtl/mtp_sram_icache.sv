@@ -1,0 +1,21 @@
+// Instruction cache data macro, 256 words of 64 bits, one port.
+// rdata is valid in the cycle after a read and holds until the next access.
+module mtp_sram_icache (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+# Execution tile, hardened once and placed eight times in mtp
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.01, 0.04]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.04]

@@ -1,0 +1,352 @@
+// Instruction fetch and the 8 KB direct-mapped cache. A pick reads its word
+// and tag at P2 and compares at P3; a miss is handled at P4, where the stream
+// joins the fill of its index or starts one of the two fills and stays in
+// flight. A fill requests the eight words of its line, collects them in a line
+// buffer and writes the line in two empty pick slots, then releases its
+// waiting streams. Reset and INVALIDATE clear the 128 tags in a sweep during
+// which no stream is picked.
+module mtp_fetch (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  // pipeline
+  input  logic              p2_valid,
+  input  logic [9:0]        p2_pc,
+  input  logic              p3_valid,
+  input  logic [6:0]        p3_stream,
+  input  logic [29:0]       p3_pc,
+  output logic              p3_hit,
+  output logic [63:0]       p3_instruction,
+  output logic [127:0]      release_streams,
+  output logic              fill_slot,
+  output logic              pick_hold,
+  output logic              cache_ready,
+  output logic              fill_done,
+  input  logic              invalidate,
+  output logic              invalidate_done,
+  // cache macros
+  output logic [3:0]        data_ce,
+  output logic              data_we,
+  output logic [7:0]        data_addr,
+  output logic [3:0][63:0]  data_wdata,
+  input  logic [3:0][63:0]  data_rdata,
+  output logic [1:0]        tag_ce,
+  output logic              tag_we,
+  output logic [5:0]        tag_addr,
+  output logic [20:0]       tag_wdata,
+  input  logic [1:0][20:0]  tag_rdata,
+  // fill requests and words
+  output logic              fetch_valid,
+  output logic [47:0]       fetch_addr,
+  output logic [10:0]       fetch_tag,
+  input  logic              fetch_ready,
+  input  logic              fill_valid,
+  input  logic [63:0]       fill_data,
+  input  logic [47:0]       fill_addr,
+  input  logic [6:0]        fill_line,
+  input  logic [2:0]        fill_word,
+  output logic              fill_ready
+);
+
+  // miss taken from P3
+  logic miss_valid;
+  logic [6:0] miss_stream;
+  logic [26:0] miss_line;
+  logic [127:0] miss_onehot;
+
+  // fills; a line is PC[29:3] and its cache index is PC[9:3]
+  logic [1:0] fill_active;
+  logic [26:0] fill_base [2];
+  logic [3:0] fill_sent [2];
+  logic [127:0] waiters_next [2];
+  logic [1:0] index_match;
+  logic [1:0] join_fill;
+  logic [1:0] start_fill;
+  logic [1:0] complete;
+  logic [1:0] line_full;
+  logic [1:0] want_request;
+  logic [1:0] sent_request;
+  logic request_load;
+  logic request_fill;
+
+  // line buffers
+  logic [1:0] word_match;
+  logic [7:0] word_write [2];
+  logic [63:0] line_buffer [2][8];
+
+  // line writer: two slot cycles, then the two halves
+  logic [3:0] write_stage;
+  logic write_fill;
+  logic [1:0] write_last;
+  logic [26:0] write_base;
+  logic write_half;
+  logic [1:0] write_select [2];
+
+  // invalidate and sweep
+  logic flush_pending;
+  logic join_flush;
+  logic [127:0] flush_waiters;
+  logic [127:0] flush_next;
+  logic sweeping;
+  logic [6:0] sweep_index;
+  logic sweep_write;
+  logic sweep_end;
+
+  logic [20:0] tag_word;
+  logic unused_pc;
+
+  // tag compare and instruction at P3
+  assign tag_word = tag_rdata[p3_pc[3]];
+  assign p3_hit = tag_word == {1'b1, p3_pc[29:10]};
+  assign p3_instruction = data_rdata[p3_pc[1:0]];
+  assign unused_pc = p3_pc[2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_valid <= 1'b0;
+    end else begin
+      miss_valid <= p3_valid & ~p3_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_stream <= p3_stream;
+    miss_line <= p3_pc[29:3];
+  end
+
+  always_comb begin
+    miss_onehot = '0;
+    miss_onehot[miss_stream] = miss_valid;
+  end
+
+  // miss at P4: wait for the invalidate, join the fill of the index, start a
+  // fill, or wait for fill 0 when both are busy with other indexes
+  assign index_match[0] = fill_active[0] & (fill_base[0][6:0] == miss_line[6:0]);
+  assign index_match[1] = fill_active[1] & (fill_base[1][6:0] == miss_line[6:0]);
+
+  always_comb begin
+    join_flush = 1'b0;
+    join_fill = '0;
+    start_fill = '0;
+    if (miss_valid) begin
+      if (flush_pending) begin
+        join_flush = 1'b1;
+      end else if (index_match[0]) begin
+        join_fill = 2'b01;
+      end else if (index_match[1]) begin
+        join_fill = 2'b10;
+      end else if (!fill_active[0]) begin
+        join_fill = 2'b01;
+        start_fill = 2'b01;
+      end else if (!fill_active[1]) begin
+        join_fill = 2'b10;
+        start_fill = 2'b10;
+      end else begin
+        join_fill = 2'b01;
+      end
+    end
+  end
+
+  // A stream that joins a fill in the cycle the fill completes is released
+  // with the others; its fetch read the tag before the line was written.
+  assign complete = write_last;
+  assign flush_next = flush_waiters | (join_flush ? miss_onehot : '0);
+  assign release_streams = (complete[0] ? waiters_next[0] : '0)
+    | (complete[1] ? waiters_next[1] : '0)
+    | (sweep_end & flush_pending ? flush_next : '0);
+  assign fill_done = |complete;
+
+  // word requests, fill 0 first
+  assign request_load = ~fetch_valid | fetch_ready;
+  assign request_fill = ~want_request[0];
+  assign sent_request[0] = request_load & want_request[0];
+  assign sent_request[1] = request_load & want_request[1] & ~want_request[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else if (request_load) begin
+      fetch_valid <= |want_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      fetch_addr <= {15'b0, fill_base[request_fill], fill_sent[request_fill][2:0], 3'b000};
+      fetch_tag <= {1'b1, fill_base[request_fill][6:0], fill_sent[request_fill][2:0]};
+    end
+  end
+
+  // Fill words are always taken. A word that does not match the address of
+  // an active fill, or that came already, is dropped.
+  assign fill_ready = 1'b1;
+
+  for (genvar k = 0; k < 2; k++) begin : g_fill
+    logic active_q;
+    logic [26:0] base_q;
+    logic [3:0] sent_q;
+    logic [7:0] received_q;
+    logic [127:0] waiters_q;
+
+    // entry state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        active_q <= 1'b0;
+        sent_q <= '0;
+        received_q <= '0;
+        waiters_q <= '0;
+      end else begin
+        if (start_fill[k]) begin
+          active_q <= 1'b1;
+          sent_q <= '0;
+          received_q <= '0;
+        end else begin
+          if (complete[k]) begin
+            active_q <= 1'b0;
+          end
+          if (sent_request[k]) begin
+            sent_q <= sent_q + 4'd1;
+          end
+          received_q <= received_q | word_write[k];
+        end
+        waiters_q <= complete[k] ? '0 : waiters_next[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start_fill[k]) begin
+        base_q <= miss_line;
+      end
+    end
+
+    assign fill_active[k] = active_q;
+    assign fill_base[k] = base_q;
+    assign fill_sent[k] = sent_q;
+    assign waiters_next[k] = waiters_q | (join_fill[k] ? miss_onehot : '0);
+    assign want_request[k] = active_q & ~sent_q[3];
+    assign line_full[k] = active_q & sent_q[3] & (&received_q);
+
+    // fill words
+    assign word_match[k] = fill_valid & active_q & (fill_line == base_q[6:0])
+      & (fill_addr == {15'b0, base_q, fill_word, 3'b000})
+      & ~received_q[fill_word];
+
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic word_clock;
+      logic [63:0] word_q;
+
+      assign word_write[k][w] = word_match[k] & (fill_word == 3'(w));
+
+      mtp_clock_gate u_gate (
+        .clk(clk),
+        .enable(word_write[k][w]),
+        .test_enable(scan_en),
+        .gclk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word_q <= fill_data;
+      end
+
+      assign line_buffer[k][w] = word_q;
+    end
+  end
+
+  // line writer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_stage <= '0;
+      write_fill <= 1'b0;
+      write_last <= '0;
+      write_select[0] <= '0;
+      write_select[1] <= '0;
+    end else begin
+      if ((write_stage == '0) && (line_full != '0)) begin
+        write_stage <= 4'b0001;
+        write_fill <= ~line_full[0];
+        write_base <= line_full[0] ? fill_base[0] : fill_base[1];
+      end else begin
+        write_stage <= write_stage << 1;
+      end
+      // the fill completes with its second half
+      write_last[0] <= write_stage[2] & ~write_fill;
+      write_last[1] <= write_stage[2] & write_fill;
+      // line buffer word select, one flop per fill and half
+      write_select[0] <= {write_stage[2] & ~write_fill, write_stage[1] & ~write_fill};
+      write_select[1] <= {write_stage[2] & write_fill, write_stage[1] & write_fill};
+    end
+  end
+
+  assign fill_slot = write_stage[0] | write_stage[1];
+  assign write_half = write_stage[3];
+
+  // invalidate: wait for the fills, hold picks for two cycles so that no
+  // fetch is left at P2, then write 64 entries in each tag macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_pending <= 1'b0;
+      flush_waiters <= '0;
+      sweeping <= 1'b1;
+      sweep_index <= 7'h7E;
+    end else begin
+      if (invalidate) begin
+        flush_pending <= 1'b1;
+      end else if (sweep_end) begin
+        flush_pending <= 1'b0;
+      end
+      flush_waiters <= (sweep_end & flush_pending) ? '0 : flush_next;
+      if (sweeping) begin
+        sweep_index <= sweep_index + 7'd1;
+        if (sweep_end) begin
+          sweeping <= 1'b0;
+        end
+      end else if (flush_pending && (fill_active == '0) && (write_stage == '0)) begin
+        sweeping <= 1'b1;
+        sweep_index <= 7'h7E;
+      end
+    end
+  end
+
+  assign sweep_write = sweeping & ~sweep_index[6];
+  assign sweep_end = sweeping & (sweep_index == 7'd63);
+  assign invalidate_done = sweep_end & flush_pending;
+  assign pick_hold = sweeping;
+  assign cache_ready = ~sweeping & ~flush_pending;
+
+  // line data, word d of the half for macro d
+  for (genvar d = 0; d < 4; d++) begin : g_data
+    assign data_wdata[d] = ({64{write_select[0][0]}} & line_buffer[0][d])
+      | ({64{write_select[0][1]}} & line_buffer[0][d + 4])
+      | ({64{write_select[1][0]}} & line_buffer[1][d])
+      | ({64{write_select[1][1]}} & line_buffer[1][d + 4]);
+  end
+
+  // macro ports: line writes and sweep in empty slots, else the P2 read
+  always_comb begin
+    data_ce = '0;
+    data_we = 1'b0;
+    data_addr = p2_pc[9:2];
+    tag_ce = '0;
+    tag_we = 1'b0;
+    tag_addr = p2_pc[9:4];
+    tag_wdata = '0;
+    if (write_stage[2] | write_stage[3]) begin
+      // half 0 also clears the tag, so the old line never hits on new words
+      data_ce = 4'hF;
+      data_we = 1'b1;
+      data_addr = {write_base[6:0], write_half};
+      tag_ce[write_base[0]] = 1'b1;
+      tag_we = 1'b1;
+      tag_addr = write_base[6:1];
+      tag_wdata = write_half ? {1'b1, write_base[26:7]} : '0;
+    end else if (sweep_write) begin
+      tag_ce = 2'b11;
+      tag_we = 1'b1;
+      tag_addr = sweep_index[5:0];
+    end else if (p2_valid) begin
+      data_ce[p2_pc[1:0]] = 1'b1;
+      tag_ce[p2_pc[3]] = 1'b1;
+    end
+  end
+
+endmodule

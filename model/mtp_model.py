@@ -162,7 +162,7 @@ class Fill:
 class Config:
     """Latency is ("fixed", cycles) or ("random", low, high) drawn per request."""
 
-    def __init__(self, latency=("fixed", 20), seed=1, mul_step=16, max_cycles=400_000,
+    def __init__(self, latency=("fixed", 20), seed=1, mul_step=8, max_cycles=400_000,
                  stall=None):
         self.latency = latency
         self.seed = seed

@@ -18,6 +18,11 @@ package mtp_pkg;
   localparam int TOP_CLK_CHAINS = 8;
   localparam int SCAN_CHAINS = GROUPS * TILE_CHAINS + TOP_CLK_CHAINS + 1;
 
+  // multiplier bits retired per cycle: the tile's default, which the spine's
+  // bank-busy rule follows; set by the first synthesis to bring the tile
+  // nearest its planned size
+  localparam int MUL_STEP = 8;
+
   // flow control between spine and tiles
   localparam int MREQ_CREDITS = 2;
   localparam int RSP_FIFO_DEPTH = 4;

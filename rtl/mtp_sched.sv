@@ -63,8 +63,7 @@ module mtp_sched (
 
   // The multiplier step is the tile's default. Above four cycles per multiply
   // the group's bank stays busy until the multiplier is free again.
-  localparam int MUL_STEP = 16;
-  localparam int MUL_CYCLES = 64 / MUL_STEP;
+  localparam int MUL_CYCLES = 64 / mtp_pkg::MUL_STEP;
   localparam int BUSY_BITS = (MUL_CYCLES > 4) ? 3 : 2;
 
   logic [127:0] running;

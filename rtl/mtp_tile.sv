@@ -6,7 +6,7 @@
 // the request queue, their load data taking wb_reg in any cycle without a
 // result.
 module mtp_tile #(
-  parameter int MUL_STEP = 16
+  parameter int MUL_STEP = mtp_pkg::MUL_STEP
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -140,7 +140,7 @@ derives still holds with the same margin or less.
    * - Pick to the tile port, request queue, pick threshold
      - 7, 8, 4
      - 1, 2, 2
-     - the picks that can reach P10 after the count the pick saw (3 in the
+     - the picks that can reach P8 after the count the pick saw (3 in the
        tile, 2 in the model) fit within the threshold
    * - Response FIFO, transit limit
      - 4, 4
@@ -226,7 +226,7 @@ Properties
    * - The FIFO has room whenever the input register pushes
      - no
      - yes
-   * - The request queue has room at P10 without a pop in that edge
+   * - The request queue has room at P8 without a pop in that edge
      - yes
      - yes
    * - A slot is free when a memory instruction executes, with the pick
@@ -311,7 +311,7 @@ that the specification leaves to the tile, and the others agree with it
    by the bank. With it the FIFO plus the input register never hold more
    than the limit, so the FIFO never needs a pop in the edge of a push.
 5. The request queue likewise never needs the pop of the same edge, because
-   the pick threshold covers every memory instruction that can reach P10
+   the pick threshold covers every memory instruction that can reach P8
    after the count the pick saw.
 6. The request port keeps one bit, the kind of the last request sent. When
    a retry and the queue head both wait, the other kind goes. Retries of
@@ -399,8 +399,8 @@ show each model catches a plain fault. Each case is also a bench case.
      - Results first, design review S2 (``mixed``)
    * - pick threshold one lower (pipeline)
      - With the credits out, one entry queued and two references picked two
-       cycles apart, the second finds the queue full at P10.
-     - request queue has room at P10
+       cycles apart, the second finds the queue full at P8.
+     - request queue has room at P8
      - Threshold of the specification, design review R7 (``reqstall``)
    * - ``DRAIN`` on the old counter (pipeline)
      - ``ST x``, ``DRAIN``. The store's acknowledge is handled in the cycle

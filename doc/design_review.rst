@@ -1,0 +1,249 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults they could show. R1 to R15 are the findings of that
+review, and a second review of the plan added S1 to S6. M1 to M3 are the
+counterexamples of the Murphi models of the reference tracker that changed a
+rule (see Model checks of the tracker). The fixes below are all part of the
+specification, and the cycle numbers are those of the pipeline as built.
+
+The covering items are the twelve runs of the testbench ``tb/mtp_tb.sv``
+(``+test=NAME``), the Murphi models with their planted faults
+(``make model``), the four-state check ``scripts/xcheck.sh``, the floorplan
+check ``scripts/check_floorplan.py`` and the first synthesis counts in
+runs/. An item marked planned is not built yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A flat 128-way round-robin pointer starves streams. With streams 0 to
+       7, 11, 14 to 18, 20 and 21 ready, the pointer reaches 14 and 15 only
+       while banks 6 and 7 are busy, so they never issue.
+     - serious
+     - Two-level pick: a 16-way pointer per group that moves only when the
+       group issues, and an 8-way pointer over the eligible groups.
+     - ``test=sustain``, ``test=irregular``
+   * - R2
+     - A load completes at P9, and the stream's next instruction reads the
+       destination at its P4, long before the load data can reach the write
+       queue.
+     - serious
+     - Wait bit on memory instructions, ``DRAIN``, and a software rule for
+       load destinations.
+     - ``test=sync``, ``test=order``, Murphi models
+   * - R3
+     - A 4-entry write queue overflows when a burst of responses to one group
+       meets the results of that group's picks, because five responses are
+       past a registered ``rsp_ready`` before it falls. Throttling instead
+       cuts the port to about 0.17 responses per cycle.
+     - serious
+     - 8-entry write queues with a count of free entries less reservations,
+       pick blocked below 4, an 8-entry response buffer whose ``rsp_ready``
+       falls at 3 free entries, release per group against the count, and
+       load data waiting in the tile behind results.
+     - ``test=burst`` (figure ``rsp_rate``), ``test=mixed``, ``test=virus``
+       (port duty)
+   * - R4
+     - After a reset of ``rst_n`` alone an old response carries the tag of a
+       new reference and writes its register. Another drives a counter below
+       zero, so the stream never runs again, and an old fill word makes a line
+       valid with stale code.
+     - serious
+     - Generation bit in the tag, flipped by ``rst_n`` alone. Responses of
+       the other generation are dropped and counted in ``STALE``, and an
+       invalidate waits for outstanding fills.
+     - ``test=reset_core``, Murphi message model (planted fault: generation
+       kept at a core reset)
+   * - R5
+     - Reset asserted asynchronously reaches the D pins with 100 to 200 ps of
+       spread. A clock edge inside the spread shows a request with half its
+       address cleared, or starts the wrong stream after ``aresetn`` alone.
+     - serious
+     - Assertion and release through each domain's synchronizer, no
+       asynchronous clear, latency stated in the interface document.
+     - ``test=reset_core``, ``test=reset_axi``, ``scripts/xcheck.sh`` (no
+       control output unknown after reset)
+   * - R6
+     - The scheduler SRAM's one write port gets two writes in one cycle (at
+       step 16 a multiply picked at 100 and an add picked at 103 would both
+       write at 112), and at full issue rate neither the slave nor the fetch
+       unit ever gets a port.
+     - serious
+     - Every next-PC write at P9. Empty pick slots for the slave and for
+       fills. A PC write only to a stopped stream, otherwise ``SLVERR``.
+     - ``test=mixed``, ``test=axi``, ``test=cache``
+   * - R7
+     - With ``req_ready`` low for long, a tile's request queue fills, and a
+       reference at P8 is cancelled without a completion, which leaves its
+       stream in flight for good.
+     - serious
+     - Free request-queue entries reported on ``sts_reqq_free``, and the pick
+       needs at least 4.
+     - ``test=reqstall``, Murphi pipeline model (planted fault: pick
+       threshold one lower)
+   * - R8
+     - Two staggered grids, one per rail, put neighbouring bumps 35 um apart,
+       twice as dense as a 50 um pitch allows (72 bumps instead of about 40).
+     - serious
+     - One 50 um array with VDD and VSS in a checkerboard, about 20 bumps a
+       rail. IR split moved to 0.6% in the tile and 1.8% in the top at virus
+       power.
+     - planned: static IR runs of both levels with these bumps, with the IR
+       map per rail
+   * - R9
+     - Multiplies and loads share the one issue slot, and a few spinning
+       streams give at most 0.5 retries per cycle, so the virus would keep
+       the multipliers busy only about 25% of the time.
+     - serious
+     - Every issue a multiply, from enough multiply streams per group (three
+       at step 8). All other streams spin on failing synchronizing
+       references, at least as many as the retry round trip has cycles.
+       Ceiling ``(64/MUL_STEP)/8`` stated.
+     - ``test=virus`` (figures ``issue_rate``, ``mul_duty``,
+       ``port_req_duty``, ``port_rsp_duty``). Planned: power and IR runs
+       with its activity.
+   * - R10
+     - A channel register on the return path makes the loop 11 cycles,
+       leaving 5 spare cycles with 16 streams instead of 6.
+     - minor
+     - The tile's outcome register drives the write queue and the scheduler
+       directly.
+     - ``test=sustain``
+   * - R11
+     - Registering ``scan_en`` and ``test_mode`` at the tile boundary puts
+       them on a chain, and shift breaks.
+     - minor
+     - Only functional ports are registered.
+     - planned: scan shift simulation through every chain
+   * - R12
+     - Two fills to one cache index cannot be told apart by their responses.
+     - minor
+     - One fill per index, and each fill word checked against ``rsp_addr``.
+     - ``test=cache``
+   * - R13
+     - At step 8 a multiply is in flight 17 cycles, so 16 multiply streams
+       give 0.94 issues per cycle.
+     - minor
+     - Stated in the specification, with the 24 streams that step 8 needs.
+       The step, now 8, was chosen from the first synthesis counts.
+     - first synthesis counts (runs/), ``test=virus`` (24 multiply streams)
+   * - R14
+     - The top grid had no rails or straps for the spine's cells and the
+       SRAMs' M4 supply pins, and ``aclk`` reached its flops about 0.3 ns
+       before the top's ``clk`` registers.
+     - minor
+     - M1/M2 rails and M5/M6 straps over the spine and channels, and the
+       ``aclk`` root delayed to match.
+     - planned: grid run of the top, and flat timing of hold between ``clk``
+       and ``aclk``
+   * - R15
+     - The 96 um spine holds only with macro halos of at most 6 um, and the
+       cells of the top alone may come nearer 20,000 than 15,000.
+     - minor
+     - The floorplan script sets the halo, and the first synthesis sets the
+       top's count.
+     - ``scripts/check_floorplan.py`` (in CI), first synthesis counts
+       (runs/)
+   * - S1
+     - A stream loads ``r4`` without the wait bit, then ``r5`` with it. The
+       ``r5`` response returns first, the waiting load completes, and the
+       stream reads ``r4`` before its data arrives. A failed and retried
+       synchronizing load does the same on an ordered network.
+     - serious
+     - A waiting reference completes only when its stream's counter is back
+       at zero, so every earlier reference is done and its data queued.
+     - ``test=sync``, ``test=order``, Murphi models (planted fault: waiting
+       reference completed by its own response)
+   * - S2
+     - A product and a sum of one tile leave on ``wb_*`` in consecutive
+       cycles while two released loads arrive. The one-entry load register is
+       still full when the second load comes, and that load is lost, which
+       hangs a waiting stream.
+     - serious
+     - A 4-entry response FIFO in the tile, and at most 4 responses released
+       to a tile and not yet retired, counting the release in the pipe.
+     - ``test=mixed``, ``test=burst``, Murphi pipeline model (planted faults:
+       load data over a result, transit without the release in the pipe)
+   * - S3
+     - 127 streams spin on a word that the last stream must fill. Retries in
+       the request queue keep the group busy, so the store never issues.
+       Retries sent first keep the queued store from ever leaving.
+     - serious
+     - Retries bypass the request queue and take turns with its head at the
+       tile's request port.
+     - ``test=order``, Murphi models (planted fault: retries before the queue
+       head)
+   * - S4
+     - With a program twice the cache size a fill is always outstanding, so
+       an invalidate that waits for a moment without fills never sweeps, and
+       the AXI4-Lite master hangs.
+     - serious
+     - A pending invalidate stops new fills. Missing streams wait in flight
+       while the outstanding fills finish, then the tags are swept.
+     - ``test=cache``
+   * - S5
+     - A reset of the core alone forgets an access that the slave had passed
+       on, so ``bvalid`` or ``rvalid`` never comes. After ``aresetn`` alone
+       the core's late reply can answer the next access.
+     - serious
+     - On a core reset the slave ends accepted accesses with ``SLVERR``. On
+       ``aresetn`` alone the core's pending command is abandoned, and the
+       slave raises a new command only once the old reply has fallen.
+     - ``test=reset_core``, ``test=reset_axi``
+   * - S6
+     - A reset of both domains clears the generation bit, which may already
+       be 0. An old response with the tag of the first new load then arrives
+       before the new one and writes wrong data.
+     - serious
+     - Rule for the chip: both domains are reset together only while the
+       network discards this block's traffic, otherwise ``rst_n`` alone.
+     - ``test=reset_core`` (both resets at its end, with the network
+       discarding), Murphi message model (planted fault: both domains reset,
+       network keeps traffic). The rule itself binds the chip, so no test of
+       the block can show a breach.
+   * - M1
+     - A stream runs ``LDFE x`` and then ``ST x`` on an empty word that no
+       other stream fills. When the ``LDFE`` fails before the ``ST`` is
+       picked, the stream issues nothing more, and only its own ``ST`` could
+       fill the word.
+     - serious
+     - None in hardware, which must stop the stream while its retry is
+       pending. Software rule: a synchronizing reference must not wait for a
+       word that only later instructions of its own stream change.
+     - Murphi message model. Planned: a directed case in ``test=sync`` that
+       checks that nothing but the retry leaves for the stream while it is
+       pending.
+   * - M2
+     - A stream runs ``LDFE x`` and then ``LDFE x`` with the wait bit. The
+       first one succeeds in the cycle in which the second executes. Decided
+       on the state before that response, the second is held back and never
+       released.
+     - serious
+     - The held decision uses the state after this cycle's response, so the
+       second one is taken normally.
+     - Murphi pipeline model (planted fault: held decision on the old flag).
+       Planned: ``test=sync`` with the first response's latency swept around
+       the second one's execute cycle.
+   * - M3
+     - A stream runs ``ST x`` and ``DRAIN``. The store's acknowledge is
+       handled in the cycle in which ``DRAIN`` executes. Decided on the
+       counter before that response, ``DRAIN`` waits for a completion that
+       never comes.
+     - serious
+     - ``DRAIN`` and waiting references are decided against the counter
+       after this cycle's response, and ``DRAIN`` then completes at once.
+     - Murphi pipeline model (planted fault: ``DRAIN`` on the old counter).
+       Planned: ``test=sync`` with the store's latency swept around the
+       ``DRAIN``.
+
+Later changes to the architecture get the same review and add rows here.

@@ -1,0 +1,91 @@
+{
+  "top": "mtp_tile",
+  "files": [
+    "rtl/mtp_pkg.sv",
+    "rtl/mtp_clock_gate.sv",
+    "rtl/mtp_tile.sv",
+    "rtl/mtp_tile_agen.sv",
+    "rtl/mtp_tile_alu.sv",
+    "rtl/mtp_tile_csa.sv",
+    "rtl/mtp_tile_fifo.sv",
+    "rtl/mtp_tile_mul.sv",
+    "rtl/mtp_tile_reqq.sv",
+    "rtl/mtp_tile_shift.sv",
+    "rtl/mtp_tile_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mtp_tb",
+    "files": [
+      "rtl/mtp.sv",
+      "rtl/mtp_axi_slave.sv",
+      "rtl/mtp_bank.sv",
+      "rtl/mtp_fetch.sv",
+      "rtl/mtp_issue.sv",
+      "rtl/mtp_req_arbiter.sv",
+      "rtl/mtp_reset_sync.sv",
+      "rtl/mtp_rsp_buffer.sv",
+      "rtl/mtp_sched.sv",
+      "rtl/mtp_sched_command.sv",
+      "rtl/mtp_sched_pick.sv",
+      "rtl/mtp_sched_round_robin.sv",
+      "rtl/mtp_sram_bank.sv",
+      "rtl/mtp_sram_icache.sv",
+      "rtl/mtp_sram_sched.sv",
+      "rtl/mtp_sram_tag.sv",
+      "tb/mtp_tb_memory.sv",
+      "tb/mtp_tb_axi.sv",
+      "tb/mtp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=sustain",
+      "+test=irregular",
+      "+test=virus",
+      "+test=sync",
+      "+test=cache",
+      "+test=burst",
+      "+test=reqstall",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=mixed",
+      "+test=order"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mtp_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "flow/sdc/mtp_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

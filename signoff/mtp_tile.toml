@@ -1,0 +1,47 @@
+include = "signoff/mtp_tile.limits.toml"
+design = "designs/mtp_tile.json"
+
+[files]
+synth = "build/flow/tile/results/asap7/mtp_tile/base/1_2_yosys.v"
+odb = "build/flow/tile/results/asap7/mtp_tile/base/6_final.odb"
+gds = "build/flow/tile/results/asap7/mtp_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/mtp_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/mtp_tile.sdc"]
+
+# Port budgets of the tile's one-hop crossings to the spine; the SDC
+# derives them from the channel hop (the specification, section Floorplan)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# the top's bench carries the spine's macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["rtl/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]

@@ -247,15 +247,18 @@ module mtp_sched_command (
   // can start a stream, so the check still holds when the write is done.
   assign refused = command_write ? (~write_ok | (is_pc & ~selected_status[5])) : ~read_ok;
 
-  // register writes that take effect at once
+  // Register writes that take effect at once. The word is placed with a
+  // shift, because Yosys writes a variable part-select on the left-hand side
+  // back out as a 128-bit select of the 32-bit word at a negative offset,
+  // which Verilator reads as offset zero.
   always_comb begin
     run_set = '0;
     run_clear = '0;
     if (start & command_write & is_run_set) begin
-      run_set[quarter * 32 +: 32] = command_wdata;
+      run_set = 128'(command_wdata) << (quarter * 32);
     end
     if (start & command_write & is_run_clear) begin
-      run_clear[quarter * 32 +: 32] = command_wdata;
+      run_clear = 128'(command_wdata) << (quarter * 32);
     end
   end
 

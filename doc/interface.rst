@@ -942,10 +942,11 @@ opcodes and tags) are not reset.
      - out
      - 64
      - Data.
-   * - ``mreq_op``
+   * - ``mreq_kind``
      - out
-     - 8
-     - Opcode.
+     - 3
+     - Low three bits of the network opcode (``0x30`` to ``0x34``); the spine
+       supplies the constant upper bits, so no tile output is constant.
    * - ``mreq_tag``
      - out
      - 7

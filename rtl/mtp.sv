@@ -74,7 +74,7 @@ module mtp (
   logic [7:0] mreq_valid;
   logic [47:0] mreq_addr [8];
   logic [63:0] mreq_data [8];
-  logic [7:0] mreq_op [8];
+  logic [2:0] mreq_kind [8];
   logic [6:0] mreq_tag [8];
   logic [7:0] mreq_credit;
   logic [7:0][15:0] sts_cnt_full;
@@ -433,7 +433,7 @@ module mtp (
     .tile_valid(mreq_valid),
     .tile_addr(mreq_addr),
     .tile_data(mreq_data),
-    .tile_op(mreq_op),
+    .tile_kind(mreq_kind),
     .tile_tag(mreq_tag),
     .tile_credit(mreq_credit),
     .fetch_valid(fetch_valid),
@@ -545,7 +545,7 @@ module mtp (
       .mreq_valid(mreq_valid[g]),
       .mreq_addr(mreq_addr[g]),
       .mreq_data(mreq_data[g]),
-      .mreq_op(mreq_op[g]),
+      .mreq_kind(mreq_kind[g]),
       .mreq_tag(mreq_tag[g]),
       .mreq_credit(mreq_credit[g]),
       .mrsp_valid(tile_rsp_valid[g]),

@@ -14,7 +14,7 @@ module mtp_req_arbiter
   input  logic [7:0]  tile_valid,
   input  logic [47:0] tile_addr [8],
   input  logic [63:0] tile_data [8],
-  input  logic [7:0]  tile_op [8],
+  input  logic [2:0]  tile_kind [8],
   input  logic [6:0]  tile_tag [8],
   output logic [7:0]  tile_credit,
   input  logic        fetch_valid,
@@ -36,7 +36,7 @@ module mtp_req_arbiter
   typedef struct packed {
     logic [47:0] addr;
     logic [63:0] data;
-    logic [7:0]  op;
+    logic [2:0]  kind;
     logic [6:0]  tag;
   } tile_request_t;
 
@@ -81,7 +81,7 @@ module mtp_req_arbiter
       end
     end
 
-    assign incoming = {tile_addr[g], tile_data[g], tile_op[g], tile_tag[g]};
+    assign incoming = {tile_addr[g], tile_data[g], tile_kind[g], tile_tag[g]};
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic          entry_clk;
@@ -105,7 +105,7 @@ module mtp_req_arbiter
     assign head_valid[g] = entry_valid[read_pointer];
     assign head_addr[g] = head.addr;
     assign head_data[g] = head.data;
-    assign head_op[g] = head.op;
+    assign head_op[g] = {NET_LD[7:3], head.kind};
     assign head_tag[g] = {1'b0, 3'(g), head.tag};
   end
 

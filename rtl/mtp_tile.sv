@@ -50,7 +50,7 @@ module mtp_tile #(
   output logic        mreq_valid,
   output logic [47:0] mreq_addr,
   output logic [63:0] mreq_data,
-  output logic [7:0]  mreq_op,
+  output logic [2:0]  mreq_kind,
   output logic [6:0]  mreq_tag,
   input  logic        mreq_credit,
 
@@ -375,7 +375,7 @@ module mtp_tile #(
     .mreq_valid(mreq_valid),
     .mreq_addr(mreq_addr),
     .mreq_data(mreq_data),
-    .mreq_op(mreq_op),
+    .mreq_kind(mreq_kind),
     .mreq_tag(mreq_tag),
     .mreq_credit(mreq_credit),
     .sts_reqq_free(sts_reqq_free)

@@ -27,7 +27,7 @@ module mtp_tile_reqq (
   output logic        mreq_valid,
   output logic [47:0] mreq_addr,
   output logic [63:0] mreq_data,
-  output logic [7:0]  mreq_op,
+  output logic [2:0]  mreq_kind,
   output logic [6:0]  mreq_tag,
   input  logic        mreq_credit,
   output logic [3:0]  sts_reqq_free
@@ -115,12 +115,12 @@ module mtp_tile_reqq (
     if (choose_retry) begin
       mreq_addr <= retry_addr;
       mreq_data <= retry_data;
-      mreq_op <= {mtp_pkg::NET_LD[7:3], retry_kind};
+      mreq_kind <= retry_kind;
       mreq_tag <= retry_tag;
     end else begin
       mreq_addr <= queue_head.addr;
       mreq_data <= queue_head.data;
-      mreq_op <= {mtp_pkg::NET_LD[7:3], queue_head.kind};
+      mreq_kind <= queue_head.kind;
       mreq_tag <= queue_head.tag;
     end
   end

@@ -31,6 +31,31 @@ model = ["rtl/models/fakeram7_64x21.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# Test ports take 40% of their clock's period each way in both modes; the
+# functional ports keep their functional budgets in shift
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
@@ -42,3 +67,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the core's and aclk's own chains are stitched by location after global placement"
+
+# the hardened tile: its views come from the tile's own flow
+[[macro]]
+name = "mtp_tile"

@@ -1,0 +1,1211 @@
+`timescale 1ns/1ps
+// Top-level testbench of mtp: twelve runs selected by +test=NAME
+
+module mtp_tb;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_INVALIDATE = 12'h008;
+  localparam logic [11:0] REG_SELECT = 12'h010;
+  localparam logic [11:0] REG_PC = 12'h014;
+  localparam logic [11:0] REG_STREAM_STATUS = 12'h018;
+  localparam logic [11:0] REG_RUN_SET = 12'h020;
+  localparam logic [11:0] REG_RUN_CLEAR = 12'h030;
+  localparam logic [11:0] REG_STOPPED = 12'h040;
+  localparam logic [11:0] REG_CYCLES = 12'h080;
+  localparam logic [11:0] REG_ISSUED = 12'h084;
+  localparam logic [11:0] REG_MULS = 12'h088;
+  localparam logic [11:0] REG_FILLS = 12'h08C;
+  localparam logic [11:0] REG_STALE = 12'h090;
+  localparam logic [11:0] REG_REQUESTS = 12'h094;
+  localparam logic [11:0] REG_RESPONSES = 12'h098;
+  localparam logic [11:0] REG_PERF_CONTROL = 12'h09C;
+  localparam logic [31:0] ID_VALUE = 32'h4D54_5031;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // clocks: aclk toggles on every clk rising edge, so it rises on alternate ones
+  real    period_ns = 1.25;
+  real    drive_delay = 0.3;
+  logic   clk = 1'b0;
+  logic   aclk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4.0;
+    u_axi.drive_delay = drive_delay;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // dut ports
+  logic        rst_n = 1'b0;
+  logic        aresetn = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [40:0] scan_in = '0;
+  logic [40:0] scan_out;
+
+  logic        req_valid;
+  logic        req_ready;
+  logic [47:0] req_addr;
+  logic [63:0] req_data;
+  logic [7:0]  req_op;
+  logic [11:0] req_tag;
+  logic        rsp_valid;
+  logic        rsp_ready;
+  logic [63:0] rsp_data;
+  logic [47:0] rsp_addr;
+  logic [11:0] rsp_tag;
+  logic        rsp_full;
+  logic        rsp_fail;
+
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  // bench state read by the monitors
+  logic   check_enable = 1'b0;
+  logic   hold_check_off = 1'b0;
+  logic   expected_gen = 1'b0;
+  logic   axi_reset_window = 1'b0;
+  longint core_assert_edge = -1;
+  longint core_release_edge = NEVER;
+  longint axi_assert_edge = -1;
+  longint axi_release_edge = NEVER;
+
+  mtp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_addr(req_addr),
+    .req_data(req_data),
+    .req_op(req_op),
+    .req_tag(req_tag),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .rsp_addr(rsp_addr),
+    .rsp_tag(rsp_tag),
+    .rsp_full(rsp_full),
+    .rsp_fail(rsp_fail),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  mtp_tb_memory u_memory (
+    .clk(clk),
+    .cycle(cycle),
+    .check_enable(check_enable),
+    .hold_check_off(hold_check_off),
+    .expected_gen(expected_gen),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_addr(req_addr),
+    .req_data(req_data),
+    .req_op(req_op),
+    .req_tag(req_tag),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .rsp_addr(rsp_addr),
+    .rsp_tag(rsp_tag),
+    .rsp_full(rsp_full),
+    .rsp_fail(rsp_fail)
+  );
+
+  mtp_tb_axi u_axi (
+    .aclk(aclk),
+    .cycle(cycle),
+    .check_enable(check_enable),
+    .reset_window(axi_reset_window),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // run settings
+  string  test_name = "";
+  string  case_directory = "tests/cases";
+  string  case_prefix;
+  longint cycle_limit = 150000;
+  bit     failed = 0;
+
+  logic [31:0]  start_words [128];
+  logic [127:0] start_mask;
+  logic [127:0] stopped_seen = '0;
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    end
+    failed = 1;
+    $finish;
+  endfunction
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+    end
+  end
+
+  // ports stay quiet while the logic behind them is in reset
+  function automatic bit core_quiet(longint at);
+    return core_assert_edge >= 0 && at >= core_assert_edge + 4 && at <= core_release_edge + 2;
+  endfunction
+
+  function automatic bit core_axi_quiet(longint at);
+    return core_assert_edge >= 0 && at >= core_assert_edge + 7 && at <= core_release_edge + 2;
+  endfunction
+
+  function automatic bit axi_quiet(longint at);
+    return axi_assert_edge >= 0 && at >= axi_assert_edge + 8 && at <= axi_release_edge + 4;
+  endfunction
+
+  always @(posedge clk) begin
+    if (check_enable && core_quiet(cycle)) begin
+      if (req_valid) fail($sformatf("req_valid high %0d cycles after rst_n fell", cycle - core_assert_edge));
+      if (rsp_ready) fail($sformatf("rsp_ready high %0d cycles after rst_n fell", cycle - core_assert_edge));
+    end
+  end
+
+  always @(posedge aclk) begin
+    if (check_enable && core_axi_quiet(cycle)) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+        fail($sformatf("awready/wready/arready %0d%0d%0d while the core is in reset", s_axi_awready, s_axi_wready, s_axi_arready));
+      end
+    end
+    if (check_enable && axi_quiet(cycle)) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("slave output high while aresetn is asserted (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+    end
+  end
+
+  // clock waits
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic to_aclk_edge();
+    @(posedge aclk);
+  endtask
+
+  // register access
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected = OKAY,
+                           input logic [3:0] strb = 4'hF, input longint limit = 20000);
+    logic [1:0] resp;
+    bit aborted;
+    u_axi.write(addr, data, strb, limit, resp, aborted);
+    if (aborted) fail($sformatf("write to 0x%03x aborted", addr));
+    if (resp !== expected) begin
+      fail($sformatf("write 0x%08x to 0x%03x (wstrb 0x%x) gave bresp %0d, expected %0d", data, addr, strb, resp, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = OKAY,
+                          input longint limit = 20000);
+    logic [1:0] resp;
+    bit aborted;
+    u_axi.read(addr, limit, data, resp, aborted);
+    if (aborted) fail($sformatf("read of 0x%03x aborted", addr));
+    if (resp !== expected) begin
+      fail($sformatf("read of 0x%03x gave rresp %0d (data 0x%08x), expected %0d", addr, resp, data, expected));
+    end
+    if (resp == SLVERR && data !== '0) begin
+      fail($sformatf("refused read of 0x%03x returned 0x%08x, expected 0", addr, data));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x (mask 0x%08x)", addr, data, value, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] mask_word(logic [127:0] mask, int k);
+    return mask[32 * k +: 32];
+  endfunction
+
+  // case files
+  task automatic load_case(input string name);
+    int fd;
+    case_prefix = {case_directory, "/", name};
+    fd = $fopen({case_prefix, ".start"}, "r");
+    if (fd == 0) fail({"missing case file ", case_prefix, ".start"});
+    $fclose(fd);
+    for (int s = 0; s < 128; s++) start_words[s] = 'x;
+    $readmemh({case_prefix, ".start"}, start_words);
+    start_mask = '0;
+    for (int s = 0; s < 128; s++) begin
+      if ($isunknown(start_words[s])) fail($sformatf("%s.start has no line for stream %0d", case_prefix, s));
+      start_mask[s] = start_words[s][31];
+      if (start_words[s][31] && start_words[s][29:16] != '0) begin
+        fail($sformatf("stream %0d starts at PC 0x%08x, outside the test memory", s, start_words[s][29:0]));
+      end
+    end
+    if (start_mask == '0) fail({case_prefix, ".start starts no stream"});
+    u_memory.load_image(case_prefix);
+    u_memory.load_expected(case_prefix);
+  endtask
+
+  // resets
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    core_assert_edge = 0;
+    core_release_edge = NEVER;
+    axi_assert_edge = 0;
+    axi_release_edge = NEVER;
+    axi_reset_window = 1'b1;
+    clocks(6);
+    check_enable = 1'b1;
+    hold_check_off = 1'b1;
+    clocks(10);
+    to_aclk_edge();
+    release_both();
+  endtask
+
+  task automatic release_both();
+    core_release_edge = cycle;
+    axi_release_edge = cycle;
+    #(drive_delay);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    expected_gen = 1'b0;
+    axi_reset_window = 1'b0;
+    fork
+      begin
+        clocks(8);
+        hold_check_off = 1'b0;
+      end
+    join_none
+  endtask
+
+  // after a reset: an access in the first aclk cycle, then the state every reset leaves
+  task automatic first_access_after_reset();
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID read first after reset gave 0x%08x", data));
+  endtask
+
+  task automatic wait_cache_ready(input longint limit = 5000);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[0]) return;
+      if (cycle - start > limit) fail($sformatf("STATUS bit0 (cache ready) still 0 after %0d cycles", limit));
+      clocks(16);
+    end
+  endtask
+
+  task automatic check_reset_state(input bit counters);
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(REG_STOPPED + 12'(4 * k), 32'hFFFF_FFFF);
+      reg_expect(REG_RUN_SET + 12'(4 * k), 32'h0);
+      reg_expect(REG_RUN_CLEAR + 12'(4 * k), 32'h0);
+    end
+    if (counters) begin
+      reg_expect(REG_PERF_CONTROL, 32'h0, 32'h1);
+      reg_expect(REG_CYCLES, 32'h0);
+      reg_expect(REG_ISSUED, 32'h0);
+      reg_expect(REG_MULS, 32'h0);
+      reg_expect(REG_FILLS, 32'h0);
+      reg_expect(REG_REQUESTS, 32'h0);
+      reg_expect(REG_RESPONSES, 32'h0);
+    end
+  endtask
+
+  // program start and end
+  task automatic write_pcs();
+    logic [31:0] data;
+    for (int s = 0; s < 128; s++) begin
+      if (start_mask[s]) begin
+        reg_write(REG_SELECT, 32'(s));
+        reg_write(REG_PC, {2'b00, start_words[s][29:0]});
+        reg_read(REG_PC, data);
+        if (data[29:0] !== start_words[s][29:0]) begin
+          fail($sformatf("PC of stream %0d reads 0x%08x after writing 0x%08x", s, data, start_words[s][29:0]));
+        end
+      end
+    end
+  endtask
+
+  // every case starts with a cache miss, so no started stream can have stopped by the read back
+  task automatic start_streams(input logic [127:0] mask);
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      if (mask_word(mask, k) != 0) begin
+        reg_write(REG_RUN_SET + 12'(4 * k), mask_word(mask, k));
+        reg_read(REG_RUN_SET + 12'(4 * k), data);
+        if ((data & mask_word(mask, k)) != mask_word(mask, k)) begin
+          fail($sformatf("RUN_SET[%0d] reads 0x%08x after writing 0x%08x", k, data, mask_word(mask, k)));
+        end
+      end
+    end
+  endtask
+
+  task automatic poll_stopped(output logic [127:0] stopped);
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      if (mask_word(start_mask, k) != 0) begin
+        reg_read(REG_STOPPED + 12'(4 * k), data);
+        stopped[32 * k +: 32] = data;
+      end else begin
+        stopped[32 * k +: 32] = 32'hFFFF_FFFF;
+      end
+    end
+    stopped_seen = stopped;
+  endtask
+
+  task automatic wait_stopped(input longint limit);
+    logic [127:0] stopped;
+    longint start;
+    start = cycle;
+    forever begin
+      poll_stopped(stopped);
+      if ((stopped & start_mask) == start_mask) return;
+      if (cycle - start > limit) begin
+        fail($sformatf("streams not stopped after %0d cycles: running %032x of %032x", limit, start_mask & ~stopped, start_mask));
+      end
+      clocks(64);
+    end
+  endtask
+
+  task automatic wait_network_idle(input longint limit = 20000);
+    longint start;
+    start = cycle;
+    while (!u_memory.idle()) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d requests still unanswered %0d cycles after every stream stopped", u_memory.pending.size(), limit));
+      end
+      clocks(1);
+    end
+    clocks(8);
+  endtask
+
+  task automatic check_memory();
+    int mismatches;
+    int checked;
+    mismatches = u_memory.compare_expected(checked);
+    if (checked == 0) fail({case_prefix, ".check flags no word"});
+    if (mismatches != 0) fail($sformatf("%0d of %0d checked memory words differ from %s.expect", mismatches, checked, case_prefix));
+    $display("memory check: %0d words match", checked);
+  endtask
+
+  task automatic check_all_stopped();
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(REG_STOPPED + 12'(4 * k), 32'hFFFF_FFFF);
+      reg_expect(REG_RUN_SET + 12'(4 * k), 32'h0);
+    end
+  endtask
+
+  // one program from a clean state to its memory check
+  task automatic run_program(input longint limit);
+    write_pcs();
+    start_streams(start_mask);
+    wait_stopped(limit);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  // counting windows: each counter write takes effect somewhere between its issue and its response
+  longint window_issue [2];
+  longint window_done [2];
+  longint window_requests [2][2];
+  longint window_responses [2][2];
+  longint window_fills [2][2];
+
+  task automatic perf_control(input int which, input bit value);
+    window_issue[which] = cycle;
+    window_requests[which][0] = u_memory.requests;
+    window_responses[which][0] = u_memory.responses;
+    window_fills[which][0] = u_memory.fill_requests;
+    reg_write(REG_PERF_CONTROL, {31'b0, value});
+    window_done[which] = cycle;
+    window_requests[which][1] = u_memory.requests;
+    window_responses[which][1] = u_memory.responses;
+    window_fills[which][1] = u_memory.fill_requests;
+  endtask
+
+  function automatic void check_bounds(string name, logic [31:0] value, longint low, longint high);
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("%s counter reads %0d, the ports show %0d to %0d", name, value, low, high));
+    end
+  endfunction
+
+  logic [31:0] counter_cycles;
+  logic [31:0] counter_issued;
+  logic [31:0] counter_muls;
+  logic [31:0] counter_fills;
+  logic [31:0] counter_requests;
+  logic [31:0] counter_responses;
+
+  task automatic read_counters();
+    reg_read(REG_CYCLES, counter_cycles);
+    reg_read(REG_ISSUED, counter_issued);
+    reg_read(REG_MULS, counter_muls);
+    reg_read(REG_FILLS, counter_fills);
+    reg_read(REG_REQUESTS, counter_requests);
+    reg_read(REG_RESPONSES, counter_responses);
+    reg_expect(REG_PERF_CONTROL, 32'h0, 32'h1);
+    check_bounds("CYCLES", counter_cycles, window_issue[1] - window_done[0] - 2, window_done[1] - window_issue[0] + 2);
+    check_bounds("REQUESTS", counter_requests, window_requests[1][0] - window_requests[0][1] - 1,
+                 window_requests[1][1] - window_requests[0][0] + 1);
+    check_bounds("RESPONSES", counter_responses, window_responses[1][0] - window_responses[0][1] - 1,
+                 window_responses[1][1] - window_responses[0][0] + 1);
+    if (counter_issued > counter_cycles) fail($sformatf("ISSUED %0d exceeds CYCLES %0d", counter_issued, counter_cycles));
+    if (counter_muls > counter_issued) fail($sformatf("MULS %0d exceeds ISSUED %0d", counter_muls, counter_issued));
+  endtask
+
+  // fill words are requested eight to a line, so a window over a whole program counts them exactly
+  task automatic check_fill_count();
+    longint words;
+    words = window_fills[1][1] - window_fills[0][0];
+    if (longint'(counter_fills) * 8 != words) begin
+      fail($sformatf("FILLS reads %0d, the ports show %0d fill words", counter_fills, words));
+    end
+  endtask
+
+  // a program measured over all of it
+  task automatic run_counted_program(input longint limit);
+    write_pcs();
+    perf_control(0, 1'b1);
+    start_streams(start_mask);
+    wait_stopped(limit);
+    wait_network_idle();
+    perf_control(1, 1'b0);
+    read_counters();
+    check_fill_count();
+    if (counter_issued == 0) fail("ISSUED reads 0 after a whole program");
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  // warm-up ends when fills (or all requests) have stopped for a while
+  task automatic wait_warm(input longint quiet, input longint limit, input bit all_requests = 0);
+    longint start;
+    start = cycle;
+    while (u_memory.fill_requests == 0 || cycle - u_memory.last_fill_edge < quiet
+           || (all_requests && cycle - u_memory.last_request_edge < quiet)) begin
+      if (cycle - start > limit) fail($sformatf("warm-up traffic still running %0d cycles after the start", limit));
+      clocks(8);
+    end
+  endtask
+
+  // a counting window inside the program; every started stream must still run at its end
+  task automatic measured_window(input longint length);
+    longint fills_before;
+    logic [31:0] data;
+    perf_control(0, 1'b1);
+    fills_before = u_memory.fill_requests;
+    clocks(int'(length));
+    perf_control(1, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      if (mask_word(start_mask, k) != 0) begin
+        reg_read(REG_RUN_SET + 12'(4 * k), data);
+        if (data !== mask_word(start_mask, k)) begin
+          fail($sformatf("streams %0d..%0d running 0x%08x at the end of the counting window, started 0x%08x (program too short for the window)",
+                         32 * k, 32 * k + 31, data, mask_word(start_mask, k)));
+        end
+      end
+    end
+    if (u_memory.fill_requests != fills_before) begin
+      fail($sformatf("%0d fill words requested inside the counting window", u_memory.fill_requests - fills_before));
+    end
+    read_counters();
+  endtask
+
+  function automatic real ratio(logic [63:0] numerator, logic [63:0] denominator);
+    if (denominator == 0) return 0.0;
+    return real'(numerator) / real'(denominator);
+  endfunction
+
+  // rate at full issue is exactly one, so the printed figure must read 1.000
+  task automatic require_full_rate(string what, real rate);
+    if ($rtoi(rate * 1000.0 + 0.5) < 1000) begin
+      fail($sformatf("%s issue rate %.4f (ISSUED %0d, CYCLES %0d), required 1.000", what, rate, counter_issued, counter_cycles));
+    end
+  endtask
+
+  // runs
+
+  task automatic run_sustain();
+    real rate;
+    load_case("sustain");
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 30;
+    write_pcs();
+    start_streams(start_mask);
+    wait_warm(200, 20000, 1);
+    measured_window(4096);
+    rate = ratio(counter_issued, counter_cycles);
+    $display("FIGURE issue_rate %.3f", rate);
+    require_full_rate("sustained", rate);
+    wait_stopped(40000);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  // every started stream stores each iteration; a gap longer than this is starvation
+  localparam longint STORE_GAP_LIMIT = 1500;
+  bit store_gap_check = 0;
+
+  longint longest_store_gap = 0;
+
+  always @(posedge clk) begin
+    if (store_gap_check) begin
+      for (int s = 0; s < 128; s++) begin
+        if (start_mask[s] && !stopped_seen[s] && u_memory.store_count[s] > 0) begin
+          if (cycle - u_memory.last_store_edge[s] > longest_store_gap) longest_store_gap = cycle - u_memory.last_store_edge[s];
+          if (cycle - u_memory.last_store_edge[s] > STORE_GAP_LIMIT) begin
+            fail($sformatf("stream %0d starved: no store for %0d cycles after store %0d", s, STORE_GAP_LIMIT, u_memory.store_count[s]));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic run_irregular();
+    real rate;
+    load_case("irregular");
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 40;
+    write_pcs();
+    stopped_seen = '0;
+    store_gap_check = 1;
+    start_streams(start_mask);
+    wait_warm(300, 20000);
+    measured_window(4096);
+    for (int s = 0; s < 128; s++) begin
+      if (start_mask[s] && u_memory.store_count[s] == 0) fail($sformatf("stream %0d has not stored by the end of the window", s));
+    end
+    rate = ratio(counter_issued, counter_cycles);
+    $display("FIGURE irregular_issue_rate %.3f", rate);
+    require_full_rate("irregular set", rate);
+    wait_stopped(40000);
+    store_gap_check = 0;
+    $display("irregular: longest gap between two stores of a running stream %0d cycles", longest_store_gap);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  // the design's multiplier step; a local copy, because netlist simulations see no RTL package
+  localparam int MUL_STEP = 8;
+
+  task automatic run_virus();
+    longint started;
+    longint length;
+    load_case("virus");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    write_pcs();
+    start_streams(start_mask);
+    started = cycle;
+    wait_warm(1000, 20000);
+    measured_window(4096);
+    $display("FIGURE issue_rate %.3f", ratio(counter_issued, counter_cycles));
+    $display("FIGURE mul_duty %.3f", ratio(longint'(counter_muls) * (64 / MUL_STEP), longint'(counter_cycles) * 8));
+    $display("FIGURE port_req_duty %.3f", ratio(counter_requests, counter_cycles));
+    $display("FIGURE port_rsp_duty %.3f", ratio(counter_responses, counter_cycles));
+    wait_stopped(60000);
+    length = cycle - started;
+    $display("FIGURE virus_cycles %0d", length);
+    if (length >= 50000) fail($sformatf("virus ran %0d cycles, limit 50000", length));
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  task automatic run_sync();
+    load_case("sync");
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 120;
+    u_memory.ready_percent = 90;
+    run_counted_program(40000);
+    if (u_memory.failed_responses == 0) fail("no synchronizing reference failed, so no retry was exercised");
+    $display("sync: %0d failed synchronizing responses retried", u_memory.failed_responses);
+  endtask
+
+  // invalidates while streams keep missing; each must finish in bounded time
+  localparam longint INVALIDATE_LIMIT = 4000;
+  localparam int INVALIDATE_SETTLE = 16;
+
+  task automatic run_cache();
+    logic [31:0] data;
+    bit invalidate_done;
+    load_case("cache");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    write_pcs();
+    perf_control(0, 1'b1);
+    start_streams(start_mask);
+    for (int n = 0; n < 3; n++) begin
+      longint accepted;
+      longint starts;
+      int outstanding;
+      clocks(1500);
+      begin
+        longint start;
+        start = cycle;
+        while (u_memory.outstanding_count(1, 0) == 0) begin
+          if (cycle - start > 2000) fail("no fill outstanding in 2000 cycles before the invalidate");
+          clocks(1);
+        end
+      end
+      outstanding = u_memory.outstanding_count(1, 0);
+      invalidate_done = 0;
+      fork
+        begin
+          reg_write(REG_INVALIDATE, 32'h1, OKAY, 4'hF, INVALIDATE_LIMIT);
+          invalidate_done = 1;
+        end
+      join_none
+
+      // the write is pending in the core a few cycles after the slave took it; from then on no fill may start
+      while (u_axi.writes_accepted == u_axi.writes_answered && !invalidate_done) clocks(1);
+      accepted = cycle;
+      clocks(INVALIDATE_SETTLE);
+      starts = u_memory.fill_starts;
+      while (!invalidate_done) clocks(1);
+      if (u_memory.fill_starts != starts) begin
+        fail($sformatf("%0d line fills started while invalidate %0d was pending (taken at cycle %0d, answered at %0d)",
+                       u_memory.fill_starts - starts, n, accepted, cycle));
+      end
+      $display("invalidate %0d: %0d fill words outstanding, answered %0d cycles after it was taken", n, outstanding, cycle - accepted);
+      reg_read(REG_STATUS, data);
+      if (!data[0]) fail("STATUS bit0 clear after the invalidate was answered");
+    end
+    wait_stopped(60000);
+    wait_network_idle();
+    perf_control(1, 1'b0);
+    read_counters();
+    check_fill_count();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  task automatic run_burst();
+    load_case("burst");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    u_memory.burst_size = 32;
+    u_memory.burst_hold = 3000;
+    run_counted_program(40000);
+    if (u_memory.bursts == 0) fail("no burst of 32 responses to one group could be formed");
+    $display("FIGURE rsp_rate %.3f", real'(32 * u_memory.bursts) / real'(u_memory.burst_edges));
+    $display("burst: %0d bursts of 32 delivered, the first at %.3f responses per cycle", u_memory.bursts, u_memory.first_burst_rate);
+  endtask
+
+  task automatic run_reqstall();
+    longint waiting_before;
+    longint requests_before;
+    int requests_at_release [128];
+    logic [127:0] stopped;
+    load_case("reqstall");
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 60;
+    write_pcs();
+    perf_control(0, 1'b1);
+    start_streams(start_mask);
+    clocks(1500);
+    u_memory.ready_hold_low = 1;
+    clocks(1);
+    waiting_before = u_memory.waiting_edges;
+    requests_before = u_memory.requests;
+    clocks(1000);
+    if (u_memory.requests != requests_before) fail("request taken while req_ready was held low");
+    if (u_memory.waiting_edges - waiting_before < 500) begin
+      fail($sformatf("req_valid high in only %0d of the 1000 stalled cycles: not under load", u_memory.waiting_edges - waiting_before));
+    end
+    if (u_memory.overdue_count(cycle - 200) != 0) begin
+      fail($sformatf("%0d responses left untaken for over 200 cycles while requests were stalled", u_memory.overdue_count(cycle - 200)));
+    end
+    u_memory.ready_hold_low = 0;
+    for (int s = 0; s < 128; s++) requests_at_release[s] = u_memory.request_count[s];
+    $display("reqstall: req_valid waited %0d of 1000 stalled cycles, %0d requests outstanding at the release",
+             u_memory.waiting_edges - waiting_before, u_memory.pending.size());
+    poll_stopped(stopped);
+    wait_stopped(30000);
+    for (int s = 0; s < 128; s++) begin
+      if (start_mask[s] && !stopped[s] && u_memory.request_count[s] == requests_at_release[s]) begin
+        fail($sformatf("stream %0d sent no request after the stall", s));
+      end
+    end
+    wait_network_idle();
+    perf_control(1, 1'b0);
+    read_counters();
+    check_fill_count();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  // the axi case keeps a routine here that no stream starts: it stores 0x600D to PARK_WORD and stops
+  localparam logic [29:0] PARK_PC = 30'h200;
+  localparam int PARK_WORD = 'h7FF0;
+
+  task automatic run_axi();
+    logic [31:0] data;
+    int running_stream;
+    int idle_stream;
+    int paused_stream;
+    load_case("axi");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    u_axi.ready_percent = 70;
+    u_axi.write_order = 3;
+
+    // reset values
+    check_reset_state(1);
+    reg_expect(REG_STALE, 32'h0);
+
+    // write strobes and unmapped addresses
+    reg_write(REG_SELECT, 32'h2A);
+    reg_write(REG_SELECT, 32'h15, SLVERR, 4'h7);
+    reg_write(REG_SELECT, 32'h15, SLVERR, 4'h0);
+    reg_write(REG_SELECT, 32'h15, SLVERR, 4'h8);
+    reg_expect(REG_SELECT, 32'h2A, 32'h7F);
+    reg_read(12'h00C, data, SLVERR);
+    reg_read(12'h01C, data, SLVERR);
+    reg_read(12'h050, data, SLVERR);
+    reg_read(12'h0A0, data, SLVERR);
+    reg_read(12'hFFC, data, SLVERR);
+    reg_write(12'h0A0, 32'h1, SLVERR);
+    reg_write(12'h7F0, 32'h1, SLVERR);
+
+    // a read and a write at once
+    fork
+      reg_write(REG_SELECT, 32'h33);
+      reg_expect(REG_ID, ID_VALUE);
+    join
+    reg_expect(REG_SELECT, 32'h33, 32'h7F);
+
+    // PCs of stopped streams
+    write_pcs();
+    running_stream = -1;
+    idle_stream = -1;
+    for (int s = 0; s < 128; s++) begin
+      if (start_mask[s] && running_stream < 0) running_stream = s;
+      if (!start_mask[s]) idle_stream = s;
+    end
+    paused_stream = -1;
+    for (int s = 127; s >= 0; s--) begin
+      if (start_mask[s] && s != running_stream && paused_stream < 0) paused_stream = s;
+    end
+    if (idle_stream < 0 || paused_stream < 0) fail("the axi case must start at least two streams and leave one stopped");
+
+    perf_control(0, 1'b1);
+    reg_expect(REG_PERF_CONTROL, 32'h1, 32'h1);
+    start_streams(start_mask);
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(REG_RUN_SET + 12'(4 * k), mask_word(start_mask, k));
+      reg_expect(REG_RUN_CLEAR + 12'(4 * k), mask_word(start_mask, k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(REG_STOPPED + 12'(4 * k), ~mask_word(start_mask, k), ~mask_word(start_mask, k) | mask_word(start_mask, k));
+    end
+
+    // status and PC of a running stream, and a refused PC write
+    reg_write(REG_SELECT, 32'(running_stream));
+    reg_expect(REG_STREAM_STATUS, 32'h01, 32'h21);
+    for (int n = 0; n < 8; n++) begin
+      reg_read(REG_PC, data);
+      if (data[29:16] != '0) fail($sformatf("PC of running stream %0d reads 0x%08x", running_stream, data));
+    end
+    reg_write(REG_PC, {2'b00, PARK_PC}, SLVERR);
+    reg_read(REG_PC, data);
+    if (data[29:0] == PARK_PC) fail($sformatf("refused PC write to running stream %0d took effect", running_stream));
+
+    // a stopped stream's PC while the others run, then that stream runs the parked routine
+    if (u_memory.words[PARK_WORD] == 64'h600D) fail("park word already holds 0x600D");
+    reg_write(REG_SELECT, 32'(idle_stream));
+    reg_expect(REG_STREAM_STATUS, 32'h20, 32'h3F);
+    reg_write(REG_PC, {2'b00, PARK_PC});
+    reg_expect(REG_PC, {2'b00, PARK_PC}, 32'h3FFF_FFFF);
+    start_streams(128'(1) << idle_stream);
+    start_mask[idle_stream] = 1'b1;
+
+    // pause one stream, rewrite its own PC, resume it
+    reg_write(REG_RUN_CLEAR + 12'(4 * (paused_stream / 32)), 32'h1 << (paused_stream % 32));
+    begin
+      longint start;
+      start = cycle;
+      forever begin
+        reg_read(REG_STOPPED + 12'(4 * (paused_stream / 32)), data);
+        if (data[paused_stream % 32]) break;
+        if (cycle - start > 5000) fail($sformatf("stream %0d not stopped 5000 cycles after RUN_CLEAR", paused_stream));
+        clocks(16);
+      end
+    end
+    reg_write(REG_SELECT, 32'(paused_stream));
+    reg_expect(REG_STREAM_STATUS, 32'h20, 32'h3F);
+    reg_read(REG_PC, data);
+    reg_write(REG_PC, data);
+    reg_expect(REG_PC, data, 32'h3FFF_FFFF);
+    start_streams(128'(1) << paused_stream);
+
+    wait_stopped(30000);
+    wait_network_idle();
+    perf_control(1, 1'b0);
+    read_counters();
+    check_fill_count();
+    check_all_stopped();
+    check_memory();
+    if (u_memory.words[PARK_WORD] != 64'h600D) begin
+      fail($sformatf("stream %0d started at PC 0x%03x left 0x%016x in word 0x%04x, expected 0x600D", idle_stream, PARK_PC,
+                     u_memory.words[PARK_WORD], PARK_WORD));
+    end
+  endtask
+
+  task automatic run_mixed();
+    load_case("mixed");
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.burst_size = 8;
+    u_memory.burst_hold = 300;
+    run_counted_program(30000);
+    if (u_memory.bursts == 0) fail("no burst of 8 responses to one group could be formed");
+    $display("mixed: %0d bursts of 8 delivered", u_memory.bursts);
+  endtask
+
+  task automatic run_order();
+    load_case("order");
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 300;
+    u_memory.youngest_first = 1;
+    u_memory.ready_percent = 75;
+    run_counted_program(80000);
+    if (u_memory.overtakes == 0) fail("no response overtook an older one of its stream");
+    $display("order: %0d responses overtook an older one of the same stream", u_memory.overtakes);
+  endtask
+
+  // both domains together in mid-traffic, while the network discards what it holds of this block
+  task automatic reset_both_in_traffic();
+    int outstanding;
+    u_memory.load_image(case_prefix);
+    write_pcs();
+    start_streams(start_mask);
+    wait_warm(50, 20000);
+    while (u_memory.outstanding_count(0, 1) < 4) clocks(1);
+    to_aclk_edge();
+    outstanding = u_memory.pending.size();
+    core_assert_edge = cycle;
+    core_release_edge = NEVER;
+    axi_assert_edge = cycle;
+    axi_release_edge = NEVER;
+    axi_reset_window = 1'b1;
+    u_axi.forget_accesses();
+    #(drive_delay);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    clocks(3);
+    hold_check_off = 1'b1;
+    clocks(1);
+    u_memory.discard_all();
+    u_memory.freeze = 1;
+    clocks(12);
+    u_memory.discard_all();
+    u_memory.freeze = 0;
+    u_memory.load_image(case_prefix);
+    to_aclk_edge();
+    release_both();
+    first_access_after_reset();
+    $display("both resets with %0d requests discarded by the network", outstanding);
+    check_reset_state(1);
+    reg_expect(REG_STALE, 32'h0);
+    wait_cache_ready();
+    run_program(30000);
+    reg_expect(REG_STALE, 32'h0);
+  endtask
+
+  // core reset alone with loads, a fill and an AXI write outstanding
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] invalidate_resp;
+    bit invalidate_aborted;
+    bit invalidate_done;
+    bit id_done;
+    int extra_stream;
+    load_case("reset_core");
+    u_memory.latency_min = 600;
+    u_memory.latency_max = 600;
+    write_pcs();
+    start_streams(start_mask);
+    begin
+      longint start;
+      start = cycle;
+      while (u_memory.outstanding_count(0, 1) < 4) begin
+        if (cycle - start > 20000) fail("fewer than 4 loads ever outstanding");
+        clocks(4);
+      end
+    end
+
+    // a stream that only misses keeps fills outstanding
+    extra_stream = -1;
+    for (int s = 127; s >= 0; s--) begin
+      if (!start_mask[s] && extra_stream < 0) extra_stream = s;
+    end
+    if (extra_stream < 0) fail("reset_core needs one stream that the case does not start");
+    for (int i = 'hF000; i < 'hF100; i++) begin
+      if (u_memory.words[i] != '0) fail($sformatf("word 0x%04x is not empty, but the missing stream runs there", i));
+    end
+    reg_write(REG_SELECT, 32'(extra_stream));
+    reg_write(REG_PC, 32'h0000_F000);
+    start_streams(128'(1) << extra_stream);
+    begin
+      longint start;
+      start = cycle;
+      while (u_memory.outstanding_count(1, 0) == 0) begin
+        if (cycle - start > 2000) fail("no fill outstanding");
+        clocks(1);
+      end
+    end
+
+    // invalidate waits for those fills, so it is pending across the reset
+    invalidate_done = 0;
+    fork
+      begin
+        u_axi.write(REG_INVALIDATE, 32'h1, 4'hF, 20000, invalidate_resp, invalidate_aborted);
+        invalidate_done = 1;
+      end
+    join_none
+    clocks(60);
+    if (invalidate_done) fail("invalidate answered while fills were outstanding");
+    if (u_memory.outstanding_count(0, 1) == 0 || u_memory.outstanding_count(1, 0) == 0) begin
+      fail("loads or fills no longer outstanding at the reset");
+    end
+
+    // hold responses back over the reset edge, so every old one arrives after it
+    u_memory.freeze = 1;
+    while (u_memory.presenting) clocks(1);
+    @(posedge clk);
+    if (aclk) @(posedge clk);
+    core_assert_edge = cycle;
+    core_release_edge = NEVER;
+    #(drive_delay);
+    rst_n = 1'b0;
+    clocks(3);
+    hold_check_off = 1'b1;
+    clocks(1);
+    u_memory.make_old();
+    u_memory.load_image(case_prefix);
+    u_memory.freeze = 0;
+
+    // an access presented during the reset is taken only after it
+    id_done = 0;
+    fork
+      begin
+        logic [31:0] id;
+        clocks(4);
+        reg_read(REG_ID, id);
+        if (id !== ID_VALUE) fail($sformatf("ID read across the reset gave 0x%08x", id));
+        id_done = 1;
+      end
+    join_none
+    clocks(12);
+    to_aclk_edge();
+    core_release_edge = cycle;
+    expected_gen = 1'b1;
+    #(drive_delay);
+    rst_n = 1'b1;
+    reg_write(REG_SELECT, 32'h5A);
+    while (!id_done || !invalidate_done) clocks(1);
+    if (!invalidate_done) fail("invalidate pending across the core reset never answered");
+    if (invalidate_resp !== SLVERR) fail($sformatf("invalidate pending across the core reset ended with bresp %0d, expected SLVERR", invalidate_resp));
+    reg_expect(REG_SELECT, 32'h5A, 32'h7F);
+    clocks(4);
+    hold_check_off = 1'b0;
+
+    // state after the reset, then the whole program again
+    check_reset_state(1);
+    wait_cache_ready();
+    run_program(40000);
+    reg_read(REG_STALE, data);
+    if (u_memory.old_responses == 0) fail("no old response was delivered after the reset");
+    if (data != 32'(u_memory.old_responses)) begin
+      fail($sformatf("STALE reads %0d, %0d old-generation responses were delivered after the reset", data, u_memory.old_responses));
+    end
+    $display("reset_core: %0d old responses dropped", data);
+
+    // the generation goes back to zero only when both domains are reset
+    reset_both_in_traffic();
+  endtask
+
+  // AXI reset alone in mid-traffic
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    bit write_done;
+    longint transfers_before;
+    load_case("reset_axi");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 80;
+    u_memory.ready_percent = 80;
+    write_pcs();
+    start_streams(start_mask);
+    wait_warm(50, 20000);
+    reg_write(REG_SELECT, 32'h2A);
+    while (cycle - u_memory.last_request_edge > 2) clocks(1);
+
+    // an access in the core when aresetn falls
+    write_done = 0;
+    fork
+      begin
+        u_axi.write(REG_INVALIDATE, 32'h1, 4'hF, 20000, resp, aborted);
+        write_done = 1;
+      end
+    join_none
+    begin
+      longint start;
+      start = cycle;
+      while (u_axi.writes_accepted == u_axi.writes_answered) begin
+        if (cycle - start > 2000) fail("invalidate write not accepted within 2000 cycles");
+        clocks(1);
+      end
+    end
+    clocks(8);
+    to_aclk_edge();
+    axi_assert_edge = cycle;
+    axi_release_edge = NEVER;
+    axi_reset_window = 1'b1;
+    u_axi.abort = 1;
+    u_axi.forget_accesses();
+    #(drive_delay);
+    aresetn = 1'b0;
+    transfers_before = u_memory.requests + u_memory.responses;
+    repeat (16) to_aclk_edge();
+    while (!write_done) clocks(1);
+    u_axi.abort = 0;
+    if (!aborted) fail($sformatf("write pending at the AXI reset was answered (bresp %0d) instead of abandoned", resp));
+    if (u_memory.requests + u_memory.responses == transfers_before) fail("no network transfer while aresetn was asserted: the core stopped");
+    to_aclk_edge();
+    axi_release_edge = cycle;
+    axi_reset_window = 1'b0;
+    #(drive_delay);
+    aresetn = 1'b1;
+    reg_expect(REG_SELECT, 32'h2A, 32'h7F);
+    reg_write(REG_SELECT, 32'h2B);
+    reg_expect(REG_SELECT, 32'h2B, 32'h7F);
+    reg_expect(REG_ID, ID_VALUE);
+    wait_stopped(30000);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+    reg_expect(REG_STALE, 32'h0);
+  endtask
+
+  // sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+    end
+    void'($value$plusargs("cases=%s", case_directory));
+    if ($test$plusargs("verbose")) u_memory.verbose = 1;
+    if ($test$plusargs("axi_verbose")) u_axi.verbose = 1;
+
+    power_on_reset();
+    first_access_after_reset();
+    wait_cache_ready();
+
+    case (test_name)
+      "sustain": run_sustain();
+      "irregular": run_irregular();
+      "virus": run_virus();
+      "sync": run_sync();
+      "cache": run_cache();
+      "burst": run_burst();
+      "reqstall": run_reqstall();
+      "axi": run_axi();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "mixed": run_mixed();
+      "order": run_order();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    reg_expect(REG_STALE, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    clocks(4);
+    if (u_axi.writes_accepted != u_axi.writes_answered || u_axi.reads_accepted != u_axi.reads_answered) begin
+      fail($sformatf("AXI accesses without a response: writes %0d/%0d reads %0d/%0d", u_axi.writes_answered,
+                     u_axi.writes_accepted, u_axi.reads_answered, u_axi.reads_accepted));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,20 +1,29 @@
 # Velvetleaf-MTP build and check targets. Run from the repository root.
 
 SIGNOFF ?= signoff
-THREADS ?= 8
+THREADS ?= 4
 OUT := build/signoff-runs
 
-.PHONY: test ci bench bench-tile early cases-check xcheck model signoff clean
+.PHONY: test ci ci-function ci-flow bench mutants early cases-check xcheck model clean
 
-# the test command of the README, run by CI
-test: ci
+# the test command of the README, run by CI: the function checks and the
+# flow side by side, three jobs at a time
+test:
+	$(MAKE) -j 3 ci-function ci-flow
 
-ci: bench cases-check xcheck tile-gpl check-floorplan early
+ci-function: bench mutants cases-check xcheck
+
+ci-flow: check-floorplan early
 
 # lock, design and bench (mutants once the bench passes) at both levels
 bench:
 	$(SIGNOFF) run signoff/mtp.toml -j $(THREADS) --only lock,design,bench --out $(OUT)/mtp.bench
 	$(SIGNOFF) run signoff/mtp_tile.toml -j $(THREADS) --only lock,design,bench --out $(OUT)/mtp_tile.bench
+
+# mutants at both levels, once the bench passes
+mutants: bench
+	$(SIGNOFF) run signoff/mtp.toml -j $(THREADS) --only mutants --out $(OUT)/mtp.mutants
+	$(SIGNOFF) run signoff/mtp_tile.toml -j $(THREADS) --only mutants --out $(OUT)/mtp_tile.mutants
 
 # constraints and taps of each level before routing
 early: tile-gpl top-synth

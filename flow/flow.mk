@@ -1,0 +1,188 @@
+# Implementation flow of mtp_tile and mtp on OpenROAD-flow-scripts
+#
+# Each step keeps a stamp with the SHA-256 of its inputs and settings, and
+# reruns when that content changes or when the step before it reran. The
+# checks and reports read the results and run every time.
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MTP_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD := $(MTP_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_THREADS ?= 8
+STAMP := $(FLOW_PYTHON) $(FLOW_DIR)/scripts/stamp.py
+
+# ORFS's run target pipes the tool through tee: pipefail keeps a failing
+# script from passing.
+ORFS_RUN := SHELL=/bin/bash .SHELLFLAGS='-eo pipefail -c' run
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 is the only flop with a Q output and has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+# A trial multiplier step reaches synthesis through VERILOG_TOP_PARAMS
+# (make tile-synth MUL_STEP=8); the committed RTL default is used otherwise.
+MUL_STEP ?=
+
+RTL_SOURCES := $(sort $(wildcard $(MTP_ROOT)/rtl/*.sv))
+TILE_SOURCES := $(MTP_ROOT)/rtl/mtp_pkg.sv $(MTP_ROOT)/rtl/mtp_clock_gate.sv $(sort $(wildcard $(MTP_ROOT)/rtl/mtp_tile*.sv))
+FLOORPLAN_SCRIPTS := $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/pin_row.tcl
+PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/connect_supplies.tcl
+TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
+.PHONY: top-synth top-floorplan top-place check-floorplan flow-images
+.PHONY: FORCE
+FORCE:
+
+# The floorplan scripts place every pin, so ORFS's pin placement step is
+# replaced by a copy of the database before it.
+define skip_pin_placement
+	cp $(1)/3_1_place_gp_skip_io.odb $(1)/3_2_place_iop.odb
+endef
+
+# Tile
+TILE_BUILD := $(FLOW_BUILD)/tile
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/mtp_tile/base
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/tile/config.mk WORK_HOME=$(TILE_BUILD) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(MUL_STEP),VERILOG_TOP_PARAMS='MUL_STEP $(MUL_STEP)')
+TILE_EARLY_DB := $(TILE_RESULTS)/3_3_place_gp.odb
+TILE_PLACED_DB := $(TILE_RESULTS)/3_6_place_repair_timing.odb
+
+$(TILE_BUILD)/synth.sha256: FORCE
+	@$(STAMP) $@ $(TILE_SOURCES) $(FLOW_DIR)/sdc/mtp_tile.sdc $(FLOW_DIR)/tile/synth.mk \
+	  DONT_USE='$(FLOW_DONT_USE)' MUL_STEP=$(MUL_STEP)
+
+$(TILE_BUILD)/synth.done: $(TILE_BUILD)/synth.sha256
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+	touch $@
+
+$(TILE_BUILD)/floorplan.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/tile/config.mk $(wildcard $(FLOW_DIR)/tile/*.tcl) $(FLOORPLAN_SCRIPTS)
+
+$(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/synth.done $(TILE_BUILD)/floorplan.sha256
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+$(TILE_BUILD)/place.sha256: FORCE
+	@$(STAMP) $@ $(PLACE_SCRIPTS)
+
+$(TILE_BUILD)/gpl.done: $(TILE_BUILD)/floorplan.done $(TILE_BUILD)/place.sha256
+	$(TILE_ORFS) do-3_1_place_gp_skip_io
+	$(call skip_pin_placement,$(TILE_RESULTS))
+	$(TILE_ORFS) do-3_3_place_gp
+	touch $@
+
+$(TILE_BUILD)/place.done: $(TILE_BUILD)/gpl.done
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	touch $@
+
+# The abstract rests on the placed tile with ideal clocks, an early
+# estimate until the tile is routed.
+$(TILE_BUILD)/abstract.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/scripts/abstract.tcl
+
+$(TILE_BUILD)/abstract.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/abstract.sha256
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract \
+	  ABSTRACT_ODB=$(TILE_PLACED_DB) MTP_ABSTRACT_VIEW=1
+	touch $@
+
+tile-synth: $(TILE_BUILD)/synth.done
+tile-floorplan: $(TILE_BUILD)/floorplan.done
+tile-abstract: $(TILE_BUILD)/abstract.done
+
+# CI stops here: constraints, supplies and macros of the globally placed tile
+tile-gpl: $(TILE_BUILD)/gpl.done
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_3_flow_checks \
+	  CHECK_ODB=$(TILE_EARLY_DB) CHECK_LEGAL=0
+
+tile-place: $(TILE_BUILD)/place.done
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_6_flow_checks \
+	  CHECK_ODB=$(TILE_PLACED_DB) CHECK_LEGAL=1
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	  REPORT_ODB=$(TILE_PLACED_DB)
+
+# Top
+TOP_BUILD := $(FLOW_BUILD)/top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/mtp/base
+TILE_LEF := $(TILE_RESULTS)/mtp_tile.lef
+TILE_LIB := $(TILE_RESULTS)/mtp_tile_WC.lib
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+TOP_EARLY_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+$(TOP_BUILD)/synth.sha256: FORCE
+	@$(STAMP) $@ $(RTL_SOURCES) $(FLOW_DIR)/sdc/mtp.sdc $(FLOW_DIR)/top/synth.mk $(FLOW_DIR)/top/synth_blackbox.tcl \
+	  DONT_USE='$(FLOW_DONT_USE)'
+
+# The netlist needs no tile views, so CI can synthesize the top without
+# the tile's placement.
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sha256
+	$(TOP_ORFS) TILE_LEF= TILE_LIB= clean_synth
+	$(TOP_ORFS) TILE_LEF= TILE_LIB= do-yosys-canonicalize do-yosys
+	touch $@
+
+$(TOP_BUILD)/floorplan.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk $(filter-out $(FLOW_DIR)/top/place_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
+	  $(FLOORPLAN_SCRIPTS)
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TILE_BUILD)/abstract.done $(TOP_BUILD)/floorplan.sha256
+	$(TOP_ORFS) do-1_synth
+	$(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_BUILD)/place.sha256: FORCE
+	@$(STAMP) $@ $(TOP_PLACE_SCRIPTS)
+
+$(TOP_BUILD)/gpl.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/place.sha256
+	$(TOP_ORFS) do-3_1_place_gp_skip_io
+	$(call skip_pin_placement,$(TOP_RESULTS))
+	$(TOP_ORFS) do-3_3_place_gp
+	touch $@
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/gpl.done
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	touch $@
+
+top-synth: $(TOP_BUILD)/synth.done
+top-floorplan: $(TOP_BUILD)/floorplan.done
+
+top-place: $(TOP_BUILD)/place.done
+	$(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_6_flow_checks \
+	  CHECK_ODB=$(TOP_PLACED_DB) CHECK_LEGAL=1
+	$(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	  REPORT_ODB=$(TOP_PLACED_DB)
+
+# Floorplan and scan targets: the tile after global placement, as CI has
+# it, and the top once it is placed
+check-floorplan: $(TILE_BUILD)/gpl.done
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_LEVEL=mtp_tile CHECK_ODB=$(TILE_EARLY_DB)
+	$(if $(wildcard $(TOP_BUILD)/place.done), \
+	  $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_LEVEL=mtp CHECK_ODB=$(TOP_PLACED_DB))
+
+# Layout pictures of the placed levels
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TILE_LEF) $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(KIT_LEF)/$(sram).lef)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+define layout_image
+	ODB_FILE=$(1) DEF_FILE=$(FLOW_BUILD)/$(2).def openroad -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd lefs=$(subst $(space),$(comma),$(strip $(IMAGE_LEFS))) \
+	  -rd out=$(FLOW_BUILD)/$(2).png -rd width=$(3) -rd height=$(4) -r $(FLOW_DIR)/scripts/layout_image.py
+endef
+
+flow-images: $(TILE_BUILD)/place.done $(TOP_BUILD)/place.done
+	$(call layout_image,$(TILE_PLACED_DB),mtp_tile_placed,640,420)
+	$(call layout_image,$(TOP_PLACED_DB),mtp_placed,800,450)

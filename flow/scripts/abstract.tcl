@@ -1,0 +1,77 @@
+# Tile abstract for the top: LEF with the M6 bands open, and a timing model at SS
+#
+# Before the tile is routed this rests on placement with ideal clocks, so
+# the top's figures that use it are early estimates.
+
+read_db $::env(ABSTRACT_ODB)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(MTP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# write_timing_model counts source latency into the model
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mtp_tile_WC $::env(RESULTS_DIR)/mtp_tile_WC.lib
+
+# Every used layer is blocked whole, then the M6 obstruction is cut back to
+# the rows between the bands, so the top can route through the bands.
+set lef_file $::env(RESULTS_DIR)/mtp_tile.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  lappend bands [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+if {[llength $bands] != 3} {
+  error "abstract.tcl: expected 3 M6 bands in the tile, found [llength $bands]"
+}
+set m6_rects {}
+set y 0.0
+foreach band [lsort -real -index 0 $bands] {
+  lassign $band y0 y1
+  lappend m6_rects [format "      RECT 0.000 %.3f %.3f %.3f ;" $y $width $y0]
+  set y $y1
+}
+lappend m6_rects [format "      RECT 0.000 %.3f %.3f %.3f ;" $y $width $height]
+
+set channel [open $lef_file r]
+set lines [split [read $channel] "\n"]
+close $channel
+set output {}
+set in_obs 0
+set in_m6 0
+set replaced 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set in_m6 [expr {$layer eq "M6"}]
+    lappend output $line
+    if {$in_m6} {
+      lappend output {*}$m6_rects
+      set replaced 1
+    }
+    continue
+  }
+  if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+    set in_m6 0
+  }
+  if {$in_m6 && [regexp {^\s*(RECT|POLYGON)} $line]} continue
+  lappend output $line
+}
+if {!$replaced} {
+  error "abstract.tcl: the abstract has no M6 obstruction to cut"
+}
+set channel [open $lef_file w]
+puts -nonewline $channel [join $output "\n"]
+close $channel
+puts "Abstract: $lef_file with [llength $bands] open M6 bands, model $::env(RESULTS_DIR)/mtp_tile_WC.lib"

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Content stamp of a flow step's inputs.
+
+Writes the SHA-256 of every input file and setting to STAMP, and rewrites
+STAMP only when that list changes, so make rebuilds a step when the content
+of its inputs changes and never for a new file date alone.
+"""
+import argparse
+import hashlib
+import pathlib
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stamp")
+    parser.add_argument("inputs", nargs="*", help="files, or NAME=VALUE settings")
+    args = parser.parse_args()
+
+    lines = []
+    for item in args.inputs:
+        path = pathlib.Path(item)
+        if path.is_file():
+            digest = hashlib.sha256(path.read_bytes()).hexdigest()
+            lines.append(f"{digest}  {item}")
+        elif "=" in item and not item.startswith("/"):
+            digest = hashlib.sha256(item.encode()).hexdigest()
+            lines.append(f"{digest}  setting {item.split('=', 1)[0]}")
+        else:
+            sys.exit(f"stamp.py: input {item} is neither a file nor a setting")
+    text = "\n".join(lines) + "\n"
+
+    stamp = pathlib.Path(args.stamp)
+    if stamp.is_file() and stamp.read_text() == text:
+        return
+    stamp.parent.mkdir(parents=True, exist_ok=True)
+    stamp.write_text(text)
+    print(f"stamp.py: inputs of {stamp.name} changed")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+"""Floorplan and scan targets of a placed mtp_tile or mtp.
+
+Runs under `openroad -python`. CHECK_LEVEL names the level (mtp_tile or
+mtp) and CHECK_ODB the database; a .def is read with the LEFs named by
+TECH_LEF, SC_LEF and ADDITIONAL_LEFS. The flow's settings come from the
+environment that the flow exports. Exits non-zero on any miss.
+"""
+import os
+import re
+import sys
+
+import odb
+
+TILE_ASPECT = 1.6
+TILE_ASPECT_TOLERANCE = 0.05
+TILE_UTILIZATION = 54.0
+TILE_UTILIZATION_TOLERANCE = 3.0
+TILE_CHAINS = 4
+M6_SHARE = 1.0 / 3.0
+M6_SHARE_TOLERANCE = 0.02
+CHANNEL_LIMIT = 12.0
+SPINE_MARGIN = 6.0
+HALO_LIMIT = 6.0
+TOP_CHAINS = {"clk": list(range(32, 40)), "aclk": [40]}
+TILE_PORT_CHAINS = list(range(32))
+CLOCK_CENTRE_TOLERANCE = 2.0
+GRID_TOLERANCE = 0.5
+
+NON_SCAN = re.compile(r"^(DFF|DHL|DLL|SDFL)")
+SCAN_FLOP = re.compile(r"^SDFH")
+BUFFER = re.compile(r"^(BUF|HB\dx)")
+INVERTER = re.compile(r"^INV")
+SUPPLY = ("POWER", "GROUND")
+
+failures = []
+
+
+def report(name, ok, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def load():
+    db = odb.dbDatabase.create()
+    path = os.environ["CHECK_ODB"]
+    if path.endswith(".def"):
+        lefs = [os.environ["TECH_LEF"], *os.environ["SC_LEF"].split(),
+                *os.environ.get("ADDITIONAL_LEFS", "").split()]
+        for lef in lefs:
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), path)
+    else:
+        odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def bbox(inst):
+    box = inst.getBBox()
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def overlap(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def is_signal(bterm):
+    return bterm.getSigType() not in SUPPLY
+
+
+def pin_side(block, bterm):
+    """Edge of the die that a placed pin touches."""
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    sides = []
+    if box.yMax() >= die.yMax():
+        sides.append("north")
+    if box.yMin() <= die.yMin():
+        sides.append("south")
+    if box.xMin() <= die.xMin():
+        sides.append("west")
+    if box.xMax() >= die.xMax():
+        sides.append("east")
+    return sides[0] if len(sides) == 1 else "corner" if sides else "inside"
+
+
+def pin_layers(bterm):
+    layers = set()
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            layers.add(box.getTechLayer().getName())
+    return layers
+
+
+def net_loads(net):
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    return loads, list(net.getBTerms())
+
+
+def forward(net):
+    """Loads reached from a net through buffers and inverters."""
+    found = []
+    ports = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        loads, bterms = net_loads(current)
+        ports.extend(bterm for bterm in bterms if bterm.getIoType() == "OUTPUT")
+        for iterm in loads:
+            master = iterm.getInst().getMaster().getName()
+            if BUFFER.match(master) or INVERTER.match(master):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+            else:
+                found.append(iterm)
+    return found, ports
+
+
+def clock_root(block, inst):
+    """Port that clocks a register, traced back through buffers and gates."""
+    iterm = inst.findITerm("CLK")
+    for _ in range(64):
+        net = iterm.getNet() if iterm else None
+        if net is None:
+            return None
+        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if bterms:
+            return bterms[0].getName()
+        drivers = [item for item in net.getITerms() if item.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        iterm = driver.findITerm("CLK") or driver.findITerm("A")
+    return None
+
+
+def trace_chains(block, indices):
+    """Follow each chain from scan_in[i] to scan_out[i]; returns {i: flops} or a failure text."""
+    chains = {}
+    problems = []
+    for index in indices:
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        if scan_in is None or scan_out is None or scan_in.getNet() is None:
+            problems.append(f"chain {index} has no ports")
+            continue
+        flops = []
+        net = scan_in.getNet()
+        while True:
+            loads, ports = forward(net)
+            scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
+            if scan_out in ports and not scan_loads:
+                chains[index] = flops
+                break
+            if len(scan_loads) != 1:
+                problems.append(f"chain {index} forks or breaks after {len(flops)} flops")
+                break
+            flop = scan_loads[0].getInst()
+            if flop.getName() in {inst.getName() for inst in flops}:
+                problems.append(f"chain {index} loops at {flop.getName()}")
+                break
+            flops.append(flop)
+            net = flop.findITerm("QN").getNet()
+            if net is None:
+                problems.append(f"chain {index} stops at {flop.getName()}")
+                break
+    return chains, problems
+
+
+def check_scan(block, expected, first_stage_pattern):
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    plain = [inst.getName() for inst in block.getInsts() if NON_SCAN.match(inst.getMaster().getName())]
+    report("scan flops", not plain and flops,
+           f"{len(flops)} SDFH, {len(plain)} registers without scan {plain[:3]}")
+
+    indices = sorted(index for chain_list in expected.values() for index in chain_list)
+    chains, problems = trace_chains(block, indices)
+    report("scan chains", not problems and len(chains) == len(indices),
+           f"{len(chains)} of {len(indices)} chains traced" + (f"; {problems[:3]}" if problems else ""))
+
+    on_chains = [flop.getName() for chain in chains.values() for flop in chain]
+    missing = {flop.getName() for flop in flops} - set(on_chains)
+    report("every flop on a chain", not missing and len(on_chains) == len(set(on_chains)),
+           f"{len(set(on_chains))} of {len(flops)} scan flops on chains, {len(on_chains) - len(set(on_chains))} twice")
+
+    mixed = []
+    for clock, chain_list in expected.items():
+        for index in chain_list:
+            roots = {clock_root(block, flop) for flop in chains.get(index, [])}
+            if roots and roots != {clock}:
+                mixed.append(f"chain {index}: {sorted(str(root) for root in roots)}")
+    report("chains in one clock domain", not mixed, "; ".join(mixed) if mixed else
+           ", ".join(f"{clock}: {len(chain_list)} chains" for clock, chain_list in expected.items()))
+
+    if first_stage_pattern:
+        pattern = re.compile(first_stage_pattern.replace("*", ".*"))
+        ends = [chain[-1].getName() for chain in chains.values() if chain and pattern.fullmatch(chain[-1].getName())]
+        report("no chain ends on a synchronizer's first stage", not ends, f"{ends}" if ends else "none")
+    return chains
+
+
+def check_tile(block, settings):
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    width, height = um(block, core.dx()), um(block, core.dy())
+    aspect = width / height
+    report("tile aspect", abs(aspect / TILE_ASPECT - 1) <= TILE_ASPECT_TOLERANCE,
+           f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1 (target {TILE_ASPECT}:1 within 5%)")
+
+    cell_area = sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
+                    for inst in block.getInsts() if not inst.getMaster().getName().startswith("TAPCELL"))
+    utilization = 100.0 * cell_area / (width * height)
+    report("tile utilization", abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE,
+           f"{utilization:.1f}% (target {TILE_UTILIZATION}% within {TILE_UTILIZATION_TOLERANCE} points)")
+
+    bterms = [bterm for bterm in block.getBTerms() if is_signal(bterm)]
+    off = [bterm.getName() for bterm in bterms if pin_side(block, bterm) != "north" or pin_layers(bterm) != {"M5"}]
+    report("tile pins on the north edge on M5", not off, f"{len(bterms) - len(off)} of {len(bterms)}" +
+           (f"; off: {off[:5]}" if off else ""))
+
+    m6_bands = [bbox(obs) for obs in block.getObstructions() if obs.getBBox().getTechLayer().getName() == "M6"]
+    full = all(box.xMin() <= die.xMin() and box.xMax() >= die.xMax() for box in m6_bands)
+    share = sum(um(block, box.dy()) for box in m6_bands) / height
+    report("M6 bands", len(m6_bands) == 3 and full and abs(share - M6_SHARE) <= M6_SHARE_TOLERANCE,
+           f"{len(m6_bands)} bands, full width {full}, {100 * share:.1f}% of the core height (target 33.3%)")
+
+    crossing = []
+    for net in block.getNets():
+        if net.getSigType() not in SUPPLY:
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia() or wire.getTechLayer().getName() != "M6":
+                    continue
+                if any(wire.yMin() < band.yMax() and band.yMin() < wire.yMax() for band in m6_bands):
+                    crossing.append(net.getName())
+    report("M6 straps outside the bands", not crossing, f"{len(crossing)} straps in a band")
+
+    report("tile routing layers", settings.get("MAX_ROUTING_LAYER") == "M6",
+           f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (target M6)")
+
+    check_scan(block, {"clk": list(range(TILE_CHAINS))}, settings.get("SCAN_FIRST_STAGES", ""))
+
+
+def macro_pin_edge(inst):
+    """Side of the placed macro on which its signal pins lie."""
+    box = bbox(inst)
+    xs, ys = [], []
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in SUPPLY:
+            continue
+        shape = iterm.getBBox()
+        xs.append((shape.xMin() + shape.xMax()) / 2)
+        ys.append((shape.yMin() + shape.yMax()) / 2)
+    if not xs:
+        return "none"
+    x = sum(xs) / len(xs) - (box.xMin() + box.xMax()) / 2
+    y = sum(ys) / len(ys) - (box.yMin() + box.yMax()) / 2
+    if abs(x) / box.dx() > abs(y) / box.dy():
+        return "east" if x > 0 else "west"
+    return "north" if y > 0 else "south"
+
+
+def check_top(block, settings):
+    die = block.getDieArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    tiles = [inst for inst in macros if inst.getMaster().getName() == "mtp_tile"]
+    srams = [inst for inst in macros if inst.getMaster().getName() != "mtp_tile"]
+    report("macros", len(tiles) == 8 and len(srams) == 15, f"{len(tiles)} tiles, {len(srams)} SRAMs")
+
+    middle = (die.yMin() + die.yMax()) / 2
+    south = sorted((tile for tile in tiles if bbox(tile).yMax() < middle), key=lambda inst: bbox(inst).xMin())
+    north = sorted((tile for tile in tiles if bbox(tile).yMin() > middle), key=lambda inst: bbox(inst).xMin())
+    wrong = [tile.getName() for tile in south if tile.getOrient() != "R0" or macro_pin_edge(tile) != "north"]
+    wrong += [tile.getName() for tile in north if tile.getOrient() != "MX" or macro_pin_edge(tile) != "south"]
+    report("tile rows and orientation", len(south) == 4 and len(north) == 4 and not wrong,
+           f"{len(south)} south R0 facing north, {len(north)} north MX facing south" + (f"; wrong: {wrong}" if wrong else ""))
+
+    spine_low = min(bbox(inst).yMin() for inst in srams) if srams else die.yMax()
+    spine_high = max(bbox(inst).yMax() for inst in srams) if srams else die.yMin()
+    in_spine = all(bbox(inst).yMin() >= spine_low and bbox(inst).yMax() <= spine_high for inst in srams)
+    facing = []
+    for sram in srams:
+        edge = macro_pin_edge(sram)
+        box = bbox(sram)
+        strip = odb.Rect(box.xMax(), box.yMin(), box.xMax() + 2000, box.yMax()) if edge == "east" else \
+            odb.Rect(box.xMin() - 2000, box.yMin(), box.xMin(), box.yMax())
+        blocked = [other.getName() for other in macros if other.getName() != sram.getName() and overlap(bbox(other), strip)]
+        if sram.getOrient() not in ("R0", "MY") or edge not in ("east", "west") or blocked:
+            facing.append(sram.getName())
+    report("SRAM orientation", in_spine and not facing,
+           f"{len(srams) - len(facing)} of {len(srams)} in the spine with pins facing free logic area" +
+           (f"; wrong: {facing}" if facing else ""))
+
+    gaps = []
+    for row in (south, north):
+        for west, east in zip(row, row[1:]):
+            gaps.append(um(block, bbox(east).xMin() - bbox(west).xMax()))
+    if south and srams:
+        gaps.append(um(block, spine_low - max(bbox(tile).yMax() for tile in south)) - SPINE_MARGIN)
+    if north and srams:
+        gaps.append(um(block, min(bbox(tile).yMin() for tile in north) - spine_high) - SPINE_MARGIN)
+        gaps.append(um(block, die.yMax() - max(bbox(tile).yMax() for tile in north)))
+    report("channel widths", gaps and max(gaps) <= CHANNEL_LIMIT + GRID_TOLERANCE,
+           f"widest {max(gaps):.2f} um (limit {CHANNEL_LIMIT} um)" if gaps else "no channels found")
+
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "nan"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "nan"))
+    intruders = 0
+    dbu = block.getDbUnitsPerMicron()
+    halos = [odb.Rect(bbox(inst).xMin() - int(halo_x * dbu), bbox(inst).yMin() - int(halo_y * dbu),
+                      bbox(inst).xMax() + int(halo_x * dbu), bbox(inst).yMax() + int(halo_y * dbu))
+             for inst in macros]
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = bbox(inst)
+        if any(overlap(box, halo) for halo in halos):
+            intruders += 1
+    report("macro halos", halo_x <= HALO_LIMIT and halo_y <= HALO_LIMIT and intruders == 0,
+           f"{halo_x} x {halo_y} um (limit {HALO_LIMIT}), {intruders} cells inside a halo")
+
+    sides = {"north": ("req_", "rsp_"), "west": ("s_axi_", "aclk", "aresetn"),
+             "south": ("clk", "rst_n", "test_mode", "scan_")}
+    wrong = []
+    for bterm in block.getBTerms():
+        if not is_signal(bterm):
+            continue
+        name = bterm.getName()
+        want = next((side for side, prefixes in sides.items() if name.startswith(prefixes)), None)
+        if want is None or pin_side(block, bterm) != want:
+            wrong.append(name)
+    clock = block.findBTerm("clk")
+    centre = um(block, (die.xMin() + die.xMax()) / 2)
+    clock_x = um(block, (clock.getBBox().xMin() + clock.getBBox().xMax()) / 2) if clock else float("nan")
+    report("top pin sides", not wrong and abs(clock_x - centre) <= CLOCK_CENTRE_TOLERANCE,
+           f"{len(wrong)} pins off their side {wrong[:5]}, clk {clock_x - centre:+.2f} um from the centre")
+
+    report("top routing layers", settings.get("MAX_ROUTING_LAYER") == "M7",
+           f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (target M7)")
+
+    check_scan(block, TOP_CHAINS, settings.get("SCAN_FIRST_STAGES", ""))
+
+    open_ports = []
+    for index in TILE_PORT_CHAINS:
+        for port, direction in ((f"scan_in[{index}]", "in"), (f"scan_out[{index}]", "out")):
+            bterm = block.findBTerm(port)
+            net = bterm.getNet() if bterm else None
+            reached = False
+            if net is not None and direction == "in":
+                loads, _ = forward(net)
+                reached = any(load.getInst().getMaster().getName() == "mtp_tile" for load in loads)
+            elif net is not None:
+                pending = [net]
+                for _ in range(16):
+                    drivers = [item for current in pending for item in current.getITerms() if item.isOutputSignal()]
+                    if any(driver.getInst().getMaster().getName() == "mtp_tile" for driver in drivers):
+                        reached = True
+                        break
+                    pending = [item.getNet() for driver in drivers for item in driver.getInst().getITerms()
+                               if item.isInputSignal() and item.getNet() is not None]
+            if not reached:
+                open_ports.append(port)
+    report("tile chains at the top ports", not open_ports,
+           f"{2 * len(TILE_PORT_CHAINS) - len(open_ports)} of {2 * len(TILE_PORT_CHAINS)} ports reach a tile" +
+           (f"; open: {open_ports[:4]}" if open_ports else ""))
+
+
+def main():
+    level = os.environ.get("CHECK_LEVEL")
+    if level not in ("mtp_tile", "mtp") or "CHECK_ODB" not in os.environ:
+        print("FAIL setup: set CHECK_LEVEL to mtp_tile or mtp and CHECK_ODB to a database")
+        sys.exit(1)
+    db, block = load()
+    print(f"Checking {level} in {os.environ['CHECK_ODB']}")
+    if level == "mtp_tile":
+        check_tile(block, os.environ)
+    else:
+        check_top(block, os.environ)
+    if failures:
+        print(f"check_floorplan: {len(failures)} failed: {', '.join(failures)}")
+        sys.exit(1)
+    print("check_floorplan: all passed")
+
+
+if __name__ == "__main__":
+    main()

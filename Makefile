@@ -9,7 +9,7 @@ OUT := build/signoff-runs
 # the test command of the README, run by CI: the function checks and the
 # flow side by side, three jobs at a time
 test:
-	$(MAKE) -j 3 ci-function ci-flow
+	$(MAKE) -k -j 3 ci-function ci-flow
 
 ci-function: bench mutants cases-check xcheck
 

@@ -84,6 +84,7 @@
   "spec": "doc/spec.rst",
   "model": "model/mtp_model.py",
   "macros": [
+    "mtp_tile",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x21",

@@ -4,14 +4,14 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 OUT := build/signoff-runs
 
-.PHONY: test ci ci-function ci-flow bench mutants early cases-check xcheck model clean
+.PHONY: test ci-function ci-flow bench mutants mutants-top mutants-tile early cases-check xcheck model clean
 
 # the test command of the README, run by CI: the function checks and the
-# flow side by side, three jobs at a time
+# flow side by side, four jobs at a time
 test:
-	$(MAKE) -k -j 3 ci-function ci-flow
+	$(MAKE) -k -j 4 ci-function ci-flow
 
-ci-function: bench mutants cases-check xcheck
+ci-function: mutants cases-check xcheck
 
 ci-flow: check-floorplan early
 
@@ -21,8 +21,12 @@ bench:
 	$(SIGNOFF) run signoff/mtp_tile.toml -j $(THREADS) --only lock,design,bench --out $(OUT)/mtp_tile.bench
 
 # mutants at both levels, once the bench passes
-mutants: bench
+mutants: mutants-top mutants-tile
+
+mutants-top: bench
 	$(SIGNOFF) run signoff/mtp.toml -j $(THREADS) --only mutants --out $(OUT)/mtp.mutants
+
+mutants-tile: bench
 	$(SIGNOFF) run signoff/mtp_tile.toml -j $(THREADS) --only mutants --out $(OUT)/mtp_tile.mutants
 
 # constraints and taps of each level before routing

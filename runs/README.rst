@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something, newest last. WNS and TNS are setup
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps uncertainty,
+read by ``flow/scripts/timing_report.tcl`` on the database named; hold is at
+the same corner with an ideal clock unless a row says otherwise. Overflow
+and DRC columns stay empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - 9e3c815
+     - mtp_tile
+     - synthesis at MUL_STEP 8, 16, 32
+     -
+     -
+     -
+     -
+     -
+     - 3,474 / 3,682 / 4,125
+     - synthesis-mul-step.rst
+   * - R2
+     - 9e3c815
+     - mtp_tile
+     - global placement, MUL_STEP 16
+     -
+     -
+     -
+     -
+     -
+     - 3,916
+     - tile-place.rst
+   * - R3
+     - 9e3c815
+     - mtp_tile
+     - placement with repair, MUL_STEP 16
+     - +93.4
+     - 0
+     - +6.0
+     -
+     -
+     - 3,917
+     - tile-place.rst
+   * - R4
+     - 0c62de0
+     - mtp
+     - synthesis, tile as a black box
+     -
+     -
+     -
+     -
+     -
+     - 6,442
+     - synthesis-mul-step.rst

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Velvetleaf-MTP arrives as one hard block, ``mtp``, of about 412 x 246 um,
+Velvetleaf-MTP arrives as one hard block, ``mtp``, of 488.64 x 271.35 um,
 which the chip places 64 times. Its network ports are on the north edge, the
 AXI4-Lite ports on the west edge and the clock, reset and test ports on the
 south edge, with ``clk`` at the centre. The ports and registers are specified
@@ -96,7 +96,7 @@ with the netlist, and the test patterns must allow for each chain's parity.
 Tile abstract
 =============
 
-The tile's LEF shows the outline (about 91 x 57 um), the signal pins on M5
+The tile's LEF shows the outline (110.16 x 69.66 um), the signal pins on M5
 along the north edge, and the horizontal M6 straps as supply pins. It
 obstructs M1 to M5 over the whole tile and M6 except for three bands across
 the full width, each centred in one third of the tile's height, which are

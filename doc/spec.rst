@@ -871,17 +871,18 @@ Floorplan
 Tile
 ----
 
-The tile is a rectangle of 1.6:1 at 54% utilization. At the planned 24,000
-cells of about 0.11 um\ :sup:`2` on average, the cells take 2,640 um\ :sup:`2`
-and the core 4,890 um\ :sup:`2`, which is about 88 x 55 um at 1.6:1. A margin
-of 1.08 um (four rows) around the core gives an outline of about 91 x 57 um.
-The flow computes the outline from the synthesized area, counting the growth
-of each flop into its scan version, so these figures move with the first
-synthesis.
+The tile is a rectangle of 1.6:1 at 54% utilization. The plan assumed 24,000
+cells of about 0.11 um\ :sup:`2`, a core of about 88 x 55 um. The flow sizes
+the core from the synthesized area instead, counting the growth of each flop
+into its scan version: 3,549 um\ :sup:`2` of cells and 384 um\ :sup:`2` of
+scan growth for 5,268 flops at 54% give a core of 108.0 x 67.5 um, and the
+margin of 1.08 um (four rows) an outline of 110.16 x 69.66 um. The tile came
+out larger than planned because it has about 26,700 cells, a fifth of them
+flops, rather than 24,000 (runs/synthesis-mul-step.rst).
 
-All ports sit on the north edge (in R0) on M5. The tile has 641 signal ports
-(338 inputs, 303 outputs). At two M5 tracks (0.096 um) per pin they take
-about 62 um of the 88 um edge, so there is room to group them. The operands
+All ports sit on the north edge (in R0) on M5. The tile has 636 signal ports.
+At two M5 tracks per pin they take about 61 um of the 108 um edge, so there
+is room to group them. The operands
 and the clock sit at the middle of the edge, facing the bank logic that
 drives them, with results and status to the west and the network ports to the
 east. The
@@ -891,8 +892,8 @@ registers lie behind it.
 
 The tile routes on M1 to M6 and leaves a third of its M6 tracks to the top,
 as three routing-blocked bands across its full width, each centred in one
-third of the core's height. A 55 um core has about 860 M6 tracks (0.064 um
-pitch), so each band is about 96 tracks or 6.1 um. The tile's abstract shows
+third of the core's height. The 67.5 um core has about 1,050 M6 tracks, and
+each band is 7.6 um, a third of the tracks in all. The tile's abstract shows
 the bands open.
 
 Top
@@ -912,7 +913,7 @@ west to east. Channels between tiles and between the rows and the spine are
      - Height (um)
      - Contents
    * - South tile row
-     - 57
+     - 69.66
      - tiles of groups 4 to 7
    * - Channel
      - 12
@@ -924,16 +925,18 @@ west to east. Channels between tiles and between the rows and the spine are
      - 12
      - wiring between the spine and the north tiles' ports
    * - North tile row
-     - 57
+     - 69.66
      - tiles of groups 0 to 3
    * - North channel
      - 12
      - response buffer and network port registers
 
 The spine's height is set by the bank: 84 um of macro plus a halo of 6 um
-above and below. The die is therefore 57 + 12 + 96 + 12 + 57 + 12 = 246 um
-high. Its width is four tiles and three channels (4 x 91 + 3 x 12 = 400 um)
-plus 6 um at the west and east edges, so about 412 x 246 um.
+above and below. The die is therefore 69.66 + 12 + 96 + 12 + 69.66 + 12 =
+271.35 um high (with the rows on the placement grid). Its width is four tiles
+and three channels (4 x 110.16 + 3 x 12 = 476.64 um) plus 6 um at the west
+and east edges, 488.64 um. The plan's 412 x 246 um assumed the smaller
+tile.
 
 Each tile column has its two banks in the spine below it, with their pins
 facing the logic between them. The scheduler SRAM, the tags and the cache data
@@ -942,11 +945,10 @@ AXI4-Lite slave at its west end. The network ports are on the north edge, the
 AXI4-Lite ports on the west edge and the clock, reset and test ports on the
 south edge, with ``clk`` at its centre.
 
-The top's logic does not set the die. The tiles take 8 x 91 x 57 =
-41,500 um\ :sup:`2` of the 101,400 um\ :sup:`2` die, and the macros with their
-halos about 28,000 um\ :sup:`2`. Even at the 38,000 cells that a yosys
-estimate of the RTL gives for the top alone (about 4,200 um\ :sup:`2`), the
-top's logic fills only a small part of the 31,700 um\ :sup:`2` left.
+The top's logic does not set the die. The tiles take 8 x 110.16 x 69.66 =
+61,400 um\ :sup:`2` of the 132,600 um\ :sup:`2` die, and the macros with
+their halos about 28,000 um\ :sup:`2`. The top's own 43,600 cells of the first
+synthesis (6,400 um\ :sup:`2`) fill a small part of what is left.
 
 The issue register and the response buffer's release register are each one
 broadcast to all eight tiles, with a valid bit per tile. The network bus
@@ -1019,7 +1021,8 @@ cross the SRAMs' M4 supply pins.
 
 The bumps form one array on a 50 um pitch with VDD and VSS alternating in a
 checkerboard. A rail's nearest bumps are therefore 71 um apart on the
-diagonal, and the 412 x 246 um die sits under about 40 bumps, 20 per rail.
+diagonal, and the 488.64 x 271.35 um die sits under 60 bumps (10 x 6), 30 per
+rail.
 Each bump feeds the M9 straps under its pad.
 
 The limit is a static drop of 3% per rail at 1.25 times the virus power. Since
@@ -1160,7 +1163,7 @@ are recorded in runs/.
        to the top
      - runs/
    * - Top
-     - about 412 x 246 um, channels at most 12 um, macro halos at most 6 um,
+     - 488.64 x 271.35 um, channels at most 12 um, macro halos at most 6 um,
        M1 to M7, M8 and M9 for power
      - runs/
    * - Static IR per rail

@@ -22,7 +22,7 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      - Cell area (um2)
      - Record
    * - R1
-     - 9e3c815
+     - 8cd353e
      - mtp_tile
      - synthesis at MUL_STEP 8, 16, 32
      -
@@ -33,7 +33,7 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      - 3,474 / 3,682 / 4,125
      - synthesis-mul-step.rst
    * - R2
-     - 9e3c815
+     - 8cd353e
      - mtp_tile
      - global placement, MUL_STEP 16
      -
@@ -44,9 +44,9 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      - 3,916
      - tile-place.rst
    * - R3
-     - 9e3c815
+     - 0c62de0
      - mtp_tile
-     - placement with repair, MUL_STEP 16
+     - placement with repair, MUL_STEP 8
      - +93.4
      - 0
      - +6.0
@@ -65,3 +65,36 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      -
      - 6,442
      - synthesis-mul-step.rst
+   * - R5
+     - 650864b
+     - mtp
+     - global placement (failed: scan_en)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-place.rst
+   * - R6
+     - 650864b
+     - mtp_tile
+     - placement with repair
+     - +93.1
+     - 0
+     - +9.4
+     -
+     -
+     - 3,913
+     - tile-place.rst
+   * - R7
+     - 650864b
+     - mtp
+     - placement with repair
+     - -13.7
+     - -16.7
+     - +9.7
+     -
+     -
+     - 7,667
+     - top-place.rst

@@ -2,7 +2,7 @@ First synthesis and the multiplier step
 =======================================
 
 Run: ``make tile-synth MUL_STEP=8``, ``16`` and ``32`` on the tile RTL of
-commit 9e3c815 (the step reached synthesis through ``VERILOG_TOP_PARAMS``),
+commit 8cd353e (the step reached synthesis through ``VERILOG_TOP_PARAMS``),
 then ``make top-synth`` at step 8. ORFS synthesis at the slow corner
 (``CORNER = WC``), LVT, RVT and SLVT cells allowed, an empty adder map,
 ``SYNTH_ARGS = -noabc``, ``DFFHQx4`` and the ICG cells kept out of mapping.

@@ -25,7 +25,7 @@ HALO_LIMIT = 6.0
 TOP_CHAINS = {"clk": list(range(32, 40)), "aclk": [40]}
 TILE_PORT_CHAINS = list(range(32))
 CLOCK_CENTRE_TOLERANCE = 2.0
-GRID_TOLERANCE = 0.5
+GRID_TOLERANCE = 0.01
 
 NON_SCAN = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -310,7 +310,7 @@ def check_top(block, settings):
         gaps.append(um(block, spine_low - max(bbox(tile).yMax() for tile in south)) - SPINE_MARGIN)
     if north and srams:
         gaps.append(um(block, min(bbox(tile).yMin() for tile in north) - spine_high) - SPINE_MARGIN)
-        gaps.append(um(block, die.yMax() - max(bbox(tile).yMax() for tile in north)))
+        gaps.append(um(block, block.getCoreArea().yMax() - max(bbox(tile).yMax() for tile in north)))
     report("channel widths", gaps and max(gaps) <= CHANNEL_LIMIT + GRID_TOLERANCE,
            f"widest {max(gaps):.2f} um (limit {CHANNEL_LIMIT} um)" if gaps else "no channels found")
 

@@ -79,10 +79,15 @@ if {$open_supplies > 10} {
 # checked then.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The top has no supply pins: its bumps feed the M9 straps.
 set grid_options [expr {$::env(CHECK_LEGAL) ? {} : {-floorplanning}}]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
-  if {[catch {check_power_grid -net [$net getName] {*}$grid_options} message]} {
+  set net_options $grid_options
+  if {![llength [$net getBTerms]]} {
+    lappend net_options -dont_require_terminals
+  }
+  if {[catch {check_power_grid -net [$net getName] {*}$net_options} message]} {
     lappend failures "check_power_grid [$net getName]: $message"
   }
 }

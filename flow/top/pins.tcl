@@ -21,7 +21,7 @@ set axi_write [pin_row::ports {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wv
 set axi_clock [pin_row::ports {aclk aresetn}]
 set axi_read [pin_row::ports {s_axi_arvalid s_axi_arready s_axi_araddr s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}]
 set names [concat $axi_read {"" ""} $axi_clock {"" ""} $axi_write]
-pin_row::place $names west M4 $plan(spine_y) [expr {$plan(spine_y) + $top_plan::spine}]
+pin_row::place $names west M4 $plan(spine_y) [expr {$plan(spine_y) + $plan(spine_height)}]
 lappend placed {*}$axi_write {*}$axi_clock {*}$axi_read
 
 # Clock, reset and test ports in the three channels of the south row

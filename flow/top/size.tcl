@@ -9,9 +9,10 @@ if {$tile eq "NULL"} {
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 array set plan [top_plan::derive [expr {[$tile getWidth] / double($dbu)}] [expr {[$tile getHeight] / double($dbu)}]]
 
-# The tile rows reach the die edges, so the core is the whole die.
+set margin $top_plan::margin
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $plan(die_width) $plan(die_height)]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$plan(die_width) - $margin}] [expr {$plan(die_height) - $margin}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 puts [format "Top size: die %.2f x %.2f um from tiles of %.2f x %.2f um" \
   $plan(die_width) $plan(die_height) $plan(tile_width) $plan(tile_height)]

@@ -1,0 +1,80 @@
+Bench, coverage and mutants
+===========================
+
+Runs of ``signoff run`` with ``--only lock,design,bench``, ``coverage`` and
+``mutants`` on both levels, and the CI run of a clean clone (``.ci/run`` at
+commit 79fcfd7, 23 minutes 41 seconds on this machine, every check passed).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``bench_issue_rate`` (sustain)
+     - 1.000
+     - 79fcfd7, CI
+   * - irregular issue rate, longest gap between a stream's stores
+     - 1.000, 112 cycles (bound 1,500)
+     - 79fcfd7, CI
+   * - virus: cycles, issue rate, multiplier duty, port duty
+     - 23,554; 1.000; 0.977; 1.000 requests and 1.000 responses a cycle
+     - 79fcfd7, CI
+   * - burst: responses a cycle to one group
+     - 0.645
+     - 79fcfd7, CI
+   * - coverage of lines and branches
+     - both above 90% (3 of 3 items)
+     - 0c62de0
+   * - mutants, mtp
+     - 26 of 30, 20 of 20 in control logic
+     - 79fcfd7, CI
+   * - mutants, mtp_tile
+     - 27 of 30, 15 of 20 in control logic
+     - 79fcfd7, CI
+
+The RTL read by Yosys
+---------------------
+
+The first mutants run (commit 0c62de0) stopped before drawing a mutant,
+because with no mutant on, five runs failed on the RTL as Yosys reads it::
+
+    error run: with no mutant on, run test=virus of mtp_tb does not pass on the
+    RTL as Yosys reads it: BENCH FAIL virus: streams 32..63 running 0x00000000
+    at the end of the counting window
+
+Every failing run used streams 32 and up. The cause was the left-hand
+variable part-select ``run_set[quarter * 32 +: 32]`` in
+``mtp_sched_command``: Yosys writes it back out as a 128-bit select of the
+32-bit word at a negative offset, legal by the standard (the bits outside
+read as x and are masked), which Verilator reads at offset zero, so every
+RUN_SET write landed on streams 0 to 31. A shift gives the same function in
+every reading (commit e1fa0de), and the bench now reads RUN_SET back after
+each write.
+
+Surviving mutants
+-----------------
+
+Each survivor needs a better test; none has been removed by changing the
+design. Judged by reading the RTL, not yet by a test:
+
+* ``mtp_tile_tracker.sv:348``, retry data bit 35 stuck at 0 (mtp): no case
+  retries a synchronizing store whose data has bit 35 set in every group.
+* ``mtp_tile_tracker.sv:245``, ``wait_done && head_match[e]`` stuck at 0
+  (mtp): the completion of a waiting reference by its own stream's response
+  at the FIFO head is not reached in every group.
+* ``mtp_pkg.sv:98``, bit 2 of the opcode inverted in ``op >= OP_LD`` (mtp):
+  no opcode crosses 0x30 when bit 2 flips, so we take it as equivalent.
+* ``mtp_sram_sched.sv:13``, the scheduler SRAM's write clock inverted (mtp):
+  the write data and address are held over the whole cycle, so a zero-delay
+  simulation cannot tell the edges apart; a timing check, not a bench, sees it.
+* ``mtp_tile_tracker.sv:286`` and ``:291``, ``:324``, ``:217``,
+  ``mtp_tile_mul.sv:120`` and ``mtp_pkg.sv:115`` (mtp_tile draw): slot and
+  sync bookkeeping, the retry pointer's mask, the held-back test, the
+  multiplier's clock enable and one opcode bound; not analysed yet.
+
+Not run: gate-level simulation (needs the final netlists), coverage in CI
+(from RTL freeze on).

@@ -1,0 +1,79 @@
+Top placement
+=============
+
+Runs R5 and R7 of ``mtp``: ``make top-place``, 8 threads, with the tile's
+abstract from R6 (LEF and a Liberty view written at SS from the placed tile,
+ideal clock, an early estimate). Timing is read as for the tile
+(``flow/scripts/timing_report.tcl``: SS libraries, 5% derates, 40/10 ps
+uncertainty, placement parasitics, ideal clocks).
+
+Floorplan
+---------
+
+``flow/top/plan.tcl`` derives the die from the tile's outline and the bands
+of the specification: 4 x 110.16 um of tiles, three 12 um channels and 6 um
+at each edge give 488.64 um; the rows 69.66 + 12 + 96 + 12 + 69.66 + 12 um
+give 271.35 um. The north row is mirrored (MX) so that every port edge faces
+the spine. ``flow/top/macros.tcl`` finds the 15 macros by name and puts each
+tile column's two banks under it, pins facing the logic between them, and
+the scheduler SRAM, the tags and the cache data at the centre of the spine,
+with 6 um halos. The bump array is 10 x 6 on 50 um, 30 bumps a rail.
+
+Failures on the way (R5)
+------------------------
+
+* Timing-driven global placement stopped while rebuffering ``scan_en``,
+  which has 11,794 loads::
+
+      [CRITICAL RSZ-2008] buffering pin input301/Y: wire step options empty
+
+  ``scan_en`` is now ``dont_touch`` during global placement
+  (``flow/top/place_start.tcl``) and released after it.
+* ``repair_design`` then strung ``scan_en`` into a chain of about 60 slew
+  buffers, and ``repair_timing`` started at WNS -2,689.7 ps with all
+  11,651 endpoints failing. ``flow/scripts/scan_enable_tree.tcl`` now builds
+  the ``scan_en`` tree by recursive bisection after stitching (three levels,
+  24 loads a leaf buffer).
+* ``check_power_grid`` failed (PSM-0069) on 39 cells of row 0, whose rail lay
+  on the die edge because the core was the whole die. The core now sits
+  1.08 um inside the die.
+
+Results (R7)
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS / TNS at SS
+     - -13.7 ps / -16.7 ps, 3 endpoints
+   * - worst path
+     - ``scan_en`` port through its tree to ``g_tile[2].u_tile/scan_en``
+   * - worst register to register
+     - +58.1 ps, ``u_req_arbiter.g_tile_buffer[4].entry_valid[0]`` to
+       ``u_req_arbiter.req_addr[3]``, 17 cells
+   * - worst ``aclk`` path
+     - +35.9 ps
+   * - hold WNS, ideal clocks
+     - +9.7 ps
+   * - placed cells / scan flops (top's own)
+     - 47,014 / 11,594
+   * - cell area, utilization (cells and macros over the core)
+     - 7,666.7 um2, 63.3%
+   * - SLVT share
+     - 6.8%
+   * - scan chains
+     - 8 on ``clk`` (1,438 or 1,439 flops), 1 on ``aclk`` (87)
+
+The three failing endpoints are the ``scan_en`` pins of the tiles. The flow
+leaves ``scan_en`` free so that shift paths get hold repair; at sign-off it is
+0 by case analysis in the functional mode and times at 10 ns in shift, so
+this miss is the flow's view only. The target of this stage, WNS no worse
+than -62 ps, is met. ``flow_checks.tcl`` and ``scripts/check_floorplan.py``
+passed, except that the widest channel was 12.19 um because band heights were
+rounded up to whole rows; ``flow/top/plan.tcl`` now rounds them down
+(11.88 um), which the next run checks.
+
+Not checked here: the tile's timing inside the top (the abstract is a
+placement-stage estimate), clock trees, routing, IR drop.

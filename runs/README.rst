@@ -98,3 +98,14 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      -
      - 7,667
      - top-place.rst
+   * - R8
+     - dae74db
+     - mtp
+     - placement with repair, channels rounded down
+     - -22.2
+     - -71.7
+     - +9.6
+     -
+     -
+     - 7,657
+     - top-place.rst

@@ -75,5 +75,17 @@ passed, except that the widest channel was 12.19 um because band heights were
 rounded up to whole rows; ``flow/top/plan.tcl`` now rounds them down
 (11.88 um), which the next run checks.
 
+R8 (commit dae74db) repeats R7 with the band heights rounded down. All
+channels are now 11.96 um or less, and ``scripts/check_floorplan.py`` passed
+every item (tile rows and orientation, 15 SRAMs in the spine, halos, pin
+sides with ``clk`` 0.04 um from the centre, M7 as the top routing layer, nine
+chains in one domain each, no chain ending on a synchronizer's first stage,
+64 tile chain ports reaching the top's ports). Setup WNS is -22.2 ps, TNS
+-71.7 ps and hold +9.6 ps, on 46,985 cells (7,656.8 um2, 63.4%, SLVT 6.8%).
+The worst path now runs from ``rst_n`` through the ``test_mode`` reset
+bypass into ``u_rsp_buffer.tile_rsp_valid[5]`` under its one-period
+``set_max_delay``; with ``test_mode`` at 0 in the functional mode at
+sign-off this path does not exist, and in shift it has 10 ns.
+
 Not checked here: the tile's timing inside the top (the abstract is a
 placement-stage estimate), clock trees, routing, IR drop.

@@ -65,6 +65,7 @@ class Case:
         self.volatile = set()
         self.rate_streams = {}
         self.extra_configs = []
+        self.instruction_counts = {}
 
     def start(self, stream, pc, in_flight=ALU_IN_FLIGHT):
         self.starts[stream] = pc
@@ -378,7 +379,211 @@ def build_sync():
     p.addi(3, ZERO, 0x777)
     p.stef(3, ZERO, word_x * 8, wait=True)
     p.stop()
+
+    build_sync_retried_stores(case)
+    build_sync_plain_after_wait(case)
+    build_sync_races(case)
     return case
+
+
+# Streams 32 to 47: in every group a producer whose synchronizing stores all
+# fail at first and succeed on a retry. Each group's four values are v, ~v, w
+# and ~w, so every data bit goes through the retry register as 0 and as 1.
+SYNC_RETRY_PRODUCERS = tuple(range(32, 40))
+SYNC_RETRY_CONSUMERS = tuple(range(40, 48))
+SYNC_RETRY_VALUES = 4
+SYNC_RETRY_MAILBOX = GLOBALS + 0x40
+
+
+def build_sync_retried_stores(case):
+    p = case.p
+    mask = (1 << 64) - 1
+    for g, (producer, consumer) in enumerate(zip(SYNC_RETRY_PRODUCERS, SYNC_RETRY_CONSUMERS)):
+        mailbox = SYNC_RETRY_MAILBOX + g
+        v = case.rng.getrandbits(64)
+        w = case.rng.getrandbits(64)
+        for k, value in enumerate((v, ~v & mask, w, ~w & mask)):
+            p.word(block(producer) + k, value)
+        p.word(mailbox, case.rng.getrandbits(64))
+        case.results.add(mailbox)
+        case.stub(producer, "retried_store_wait" if g % 2 else "retried_store", params=(mailbox * 8,))
+        case.stub(consumer, "slow_taker", params=(mailbox * 8,))
+        for k in range(SYNC_RETRY_VALUES):
+            case.result(consumer, k)
+
+    # the mailbox starts full, so every STEF fails until the taker has emptied it
+    for name, wait in (("retried_store", False), ("retried_store_wait", True)):
+        enter(p, name, params=(5,))
+        for k in range(SYNC_RETRY_VALUES):
+            p.ld(10 + k, BASE, 8 * k)
+        p.drain()
+        for k in range(SYNC_RETRY_VALUES):
+            p.stef(10 + k, 5, 0, wait=wait)
+        p.drain()
+        p.stop()
+
+    enter(p, "slow_taker", params=(5,))
+    for k in range(SYNC_RETRY_VALUES):
+        delay(p, 6, 8, f"slow_taker_delay{k}")
+        p.ldfe(2, 5, 0, wait=True)
+        p.st(2, BASE, (RESULT + k) * 8, wait=True)
+    p.stop()
+
+
+# Streams 48 to 55, one per group, run alone after the rest of the case. A
+# waiting load completes on its own stream's last response, and then every
+# round sends a load without wait whose response the testbench sweeps across
+# a multiply and the add that reads its product. A completion sent again for
+# the old wait would let the add be picked before the product is written.
+SYNC_PLAIN_STREAMS = tuple(range(48, 56))
+SYNC_PLAIN_ROUNDS = 14
+
+
+def build_sync_plain_after_wait(case):
+    p = case.p
+    for stream in SYNC_PLAIN_STREAMS:
+        case.stub(stream, "plain_after_wait")
+        case.random_words(block(stream), 3 + SYNC_PLAIN_ROUNDS)
+        case.result(stream, 0)
+        case.result(stream, 1)
+
+    enter(p, "plain_after_wait")
+    p.ld(5, BASE, 0)
+    p.ld(4, BASE, 8)
+    p.ld(2, BASE, 16, wait=True)
+    p.ori(5, 5, 1)
+    p.addi(10, ZERO, SYNC_PLAIN_ROUNDS)
+    p.addi(11, BASE, 24)
+    p.label("plain_after_wait_loop")
+    p.ld(3, 11, 0)
+    p.mul(4, 4, 5)
+    p.add(4, 4, 2)
+    p.drain()
+    p.xor(2, 2, 3)
+    p.addi(11, 11, 8)
+    p.addi(10, 10, -1)
+    p.bne(10, ZERO, "plain_after_wait_loop")
+    p.st(4, BASE, RESULT * 8, wait=True)
+    p.st(2, BASE, RESULT * 8 + 8, wait=True)
+    p.stop()
+
+
+# Streams 56 to 60 also run only after the rest of the case has stopped. The
+# testbench starts them one race at a time and sets their response latencies.
+# The first round of each sweep warms the cache.
+SYNC_FAIL_STREAMS = (56, 57)
+SYNC_PAIR_STREAM = 58
+SYNC_DRAIN_STREAM = 59
+SYNC_WAIT_STREAM = 60
+SYNC_FAIL_LOOP = 16
+SYNC_PAIR_ROUNDS = 12
+SYNC_DRAIN_ROUNDS = 12
+SYNC_WAIT_ROUNDS = 32
+SYNC_FAIL_WORD = GLOBALS + 0x60
+SYNC_PAIR_WORDS = (GLOBALS + 0x61, GLOBALS + 0x62)
+SYNC_PAIR_COUNT = PARAM + 7
+
+
+def build_sync_races(case):
+    p = case.p
+
+    # a failed LDFE stops its stream, so the stream's own later store to the word waits
+    owner, filler = SYNC_FAIL_STREAMS
+    p.empty(SYNC_FAIL_WORD)
+    case.results.add(SYNC_FAIL_WORD)
+    case.stub(owner, "fail_owner", params=(SYNC_FAIL_WORD * 8, case.rng.getrandbits(64)))
+    case.stub(filler, "fail_filler", params=(SYNC_FAIL_WORD * 8, case.rng.getrandbits(64)))
+    case.result(owner)
+    for k in range(SYNC_FAIL_LOOP):
+        case.results.add(block(owner) + 64 + k)
+
+    enter(p, "fail_owner", params=(5, 6))
+    p.ldfe(2, 5, 0)
+    p.addi(3, ZERO, 0)
+    p.addi(4, ZERO, SYNC_FAIL_LOOP)
+    p.addi(9, BASE, 64 * 8)
+    p.label("fail_owner_loop")
+    p.addi(3, 3, 1)
+    p.st(3, 9, 0)
+    p.addi(9, 9, 8)
+    p.bne(3, 4, "fail_owner_loop")
+    p.st(6, 5, 0)
+    p.drain()
+    p.st(2, BASE, RESULT * 8, wait=True)
+    p.stop()
+
+    enter(p, "fail_filler", params=(5, 6))
+    delay(p, 2, 10, "fail_filler_delay")
+    p.st(6, 5, 0, wait=True)
+    p.stop()
+
+    # LDFE without wait, then LDFE with wait two instructions later, whose execute
+    # cycle the first one's response is swept across; plain stores fill both words again
+    first, second = SYNC_PAIR_WORDS
+    p.word(first, case.rng.getrandbits(64))
+    p.word(second, case.rng.getrandbits(64))
+    case.results.update(SYNC_PAIR_WORDS)
+    case.stub(SYNC_PAIR_STREAM, "pair", params=(first * 8, second * 8))
+    case.result(SYNC_PAIR_STREAM)
+    case.instruction_counts[block(SYNC_PAIR_STREAM) + SYNC_PAIR_COUNT] = SYNC_PAIR_STREAM
+
+    enter(p, "pair", params=(5, 6))
+    p.addi(4, ZERO, 0)
+    p.addi(10, ZERO, SYNC_PAIR_ROUNDS)
+    p.label("pair_loop")
+    p.ldfe(2, 5, 0)
+    p.slli(4, 4, 1)
+    p.ldfe(3, 6, 0, wait=True)
+    p.xor(4, 4, 2)
+    p.add(4, 4, 3)
+    p.xori(2, 2, 0x1D)
+    p.addi(3, 3, 0x3B)
+    p.st(2, 5, 0)
+    p.st(3, 6, 0, wait=True)
+    p.addi(10, 10, -1)
+    p.bne(10, ZERO, "pair_loop")
+    p.st(4, BASE, RESULT * 8, wait=True)
+    p.stop()
+
+    # a store's response swept across the cycle of a DRAIN, and of a waiting load
+    case.stub(SYNC_DRAIN_STREAM, "store_drain")
+    for k in range(SYNC_DRAIN_ROUNDS):
+        case.results.add(block(SYNC_DRAIN_STREAM) + 64 + k)
+
+    enter(p, "store_drain")
+    p.addi(2, ZERO, 0)
+    p.addi(3, ZERO, SYNC_DRAIN_ROUNDS)
+    p.addi(9, BASE, 64 * 8)
+    p.label("store_drain_loop")
+    p.addi(2, 2, 1)
+    p.st(2, 9, 0)
+    p.addi(9, 9, 8)
+    p.drain()
+    p.bne(2, 3, "store_drain_loop")
+    p.stop()
+
+    case.stub(SYNC_WAIT_STREAM, "store_wait")
+    case.random_words(block(SYNC_WAIT_STREAM), SYNC_WAIT_ROUNDS)
+    case.result(SYNC_WAIT_STREAM)
+    for k in range(SYNC_WAIT_ROUNDS):
+        case.results.add(block(SYNC_WAIT_STREAM) + 64 + k)
+
+    enter(p, "store_wait")
+    p.addi(2, ZERO, 0)
+    p.addi(3, ZERO, SYNC_WAIT_ROUNDS)
+    p.addi(4, ZERO, 0)
+    p.addi(9, BASE, 64 * 8)
+    p.add(11, BASE, ZERO)
+    p.label("store_wait_loop")
+    p.addi(2, 2, 1)
+    p.st(2, 9, 0)
+    p.addi(9, 9, 8)
+    p.ld(5, 11, 0, wait=True)
+    p.xor(4, 4, 5)
+    p.addi(11, 11, 8)
+    p.bne(2, 3, "store_wait_loop")
+    p.st(4, BASE, RESULT * 8, wait=True)
+    p.stop()
 
 
 # cache
@@ -869,6 +1074,13 @@ def evaluate(case):
 
     changed = {index for index in range(mtp_model.WORDS) if first.memory[index] != memory.get(index, 0)}
     check = (changed | case.results) - case.volatile
+
+    # words the program never reads that tell the testbench how many instructions streams retire
+    for index, stream in case.instruction_counts.items():
+        counts = {result.retired[stream] for _, result in runs}
+        if len(counts) != 1 or index in memory or index in check:
+            raise SystemExit(f"{case.name}: stream {stream} has no fixed instruction count for word {index:#x}")
+        memory[index] = counts.pop()
     return words, memory, first, runs, check
 
 

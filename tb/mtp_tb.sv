@@ -426,18 +426,22 @@ module mtp_tb;
     stopped_seen = stopped;
   endtask
 
-  task automatic wait_stopped(input longint limit);
+  task automatic wait_streams_stopped(input logic [127:0] mask, input longint limit);
     logic [127:0] stopped;
     longint start;
     start = cycle;
     forever begin
       poll_stopped(stopped);
-      if ((stopped & start_mask) == start_mask) return;
+      if ((stopped & mask) == mask) return;
       if (cycle - start > limit) begin
-        fail($sformatf("streams not stopped after %0d cycles: running %032x of %032x", limit, start_mask & ~stopped, start_mask));
+        fail($sformatf("streams not stopped after %0d cycles: running %032x of %032x", limit, mask & ~stopped, mask));
       end
       clocks(64);
     end
+  endtask
+
+  task automatic wait_stopped(input longint limit);
+    wait_streams_stopped(start_mask, limit);
   endtask
 
   task automatic wait_network_idle(input longint limit = 20000);
@@ -688,14 +692,293 @@ module mtp_tb;
     check_memory();
   endtask
 
+  // sync: streams 48 to 60 run one race at a time after the rest of the case has stopped
+  localparam int PLAIN_FIRST = 48;
+  localparam int PLAIN_ROUNDS = 14;
+  localparam int FAIL_OWNER = 56;
+  localparam int FAIL_FILLER = 57;
+  localparam int PAIR_STREAM = 58;
+  localparam int DRAIN_STREAM = 59;
+  localparam int WAIT_STREAM = 60;
+  localparam int PAIR_ROUNDS = 12;
+  localparam int DRAIN_ROUNDS = 12;
+  localparam int WAIT_ROUNDS = 32;
+  localparam int PAIR_COUNT_WORD = 'h8000 + 256 * PAIR_STREAM + 247;
+  localparam logic [7:0] NET_LD = 8'h30;
+  localparam logic [7:0] NET_ST = 8'h31;
+  localparam logic [7:0] NET_LDFE = 8'h32;
+
+  // A stream that is picked as soon as it is ready runs one instruction every
+  // REPICK cycles. A reference whose response is taken RACE_SPAN cycles after
+  // its request then retires at the tile's FIFO head in the cycle that the
+  // stream's instruction two places later executes. Both are the design's own
+  // timing, taken from the RTL.
+  localparam int REPICK = 10;
+  localparam int RACE_SPAN = 11;
+
+  // picks and request slots a stream may still have under way when its failed LDFE reaches the tile
+  localparam int RETRY_GRACE = 32;
+
+  // a race offset is the retirement cycle less the execute cycle of the next instruction
+  function automatic int race_offset(longint request_edge, longint response_edge);
+    return int'(response_edge - request_edge) - RACE_SPAN;
+  endfunction
+
+  task automatic start_race(input logic [127:0] mask);
+    u_memory.watch_events.delete();
+    for (int s = 0; s < 128; s++) u_memory.watched[s] = mask[s];
+    start_streams(mask);
+  endtask
+
+  task automatic finish_race(input logic [127:0] mask);
+    wait_streams_stopped(mask, 20000);
+    wait_network_idle();
+    for (int s = 0; s < 128; s++) u_memory.watched[s] = 0;
+  endtask
+
+  // Planned latencies of one op of a stream, for the first of every per_round
+  // requests. The first round fills the cache and gets latency 0, so that it
+  // cannot race. The later ones step through the offsets from first_offset up.
+  task automatic plan_sweep(input int stream, input logic [7:0] op, input int rounds, input int first_offset,
+                            input int per_round = 1);
+    u_memory.plan_op[stream] = op;
+    u_memory.latency_plan[stream].delete();
+    for (int k = 0; k < rounds; k++) begin
+      for (int n = 0; n < per_round; n++) begin
+        if (n == 0) begin
+          u_memory.latency_plan[stream].push_back(k == 0 ? 0 : RACE_SPAN - 1 + first_offset + k - 1);
+        end else begin
+          u_memory.latency_plan[stream].push_back(-1);
+        end
+      end
+    end
+  endtask
+
+  // every offset from -3 to 3 must have been met
+  function automatic void require_offsets(string what, string from, bit seen [-3:3]);
+    for (int d = -3; d <= 3; d++) begin
+      if (!seen[d]) fail($sformatf("%s: no round retired %0d cycles from %s", what, d, from));
+    end
+  endfunction
+
+  // A failed LDFE stops its stream until the retry succeeds: no other request
+  // of the stream may leave, and STREAM_STATUS shows the retry wait.
+  task automatic sync_fail_race();
+    logic [31:0] status;
+    longint read_from;
+    longint read_to;
+    longint opened;
+    longint closed;
+    int retries;
+    reg_write(REG_SELECT, FAIL_OWNER);
+    start_race((128'(1) << FAIL_OWNER) | (128'(1) << FAIL_FILLER));
+    begin
+      longint start;
+      start = cycle;
+      while (u_memory.sync_state[FAIL_OWNER] != 2) begin
+        if (cycle - start > 5000) fail($sformatf("LDFE of stream %0d did not fail within 5000 cycles", FAIL_OWNER));
+        clocks(1);
+      end
+    end
+    clocks(RETRY_GRACE);
+    read_from = cycle;
+    reg_read(REG_STREAM_STATUS, status);
+    read_to = cycle;
+    finish_race((128'(1) << FAIL_OWNER) | (128'(1) << FAIL_FILLER));
+
+    opened = -1;
+    closed = -1;
+    retries = 0;
+    for (int i = 0; i < u_memory.watch_events.size(); i++) begin
+      if (u_memory.watch_events[i].stream == 7'(FAIL_OWNER) && u_memory.watch_events[i].op == NET_LDFE) begin
+        if (u_memory.watch_events[i].response && u_memory.watch_events[i].fail && opened < 0) opened = u_memory.watch_events[i].at;
+        if (u_memory.watch_events[i].response && !u_memory.watch_events[i].fail && closed < 0) closed = u_memory.watch_events[i].at;
+        if (!u_memory.watch_events[i].response && u_memory.watch_events[i].retry) retries++;
+      end
+    end
+    for (int i = 0; i < u_memory.watch_events.size(); i++) begin
+      if (u_memory.watch_events[i].stream == 7'(FAIL_OWNER) && !u_memory.watch_events[i].response && !u_memory.watch_events[i].retry
+          && u_memory.watch_events[i].at > opened + RETRY_GRACE && u_memory.watch_events[i].at < closed) begin
+        fail($sformatf("stream %0d sent op 0x%02x at cycle %0d while its failed LDFE (cycle %0d) waited for a retry",
+                       FAIL_OWNER, u_memory.watch_events[i].op, u_memory.watch_events[i].at, opened));
+      end
+    end
+    if (read_to >= closed) fail($sformatf("LDFE of stream %0d succeeded before STREAM_STATUS was read", FAIL_OWNER));
+    if (!status[3]) fail($sformatf("STREAM_STATUS of stream %0d reads 0x%02x while its LDFE waits for a retry", FAIL_OWNER, status));
+    $display("sync: stream %0d waited %0d cycles on its failed LDFE (%0d retries), STREAM_STATUS 0x%02x at cycle %0d",
+             FAIL_OWNER, closed - opened, retries, status, read_from);
+  endtask
+
+  // LDFE without wait, then LDFE with wait: the second is held back exactly
+  // when the first retires after the second's execute cycle, and goes out once
+  task automatic sync_pair_race();
+    longint first_request;
+    longint first_response;
+    int requests;
+    int round;
+    int held;
+    int offset;
+    bit seen [-3:3];
+    logic [63:0] instructions;
+    for (int d = -3; d <= 3; d++) seen[d] = 0;
+    plan_sweep(PAIR_STREAM, NET_LDFE, PAIR_ROUNDS, -5, 2);
+    perf_control(0, 1'b1);
+    start_race(128'(1) << PAIR_STREAM);
+    finish_race(128'(1) << PAIR_STREAM);
+    perf_control(1, 1'b0);
+    read_counters();
+
+    requests = 0;
+    held = 0;
+    first_request = -1;
+    first_response = -1;
+    for (int i = 0; i < u_memory.watch_events.size(); i++) begin
+      if (u_memory.watch_events[i].op != NET_LDFE || u_memory.watch_events[i].retry) continue;
+      if (u_memory.watch_events[i].response) begin
+        if (requests % 2 == 1) first_response = u_memory.watch_events[i].at;
+      end else begin
+        round = requests / 2;
+        if (requests % 2 == 0) begin
+          first_request = u_memory.watch_events[i].at;
+        end else if (round > 0) begin
+          bit was_held;
+          offset = race_offset(first_request, first_response);
+          was_held = u_memory.watch_events[i].at != first_request + 2 * REPICK;
+          if (was_held != (offset > 0)) begin
+            fail($sformatf("round %0d: the second LDFE went out %0d cycles after the first (%0d unless held) with the first retiring %0d cycles after its execute",
+                           round, u_memory.watch_events[i].at - first_request, 2 * REPICK, offset));
+          end
+          if (offset >= -3 && offset <= 3) seen[offset] = 1;
+          held += int'(was_held);
+        end
+        requests++;
+      end
+    end
+    require_offsets("LDFE pair", "the second one's execute", seen);
+    if (requests != 2 * PAIR_ROUNDS) fail($sformatf("stream %0d sent %0d LDFE requests, %0d expected", PAIR_STREAM, requests, 2 * PAIR_ROUNDS));
+    instructions = u_memory.words[PAIR_COUNT_WORD];
+    if (64'(counter_issued) != instructions + 64'(held)) begin
+      fail($sformatf("ISSUED reads %0d for %0d instructions and %0d held picks", counter_issued, instructions, held));
+    end
+    $display("sync: LDFE pair swept over %0d rounds, %0d second LDFEs held back, ISSUED %0d", PAIR_ROUNDS - 1, held, counter_issued);
+  endtask
+
+  // A store's response around the execute cycle of a DRAIN or a waiting load
+  // two instructions later. The DRAIN completes at once when the store has
+  // retired by then, else in the cycle after it retires, which moves the
+  // stream's next store by as much.
+  task automatic sync_store_race(input int stream, input int rounds, input bit drain);
+    longint store_request [$];
+    longint store_response [$];
+    longint load_request [$];
+    longint load_response [$];
+    string what;
+    int offset;
+    int shortest;
+    int stores;
+    int swept;
+    bit seen [-3:3];
+    bit beside [-3:3];
+    for (int d = -3; d <= 3; d++) begin
+      seen[d] = 0;
+      beside[d] = d == 0;
+    end
+    what = drain ? "store then DRAIN" : "store then waiting load";
+    plan_sweep(stream, NET_ST, rounds, -5);
+    start_race(128'(1) << stream);
+    finish_race(128'(1) << stream);
+
+    for (int i = 0; i < u_memory.watch_events.size(); i++) begin
+      if (u_memory.watch_events[i].op == NET_ST) begin
+        if (u_memory.watch_events[i].response) store_response.push_back(u_memory.watch_events[i].at);
+        else store_request.push_back(u_memory.watch_events[i].at);
+      end else if (u_memory.watch_events[i].op == NET_LD) begin
+        if (u_memory.watch_events[i].response) load_response.push_back(u_memory.watch_events[i].at);
+        else load_request.push_back(u_memory.watch_events[i].at);
+      end
+    end
+
+    // the waiting-load program ends with one more store
+    swept = store_response.size() - (drain ? 0 : 1);
+    if (!drain && load_response.size() < swept) swept = load_response.size();
+    if (swept < 3) fail($sformatf("stream %0d sent %0d stores in %0d rounds", stream, store_request.size(), rounds));
+    shortest = int'(store_request[2] - store_request[1]);
+    for (int k = 1; k < swept - 1; k++) begin
+      if (store_request[k + 1] - store_request[k] < shortest) shortest = int'(store_request[k + 1] - store_request[k]);
+    end
+    for (int k = 1; k < swept; k++) begin
+      offset = race_offset(store_request[k], store_response[k]);
+      if (offset >= -3 && offset <= 3) seen[offset] = 1;
+      if (drain && k < swept - 1 && store_request[k + 1] - store_request[k] != longint'(shortest + (offset > 0 ? offset : 0))) begin
+        fail($sformatf("round %0d: store retiring %0d cycles from the DRAIN's execute, next store %0d cycles later, at once %0d",
+                       k, offset, store_request[k + 1] - store_request[k], shortest));
+      end
+      if (!drain && store_response[k] - load_response[k] >= -3 && store_response[k] - load_response[k] <= 3) begin
+        beside[store_response[k] - load_response[k]] = 1;
+      end
+    end
+    require_offsets(what, drain ? "the DRAIN's execute" : "the load's execute", seen);
+    if (!drain) require_offsets(what, "the load's own response", beside);
+    stores = drain ? rounds : rounds + 1;
+    if (store_request.size() != stores || load_request.size() != (drain ? 0 : rounds)) begin
+      fail($sformatf("stream %0d sent %0d stores and %0d loads in %0d rounds", stream, store_request.size(), load_request.size(), rounds));
+    end
+    $display("sync: %s swept over %0d rounds", what, rounds - 1);
+  endtask
+
+  // In every group a waiting load completes on its own stream's response, and
+  // each later round's load without wait retires from 0 to 12 cycles after a
+  // multiply executes, before the add that reads its product. Only the memory
+  // compare judges.
+  task automatic sync_plain_race(input int stream);
+    u_memory.plan_op[stream] = NET_LD;
+    u_memory.latency_plan[stream].delete();
+    for (int n = 0; n < 3; n++) u_memory.latency_plan[stream].push_back(-1);
+    for (int k = 0; k < PLAIN_ROUNDS; k++) u_memory.latency_plan[stream].push_back(k == 0 ? 0 : k - 1);
+    start_race(128'(1) << stream);
+    finish_race(128'(1) << stream);
+  endtask
+
   task automatic run_sync();
+    logic [127:0] races;
+    races = '0;
+    for (int s = PLAIN_FIRST; s <= WAIT_STREAM; s++) races[s] = 1'b1;
     load_case("sync");
+    if ((start_mask & races) != races) fail($sformatf("the sync case must start streams %0d to %0d", PLAIN_FIRST, WAIT_STREAM));
     u_memory.latency_min = 10;
     u_memory.latency_max = 120;
     u_memory.ready_percent = 90;
-    run_counted_program(40000);
+    write_pcs();
+    perf_control(0, 1'b1);
+    start_streams(start_mask & ~races);
+    wait_streams_stopped(start_mask & ~races, 40000);
+    wait_network_idle();
+    perf_control(1, 1'b0);
+    read_counters();
+    check_fill_count();
+    if (counter_issued == 0) fail("ISSUED reads 0 after a whole program");
     if (u_memory.failed_responses == 0) fail("no synchronizing reference failed, so no retry was exercised");
     $display("sync: %0d failed synchronizing responses retried", u_memory.failed_responses);
+
+    // every data bit of every group's retry register, as 0 and as 1
+    for (int g = 0; g < 8; g++) begin
+      if (~u_memory.retried_store_ones[g] != '0 || ~u_memory.retried_store_zeros[g] != '0) begin
+        fail($sformatf("group %0d: STEFs stored on a retry never had data bits 0x%016x at 1 or 0x%016x at 0", g,
+                       ~u_memory.retried_store_ones[g], ~u_memory.retried_store_zeros[g]));
+      end
+    end
+
+    // the races, alone on a network of fixed latency
+    u_memory.latency_min = 12;
+    u_memory.latency_max = 12;
+    u_memory.ready_percent = 100;
+    sync_fail_race();
+    sync_pair_race();
+    sync_store_race(DRAIN_STREAM, DRAIN_ROUNDS, 1);
+    sync_store_race(WAIT_STREAM, WAIT_ROUNDS, 0);
+    for (int g = 0; g < 8; g++) sync_plain_race(PLAIN_FIRST + g);
+    check_all_stopped();
+    check_memory();
   endtask
 
   // invalidates while streams keep missing; each must finish in bounded time

@@ -39,6 +39,8 @@ module mtp_tb_memory (
     longint      accepted;
     longint      due;
     logic        old;
+    logic        retry;
+    logic        planned;
     logic        computed;
     logic [63:0] result;
     logic        full;
@@ -50,6 +52,16 @@ module mtp_tb_memory (
   logic        full_bits [WORDS];
   logic [63:0] expected_words [WORDS];
   logic        check_flags [WORDS];
+
+  // port events of watched streams, for the race sweeps
+  typedef struct packed {
+    longint      at;
+    logic [6:0]  stream;
+    logic [7:0]  op;
+    logic        response;
+    logic        retry;
+    logic        fail;
+  } port_event_t;
 
   // behaviour, set by the test sequence
   int  latency_min = 20;
@@ -63,6 +75,14 @@ module mtp_tb_memory (
   int  burst_hold = 0;
   bit  verbose = 0;
   logic [31:0] random_state = 32'h1234_5678;
+
+  // Latencies for a stream's next requests of one op, used up one per request
+  // (retries excepted); a negative entry leaves that request to the normal
+  // range. A planned response goes ahead of every other due one.
+  int          latency_plan [128][$];
+  logic [7:0]  plan_op [128];
+  bit          watched [128];
+  port_event_t watch_events [$];
 
   // traffic counts
   longint requests = 0;
@@ -91,6 +111,10 @@ module mtp_tb_memory (
   logic [63:0] sync_data [128];
   int     tag_outstanding [4096];
   int     fill_words [128];
+
+  // data bits seen as 1 and as 0 in STEFs that succeeded on a retry, per group
+  logic [63:0] retried_store_ones [8];
+  logic [63:0] retried_store_zeros [8];
 
   request_t pending [$];
   request_t presented = '0;
@@ -123,12 +147,18 @@ module mtp_tb_memory (
       request_count[s] = 0;
       outstanding_data[s] = 0;
       sync_state[s] = 0;
+      plan_op[s] = '0;
+      watched[s] = 0;
     end
     for (int t = 0; t < 4096; t++) begin
       tag_outstanding[t] = 0;
     end
     for (int l = 0; l < 128; l++) begin
       fill_words[l] = 0;
+    end
+    for (int g = 0; g < 8; g++) begin
+      retried_store_ones[g] = '0;
+      retried_store_zeros[g] = '0;
     end
   end
 
@@ -380,6 +410,7 @@ module mtp_tb_memory (
         last_store_edge[s] = cycle;
       end
       if (is_sync_op(req_op)) begin
+        r.retry = sync_state[s] == 2;
         if (sync_state[s] == 1) begin
           fail($sformatf("stream %0d sent sync tag 0x%03x while sync tag 0x%03x is unanswered", s, req_tag, sync_tag[s]));
         end else if (sync_state[s] == 2) begin
@@ -394,6 +425,15 @@ module mtp_tb_memory (
         sync_op[s] = req_op;
         sync_data[s] = req_data;
       end
+      if (!r.retry && req_op == plan_op[s] && latency_plan[s].size() != 0) begin
+        int planned_latency;
+        planned_latency = latency_plan[s].pop_front();
+        if (planned_latency >= 0) begin
+          r.due = cycle + longint'(planned_latency);
+          r.planned = 1'b1;
+        end
+      end
+      if (watched[s]) watch_events.push_back({cycle, 7'(s), req_op, 1'b0, r.retry, 1'b0});
     end
 
     tag_outstanding[req_tag]++;
@@ -420,6 +460,11 @@ module mtp_tb_memory (
       if (is_sync_op(presented.op)) begin
         sync_state[s] = presented.fail ? 2 : 0;
       end
+      if (presented.op == NET_STEF && presented.retry && !presented.fail) begin
+        retried_store_ones[s % 8] |= presented.data;
+        retried_store_zeros[s % 8] |= ~presented.data;
+      end
+      if (watched[s]) watch_events.push_back({cycle, 7'(s), presented.op, 1'b1, presented.retry, presented.fail});
     end
     if (verbose) begin
       $display("%0d: response tag 0x%03x data 0x%016x full %0d fail %0d%s", cycle, presented.tag, presented.result,
@@ -478,6 +523,9 @@ module mtp_tb_memory (
     if (presenting || freeze) return;
     open_burst();
     chosen = -1;
+    for (int i = 0; i < pending.size() && chosen < 0; i++) begin
+      if (pending[i].planned && eligible(pending[i])) chosen = i;
+    end
     if (youngest_first) begin
       // the youngest goes first, but the network still answers within a bounded time
       for (int i = 0; i < pending.size() && chosen < 0; i++) begin

@@ -220,9 +220,9 @@ runs/. An item marked planned is not built yet.
      - None in hardware, which must stop the stream while its retry is
        pending. Software rule: a synchronizing reference must not wait for a
        word that only later instructions of its own stream change.
-     - Murphi message model. Planned: a directed case in ``test=sync`` that
-       checks that nothing but the retry leaves for the stream while it is
-       pending.
+     - Murphi message model; ``test=sync`` (stream 56 fails an ``LDFE`` that
+       stream 57 fills some 250 cycles later, and nothing but the retry may
+       leave for it meanwhile).
    * - M2
      - A stream runs ``LDFE x`` and then ``LDFE x`` with the wait bit. The
        first one succeeds in the cycle in which the second executes. Decided
@@ -231,9 +231,9 @@ runs/. An item marked planned is not built yet.
      - serious
      - The held decision uses the state after this cycle's response, so the
        second one is taken normally.
-     - Murphi pipeline model (planted fault: held decision on the old flag).
-       Planned: ``test=sync`` with the first response's latency swept around
-       the second one's execute cycle.
+     - Murphi pipeline model (planted fault: held decision on the old flag);
+       ``test=sync`` (stream 58, with the first response's latency swept
+       around the second one's execute cycle).
    * - M3
      - A stream runs ``ST x`` and ``DRAIN``. The store's acknowledge is
        handled in the cycle in which ``DRAIN`` executes. Decided on the
@@ -242,8 +242,8 @@ runs/. An item marked planned is not built yet.
      - serious
      - ``DRAIN`` and waiting references are decided against the counter
        after this cycle's response, and ``DRAIN`` then completes at once.
-     - Murphi pipeline model (planted fault: ``DRAIN`` on the old counter).
-       Planned: ``test=sync`` with the store's latency swept around the
-       ``DRAIN``.
+     - Murphi pipeline model (planted fault: ``DRAIN`` on the old counter);
+       ``test=sync`` (streams 59 and 60, with the store's latency swept around
+       the ``DRAIN`` and the waiting load).
 
 Later changes to the architecture get the same review and add rows here.

@@ -62,6 +62,12 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter two-flop synchronizers"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in test_mode both reset pins drive their domains' reset nets directly, bypassing the synchronizers"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

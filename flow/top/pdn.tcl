@@ -46,9 +46,11 @@ add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.448} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m8_offset
-add_pdn_stripe -grid {core} -layer {M9} -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m9_offset
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.448} -pitch {10.8} -offset {2.0} -extend_to_boundary
+add_pdn_stripe -grid {core} -layer {M8} -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m8_offset \
+  -extend_to_boundary
+add_pdn_stripe -grid {core} -layer {M9} -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m9_offset \
+  -extend_to_boundary
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}

@@ -42,10 +42,13 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
       error "pdn_finish: no $net_name M9 strap under the bump at $x $y"
     }
     lassign $best distance strap_x strap_y0 strap_y1
+    set points {}
     foreach offset {-6.0 0.0 6.0} {
       set point_y [expr {min(max($y + $offset, $strap_y0), $strap_y1)}]
-      lappend feeds($net_name) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      set point [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      if {$point ni $points} { lappend points $point }
     }
+    lappend feeds($net_name) {*}$points
   }
 }
 

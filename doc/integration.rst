@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Velvetleaf-MTP arrives as one hard block, ``mtp``, of 488.64 x 271.35 um,
+Velvetleaf-MTP arrives as one hard block, ``mtp``, of 488.30 x 272.97 um,
 which the chip places 64 times. Its network ports are on the north edge, the
 AXI4-Lite ports on the west edge and the clock, reset and test ports on the
 south edge, with ``clk`` at the centre. The ports and registers are specified

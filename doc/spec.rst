@@ -935,8 +935,10 @@ The spine's height is set by the bank: 84 um of macro plus a halo of 6 um
 above and below. The die is therefore 69.66 + 12 + 96 + 12 + 69.66 + 12 =
 271.35 um high (with the rows on the placement grid). Its width is four tiles
 and three channels (4 x 110.16 + 3 x 12 = 476.64 um) plus 6 um at the west
-and east edges, 488.64 um. The plan's 412 x 246 um assumed the smaller
-tile.
+and east edges, 488.64 um. The flow then rounds each band down to whole
+rows (channels of 11.96 um at most) and keeps the core 1.08 um inside the
+die, which gives 488.30 x 272.97 um. The plan's 412 x 246 um assumed the
+smaller tile.
 
 Each tile column has its two banks in the spine below it, with their pins
 facing the logic between them. The scheduler SRAM, the tags and the cache data
@@ -1021,7 +1023,7 @@ cross the SRAMs' M4 supply pins.
 
 The bumps form one array on a 50 um pitch with VDD and VSS alternating in a
 checkerboard. A rail's nearest bumps are therefore 71 um apart on the
-diagonal, and the 488.64 x 271.35 um die sits under 60 bumps (10 x 6), 30 per
+diagonal, and the 488.30 x 272.97 um die sits under 60 bumps (10 x 6), 30 per
 rail.
 Each bump feeds the M9 straps under its pad.
 
@@ -1163,7 +1165,7 @@ are recorded in runs/.
        to the top
      - runs/
    * - Top
-     - 488.64 x 271.35 um, channels at most 12 um, macro halos at most 6 um,
+     - 488.30 x 272.97 um, channels at most 12 um, macro halos at most 6 um,
        M1 to M7, M8 and M9 for power
      - runs/
    * - Static IR per rail

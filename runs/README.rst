@@ -109,3 +109,14 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      -
      - 7,657
      - top-place.rst
+   * - R9
+     - 327ab90
+     - mtp
+     - placement, straps to the die edge
+     - -22.2
+     - -71.7
+     - +9.6
+     -
+     -
+     - 7,657
+     - top-place.rst

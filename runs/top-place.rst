@@ -13,7 +13,8 @@ Floorplan
 ``flow/top/plan.tcl`` derives the die from the tile's outline and the bands
 of the specification: 4 x 110.16 um of tiles, three 12 um channels and 6 um
 at each edge give 488.64 um; the rows 69.66 + 12 + 96 + 12 + 69.66 + 12 um
-give 271.35 um. The north row is mirrored (MX) so that every port edge faces
+give 271.35 um (R7). From R8 on, bands are rounded down to whole rows and
+the core sits 1.08 um inside the die: 488.30 x 272.97 um. The north row is mirrored (MX) so that every port edge faces
 the spine. ``flow/top/macros.tcl`` finds the 15 macros by name and puts each
 tile column's two banks under it, pins facing the logic between them, and
 the scheduler SRAM, the tags and the cache data at the centre of the spine,
@@ -86,6 +87,10 @@ The worst path now runs from ``rst_n`` through the ``test_mode`` reset
 bypass into ``u_rsp_buffer.tile_rsp_valid[5]`` under its one-period
 ``set_max_delay``; with ``test_mode`` at 0 in the functional mode at
 sign-off this path does not exist, and in shift it has 10 ns.
+
+R9 (commit 327ab90) extends the M7, M8 and M9 straps to the die edge so
+that every bump has a strap under it; placement and timing came out the same
+as R8, and both checks passed again.
 
 Not checked here: the tile's timing inside the top (the abstract is a
 placement-stage estimate), clock trees, routing, IR drop.

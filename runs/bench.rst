@@ -2,8 +2,10 @@ Bench, coverage and mutants
 ===========================
 
 Runs of ``signoff run`` with ``--only lock,design,bench``, ``coverage`` and
-``mutants`` on both levels, and the CI run of a clean clone (``.ci/run`` at
-commit 79fcfd7, 23 minutes 41 seconds on this machine, every check passed).
+``mutants`` on both levels, and two CI runs of a clean clone: ``.ci/run`` at
+commit 79fcfd7 (23 minutes 41 seconds, mutant draws one after the other) and
+at commit 0a00969 (21 minutes 19 seconds, draws side by side, with the new
+sync cases). Every check passed in both.
 
 Results
 -------
@@ -30,11 +32,11 @@ Results
      - both above 90% (3 of 3 items)
      - 0c62de0
    * - mutants, mtp
-     - 26 of 30, 20 of 20 in control logic
-     - 79fcfd7, CI
+     - 26 of 30 and 20 of 20 (79fcfd7); 27 of 30 and 20 of 20 (0a00969)
+     - CI
    * - mutants, mtp_tile
-     - 27 of 30, 15 of 20 in control logic
-     - 79fcfd7, CI
+     - 27 of 30 and 15 of 20 (79fcfd7); 28 of 30 and 16 of 20 (0a00969)
+     - CI
 
 The RTL read by Yosys
 ---------------------
@@ -59,10 +61,11 @@ Surviving mutants
 -----------------
 
 Each survivor needs a better test; none has been removed by changing the
-design. Judged by reading the RTL, not yet by a test:
+design. The sync case of commit 0a00969 retries synchronizing stores with
+random 64-bit data in every group, which caught the earlier survivor
+``mtp_tile_tracker.sv:348`` (retry data bit 35 stuck at 0). The survivors of
+the run at 0a00969, judged by reading the RTL and not yet by a test:
 
-* ``mtp_tile_tracker.sv:348``, retry data bit 35 stuck at 0 (mtp): no case
-  retries a synchronizing store whose data has bit 35 set in every group.
 * ``mtp_tile_tracker.sv:245``, ``wait_done && head_match[e]`` stuck at 0
   (mtp): the completion of a waiting reference by its own stream's response
   at the FIFO head is not reached in every group.
@@ -71,10 +74,10 @@ design. Judged by reading the RTL, not yet by a test:
 * ``mtp_sram_sched.sv:13``, the scheduler SRAM's write clock inverted (mtp):
   the write data and address are held over the whole cycle, so a zero-delay
   simulation cannot tell the edges apart; a timing check, not a bench, sees it.
-* ``mtp_tile_tracker.sv:286`` and ``:291``, ``:324``, ``:217``,
-  ``mtp_tile_mul.sv:120`` and ``mtp_pkg.sv:115`` (mtp_tile draw): slot and
-  sync bookkeeping, the retry pointer's mask, the held-back test, the
-  multiplier's clock enable and one opcode bound; not analysed yet.
+* ``mtp_tile_tracker.sv:286`` (twice), ``:291``, ``:324``,
+  ``mtp_tile_mul.sv:120`` and ``mtp_pkg.sv:115`` (mtp_tile draw): slot
+  bookkeeping, the sync kind, the retry pointer's mask, the multiplier's
+  clock enable (a power-only enable) and one opcode bound; not analysed yet.
 
 Not run: gate-level simulation (needs the final netlists), coverage in CI
 (from RTL freeze on).

@@ -24,10 +24,10 @@ described in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | 79fcfd7, CI run of `.ci/run` (`signoff run signoff/mtp.toml --only lock,design,bench`) |
-| Power virus length | under 50,000 cycles | 23,554 cycles | 79fcfd7, same run, `test=virus` |
-| Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | 79fcfd7, same run, `test=virus` |
-| Request and response port duty in the virus | ports full | 1.000 and 1.000 | 79fcfd7, same run, `test=virus` |
+| Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | 0a00969, CI run of `.ci/run` (`signoff run signoff/mtp.toml --only lock,design,bench`) |
+| Power virus length | under 50,000 cycles | 23,554 cycles | 0a00969, same run, `test=virus` |
+| Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | 0a00969, same run, `test=virus` |
+| Request and response port duty in the virus | ports full | 1.000 and 1.000 | 0a00969, same run, `test=virus` |
 | Tile cells at first synthesis | about 24,000 | 25,607 at MUL_STEP 8 (27,244 at 16, 31,086 at 32); 26,684 at 650864b | 8cd353e, R1 in runs/synthesis-mul-step.rst |
 | Top's own cells | about 15,000 | 43,631 synthesized, 47,014 placed | 0c62de0, R4; 650864b, R7 in runs/top-place.rst |
 | All cells | about 207,000 | 256,300 placed (8 x 26,164 + 47,014) | 650864b, R6 and R7 |
@@ -37,7 +37,7 @@ described in `runs/`.
 | Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | dae74db, R8, `scripts/check_floorplan.py` |
 | SLVT share | at most 28% a level | tile 8.9%, top 6.8% of placed cells | 650864b, R6 and R7 |
 | RTL coverage, lines and branches | 90% each | passed both bars (percentages of that run not kept) | 0c62de0, `signoff run signoff/mtp.toml --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | mtp 26 and 20; mtp_tile 27 and 15 | 79fcfd7, CI run (survivors listed in runs/bench.rst) |
+| Mutants caught | 26 of 30 and 14 of 20 | mtp 27 and 20; mtp_tile 28 and 16 | 0a00969, CI run (survivors listed in runs/bench.rst) |
 | Setup and hold after routing, both modes and corners | closed | not run yet | |
 | Static IR drop at 1.25 times virus power | 3% per rail | not run yet | |
 | Skew per domain through the hierarchy | 100 ps | not run yet | |

@@ -66,6 +66,7 @@ class Case:
         self.rate_streams = {}
         self.extra_configs = []
         self.instruction_counts = {}
+        self.rerun = False
 
     def start(self, stream, pc, in_flight=ALU_IN_FLIGHT):
         self.starts[stream] = pc
@@ -301,7 +302,7 @@ def build_sync():
         p.bne(2, 3, f"producer{i}_loop")
         p.drain()
         p.st(2, BASE, RESULT * 8, wait=True)
-        p.stop()
+        stop_and_rerun(p)
 
         enter(p, f"consumer{i}", params=(5,))
         p.addi(2, ZERO, 0)
@@ -317,7 +318,7 @@ def build_sync():
         p.bne(2, 3, f"consumer{i}_loop")
         p.st(7, BASE, RESULT * 8, wait=True)
         p.st(2, BASE, RESULT * 8 + 8, wait=True)
-        p.stop()
+        stop_and_rerun(p)
 
     # token ring; without the wait bit the next LDFE can meet the outstanding STEF and be held back
     for name, wait in (("ring", False), ("ring_wait", True)):
@@ -332,7 +333,7 @@ def build_sync():
         p.bne(2, 3, f"{name}_loop")
         p.drain()
         p.st(2, BASE, RESULT * 8, wait=True)
-        p.stop()
+        stop_and_rerun(p)
 
     # two synchronizing references back to back: the second is held back
     enter(p, "back_to_back")
@@ -347,7 +348,7 @@ def build_sync():
     p.drain()
     p.addi(6, 6, 1)
     p.st(6, BASE, RESULT * 8 + 8, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     # dependent adds after a waiting load, after DRAIN, and after a later waiting load
     enter(p, "dependent")
@@ -363,7 +364,7 @@ def build_sync():
     p.ld(11, BASE, 32, wait=True)
     p.add(12, 10, 11)
     p.st(12, BASE, RESULT * 8 + 16, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     # a failing LDFE retries while the LDFF behind it is held back
     enter(p, "held_retry")
@@ -372,17 +373,17 @@ def build_sync():
     p.drain()
     p.add(4, 2, 3)
     p.st(4, BASE, RESULT * 8, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     enter(p, "late_fill")
     delay(p, 2, 40, "late_fill_delay")
     p.addi(3, ZERO, 0x777)
     p.stef(3, ZERO, word_x * 8, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     build_sync_retried_stores(case)
-    build_sync_plain_after_wait(case)
     build_sync_races(case)
+    build_sync_plain_after_wait(case)
     return case
 
 
@@ -420,55 +421,70 @@ def build_sync_retried_stores(case):
         for k in range(SYNC_RETRY_VALUES):
             p.stef(10 + k, 5, 0, wait=wait)
         p.drain()
-        p.stop()
+        stop_and_rerun(p)
 
     enter(p, "slow_taker", params=(5,))
     for k in range(SYNC_RETRY_VALUES):
         delay(p, 6, 8, f"slow_taker_delay{k}")
         p.ldfe(2, 5, 0, wait=True)
         p.st(2, BASE, (RESULT + k) * 8, wait=True)
+    stop_and_rerun(p)
+
+
+# Every stream of the case stops and is then started once more by the
+# testbench, one at a time, to run this after its STOP: a waiting load that
+# completes on the stream's own last response, then rounds of a load without
+# wait whose response the testbench sweeps across the ALU instructions after
+# it. A completion sent again for the old wait lets the stream be picked
+# while one of them is still under way, which the testbench sees as extra
+# ISSUED counts (word 246 of each block holds the instructions of this part).
+# Streams without a program of their own only set up their block and stop.
+SYNC_PLAIN_ROUNDS = 7
+SYNC_PLAIN_DATA = 160
+SYNC_PLAIN_RESULT = 224
+SYNC_PLAIN_COUNT = PARAM + 6
+
+
+def stop_and_rerun(p):
     p.stop()
-
-
-# Streams 48 to 55, one per group, run alone after the rest of the case. A
-# waiting load completes on its own stream's last response, and then every
-# round sends a load without wait whose response the testbench sweeps across
-# a multiply and the add that reads its product. A completion sent again for
-# the old wait would let the add be picked before the product is written.
-SYNC_PLAIN_STREAMS = tuple(range(48, 56))
-SYNC_PLAIN_ROUNDS = 14
+    p.jal(LINK, "plain_again")
 
 
 def build_sync_plain_after_wait(case):
     p = case.p
-    for stream in SYNC_PLAIN_STREAMS:
-        case.stub(stream, "plain_after_wait")
-        case.random_words(block(stream), 3 + SYNC_PLAIN_ROUNDS)
-        case.result(stream, 0)
-        case.result(stream, 1)
+    case.rerun = True
+    for stream in range(128):
+        if stream not in case.starts:
+            case.stub(stream, "plain_only")
+        case.random_words(block(stream) + SYNC_PLAIN_DATA, 3 + SYNC_PLAIN_ROUNDS)
+        case.results.update((block(stream) + SYNC_PLAIN_RESULT, block(stream) + SYNC_PLAIN_RESULT + 1))
+        case.instruction_counts[block(stream) + SYNC_PLAIN_COUNT] = (stream, 2)
 
-    enter(p, "plain_after_wait")
-    p.ld(5, BASE, 0)
-    p.ld(4, BASE, 8)
-    p.ld(2, BASE, 16, wait=True)
-    p.ori(5, 5, 1)
-    p.addi(10, ZERO, SYNC_PLAIN_ROUNDS)
-    p.addi(11, BASE, 24)
-    p.label("plain_after_wait_loop")
-    p.ld(3, 11, 0)
-    p.mul(4, 4, 5)
-    p.add(4, 4, 2)
+    enter(p, "plain_only")
+    stop_and_rerun(p)
+
+    p.label("plain_again")
+    p.ld(25, BASE, SYNC_PLAIN_DATA * 8)
+    p.ld(24, BASE, SYNC_PLAIN_DATA * 8 + 8)
+    p.ld(22, BASE, SYNC_PLAIN_DATA * 8 + 16, wait=True)
+    p.addi(20, ZERO, SYNC_PLAIN_ROUNDS)
+    p.addi(21, BASE, SYNC_PLAIN_DATA * 8 + 24)
+    p.label("plain_again_loop")
+    p.ld(23, 21, 0)
+    p.add(24, 24, 25)
+    p.xor(25, 25, 24)
+    p.add(24, 24, 22)
     p.drain()
-    p.xor(2, 2, 3)
-    p.addi(11, 11, 8)
-    p.addi(10, 10, -1)
-    p.bne(10, ZERO, "plain_after_wait_loop")
-    p.st(4, BASE, RESULT * 8, wait=True)
-    p.st(2, BASE, RESULT * 8 + 8, wait=True)
+    p.xor(22, 22, 23)
+    p.addi(21, 21, 8)
+    p.addi(20, 20, -1)
+    p.bne(20, ZERO, "plain_again_loop")
+    p.st(24, BASE, SYNC_PLAIN_RESULT * 8, wait=True)
+    p.st(22, BASE, SYNC_PLAIN_RESULT * 8 + 8, wait=True)
     p.stop()
 
 
-# Streams 56 to 60 also run only after the rest of the case has stopped. The
+# Streams 56 to 60 run only after the rest of the case has stopped. The
 # testbench starts them one race at a time and sets their response latencies.
 # The first round of each sweep warms the cache.
 SYNC_FAIL_STREAMS = (56, 57)
@@ -510,12 +526,12 @@ def build_sync_races(case):
     p.st(6, 5, 0)
     p.drain()
     p.st(2, BASE, RESULT * 8, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     enter(p, "fail_filler", params=(5, 6))
     delay(p, 2, 10, "fail_filler_delay")
     p.st(6, 5, 0, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     # LDFE without wait, then LDFE with wait two instructions later, whose execute
     # cycle the first one's response is swept across; plain stores fill both words again
@@ -525,7 +541,7 @@ def build_sync_races(case):
     case.results.update(SYNC_PAIR_WORDS)
     case.stub(SYNC_PAIR_STREAM, "pair", params=(first * 8, second * 8))
     case.result(SYNC_PAIR_STREAM)
-    case.instruction_counts[block(SYNC_PAIR_STREAM) + SYNC_PAIR_COUNT] = SYNC_PAIR_STREAM
+    case.instruction_counts[block(SYNC_PAIR_STREAM) + SYNC_PAIR_COUNT] = (SYNC_PAIR_STREAM, 1)
 
     enter(p, "pair", params=(5, 6))
     p.addi(4, ZERO, 0)
@@ -543,7 +559,7 @@ def build_sync_races(case):
     p.addi(10, 10, -1)
     p.bne(10, ZERO, "pair_loop")
     p.st(4, BASE, RESULT * 8, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
     # a store's response swept across the cycle of a DRAIN, and of a waiting load
     case.stub(SYNC_DRAIN_STREAM, "store_drain")
@@ -560,7 +576,7 @@ def build_sync_races(case):
     p.addi(9, 9, 8)
     p.drain()
     p.bne(2, 3, "store_drain_loop")
-    p.stop()
+    stop_and_rerun(p)
 
     case.stub(SYNC_WAIT_STREAM, "store_wait")
     case.random_words(block(SYNC_WAIT_STREAM), SYNC_WAIT_ROUNDS)
@@ -583,7 +599,7 @@ def build_sync_races(case):
     p.addi(11, 11, 8)
     p.bne(2, 3, "store_wait_loop")
     p.st(4, BASE, RESULT * 8, wait=True)
-    p.stop()
+    stop_and_rerun(p)
 
 
 # cache
@@ -1053,13 +1069,30 @@ def ceiling(case):
     return min(1.0, total)
 
 
+def run_model(case, memory, config, code):
+    """One model run; a case with rerun starts every stream again once all have stopped."""
+    model = mtp_model.Model(memory, case.p.full, case.starts, config, code)
+    result = model.run()
+    if case.rerun:
+        # Model.run counts time from zero again, so every time kept from the
+        # first stage only delays the second one
+        first_retired = result.retired
+        for index in case.starts:
+            model.streams[index].running = True
+        result = model.run()
+        result.first_retired = first_retired
+    else:
+        result.first_retired = result.retired
+    return result
+
+
 def evaluate(case):
     words = case.p.assemble()
     memory = dict(words)
     memory.update(case.p.data)
     runs = []
     for config in CONFIGS + case.extra_configs:
-        result = mtp_model.run(memory, case.p.full, case.starts, config, code=words.keys())
+        result = run_model(case, memory, config, words.keys())
         runs.append((config, result))
 
     first = runs[0][1]
@@ -1075,9 +1108,11 @@ def evaluate(case):
     changed = {index for index in range(mtp_model.WORDS) if first.memory[index] != memory.get(index, 0)}
     check = (changed | case.results) - case.volatile
 
-    # words the program never reads that tell the testbench how many instructions streams retire
-    for index, stream in case.instruction_counts.items():
-        counts = {result.retired[stream] for _, result in runs}
+    # Words the program never reads that tell the testbench how many
+    # instructions a stream retires up to its first STOP, or after it.
+    for index, (stream, stage) in case.instruction_counts.items():
+        counts = {result.first_retired[stream] if stage == 1 else result.retired[stream] - result.first_retired[stream]
+                  for _, result in runs}
         if len(counts) != 1 or index in memory or index in check:
             raise SystemExit(f"{case.name}: stream {stream} has no fixed instruction count for word {index:#x}")
         memory[index] = counts.pop()

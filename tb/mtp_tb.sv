@@ -426,22 +426,40 @@ module mtp_tb;
     stopped_seen = stopped;
   endtask
 
-  task automatic wait_streams_stopped(input logic [127:0] mask, input longint limit);
+  task automatic wait_stopped(input longint limit);
     logic [127:0] stopped;
     longint start;
     start = cycle;
     forever begin
       poll_stopped(stopped);
-      if ((stopped & mask) == mask) return;
+      if ((stopped & start_mask) == start_mask) return;
       if (cycle - start > limit) begin
-        fail($sformatf("streams not stopped after %0d cycles: running %032x of %032x", limit, mask & ~stopped, mask));
+        fail($sformatf("streams not stopped after %0d cycles: running %032x of %032x", limit, start_mask & ~stopped, start_mask));
       end
       clocks(64);
     end
   endtask
 
-  task automatic wait_stopped(input longint limit);
-    wait_streams_stopped(start_mask, limit);
+  // some streams only, reading just their STOPPED words
+  task automatic wait_streams_stopped(input logic [127:0] mask, input longint limit);
+    logic [127:0] stopped;
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      stopped = '1;
+      for (int k = 0; k < 4; k++) begin
+        if (mask_word(mask, k) != 0) begin
+          reg_read(REG_STOPPED + 12'(4 * k), data);
+          stopped[32 * k +: 32] = data;
+        end
+      end
+      if ((stopped & mask) == mask) return;
+      if (cycle - start > limit) begin
+        fail($sformatf("streams not stopped after %0d cycles: running %032x of %032x", limit, mask & ~stopped, mask));
+      end
+      clocks(16);
+    end
   endtask
 
   task automatic wait_network_idle(input longint limit = 20000);
@@ -692,9 +710,10 @@ module mtp_tb;
     check_memory();
   endtask
 
-  // sync: streams 48 to 60 run one race at a time after the rest of the case has stopped
-  localparam int PLAIN_FIRST = 48;
-  localparam int PLAIN_ROUNDS = 14;
+  // sync: streams 56 to 60 run one race at a time after the rest of the case
+  // has stopped, then every stream is started again for the code after its STOP
+  localparam int PLAIN_ROUNDS = 7;
+  localparam int PLAIN_COUNT_WORD = 246;
   localparam int FAIL_OWNER = 56;
   localparam int FAIL_FILLER = 57;
   localparam int PAIR_STREAM = 58;
@@ -926,25 +945,36 @@ module mtp_tb;
     $display("sync: %s swept over %0d rounds", what, rounds - 1);
   endtask
 
-  // In every group a waiting load completes on its own stream's response, and
-  // each later round's load without wait retires from 0 to 12 cycles after a
-  // multiply executes, before the add that reads its product. Only the memory
-  // compare judges.
+  // A stream started again after its STOP, alone: a waiting load completes
+  // on its own response, and each later round's load without wait retires
+  // from 0 to 2 * (PLAIN_ROUNDS - 2) cycles after the next instruction
+  // executes. A pick of the stream while it is still under way shows in
+  // ISSUED, which must equal the instructions that the case gives for this
+  // part in word 246 of the stream's block.
   task automatic sync_plain_race(input int stream);
+    logic [63:0] instructions;
+    instructions = u_memory.words['h8000 + 256 * stream + PLAIN_COUNT_WORD];
     u_memory.plan_op[stream] = NET_LD;
     u_memory.latency_plan[stream].delete();
     for (int n = 0; n < 3; n++) u_memory.latency_plan[stream].push_back(-1);
-    for (int k = 0; k < PLAIN_ROUNDS; k++) u_memory.latency_plan[stream].push_back(k == 0 ? 0 : k - 1);
+    for (int k = 0; k < PLAIN_ROUNDS; k++) u_memory.latency_plan[stream].push_back(k == 0 ? 0 : 2 * (k - 1));
+    perf_control(0, 1'b1);
     start_race(128'(1) << stream);
     finish_race(128'(1) << stream);
+    perf_control(1, 1'b0);
+    reg_read(REG_ISSUED, counter_issued);
+    if (64'(counter_issued) != instructions) begin
+      fail($sformatf("stream %0d started again: ISSUED reads %0d for %0d instructions", stream, counter_issued, instructions));
+    end
   endtask
 
   task automatic run_sync();
     logic [127:0] races;
     races = '0;
-    for (int s = PLAIN_FIRST; s <= WAIT_STREAM; s++) races[s] = 1'b1;
+    for (int s = FAIL_OWNER; s <= WAIT_STREAM; s++) races[s] = 1'b1;
     load_case("sync");
-    if ((start_mask & races) != races) fail($sformatf("the sync case must start streams %0d to %0d", PLAIN_FIRST, WAIT_STREAM));
+    if (start_mask != '1) fail("the sync case must start every stream");
+    cycle_limit = 300000;
     u_memory.latency_min = 10;
     u_memory.latency_max = 120;
     u_memory.ready_percent = 90;
@@ -976,7 +1006,7 @@ module mtp_tb;
     sync_pair_race();
     sync_store_race(DRAIN_STREAM, DRAIN_ROUNDS, 1);
     sync_store_race(WAIT_STREAM, WAIT_ROUNDS, 0);
-    for (int g = 0; g < 8; g++) sync_plain_race(PLAIN_FIRST + g);
+    for (int s = 0; s < 128; s++) sync_plain_race(s);
     check_all_stopped();
     check_memory();
   endtask

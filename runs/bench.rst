@@ -5,7 +5,10 @@ Runs of ``signoff run`` with ``--only lock,design,bench``, ``coverage`` and
 ``mutants`` on both levels, and two CI runs of a clean clone: ``.ci/run`` at
 commit 79fcfd7 (23 minutes 41 seconds, mutant draws one after the other) and
 at commit 0a00969 (21 minutes 19 seconds, draws side by side, with the new
-sync cases). Every check passed in both.
+sync cases). Every check passed in both. At commit e023eb4 the function
+half of CI (``make -k -j 4 ci-function``: bench, mutants, case check, xcheck)
+passed on a clean clone in 19 minutes 57 seconds; the flow half was not
+rerun, since that commit changed only the model, cases and bench.
 
 Results
 -------
@@ -32,10 +35,12 @@ Results
      - both above 90% (3 of 3 items)
      - 0c62de0
    * - mutants, mtp
-     - 26 of 30 and 20 of 20 (79fcfd7); 27 of 30 and 20 of 20 (0a00969)
+     - 26 of 30 and 20 of 20 (79fcfd7); 27 of 30 and 20 of 20 (0a00969);
+       28 of 30 and 20 of 20 (e023eb4)
      - CI
    * - mutants, mtp_tile
-     - 27 of 30 and 15 of 20 (79fcfd7); 28 of 30 and 16 of 20 (0a00969)
+     - 27 of 30 and 15 of 20 (79fcfd7); 28 of 30 and 16 of 20 (0a00969
+       and e023eb4)
      - CI
 
 The RTL read by Yosys
@@ -67,13 +72,21 @@ random 64-bit data in every group, which caught the earlier survivor
 the run at 0a00969, judged by reading the RTL and not yet by a test:
 
 * ``mtp_tile_tracker.sv:245``, ``wait_done && head_match[e]`` stuck at 0
-  (mtp): the completion of a waiting reference by its own stream's response
-  at the FIFO head is not reached in every group.
+  (mtp): the logic exists once per tile and entry. Commit e023eb4 runs a
+  waiting load completed by its own response on every stream of ``sync``
+  and compares ``ISSUED`` with the model's count; a hand copy of the RTL
+  with this mutant in any of the 128 tile and entry positions fails the
+  bench, and the mutants check of mtp then caught 28 of 30 and 20 of 20.
 * ``mtp_pkg.sv:98``, bit 2 of the opcode inverted in ``op >= OP_LD`` (mtp):
-  no opcode crosses 0x30 when bit 2 flips, so we take it as equivalent.
+  equivalent. ``OP_LD`` is 6'b110000, so for a 6-bit opcode the comparison
+  is ``op[5] & op[4]`` and bit 2 never changes it; the prover ran out of
+  time.
 * ``mtp_sram_sched.sv:13``, the scheduler SRAM's write clock inverted (mtp):
-  the write data and address are held over the whole cycle, so a zero-delay
-  simulation cannot tell the edges apart; a timing check, not a bench, sees it.
+  every write input comes from a rising-edge flop, so the word is stored half
+  a cycle early. Only a read of the same word at the edge that ends the write
+  cycle differs: an AXI PC read of a running stream can then return its next
+  PC instead of its current one, both values the register map allows, so no
+  test can require either.
 * ``mtp_tile_tracker.sv:286`` (twice), ``:291``, ``:324``,
   ``mtp_tile_mul.sv:120`` and ``mtp_pkg.sv:115`` (mtp_tile draw): slot
   bookkeeping, the sync kind, the retry pointer's mask, the multiplier's

@@ -37,7 +37,7 @@ described in `runs/`.
 | Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | dae74db, R8, `scripts/check_floorplan.py` |
 | SLVT share | at most 28% a level | tile 8.9%, top 6.8% of placed cells | 650864b, R6 and R7 |
 | RTL coverage, lines and branches | 90% each | passed both bars (percentages of that run not kept) | 0c62de0, `signoff run signoff/mtp.toml --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | mtp 27 and 20; mtp_tile 28 and 16 | 0a00969, CI run (survivors listed in runs/bench.rst) |
+| Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 28 and 16 | e023eb4, function half of CI on a clean clone (survivors listed in runs/bench.rst) |
 | Setup and hold after routing, both modes and corners | closed | not run yet | |
 | Static IR drop at 1.25 times virus power | 3% per rail | not run yet | |
 | Skew per domain through the hierarchy | 100 ps | not run yet | |

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of a placed mtp_tile or mtp.
+"""Floorplan, scan, routing-layer and Vt targets of mtp_tile or mtp.
 
 Runs under `openroad -python`. CHECK_LEVEL names the level (mtp_tile or
 mtp) and CHECK_ODB the database; a .def is read with the LEFs named by
-TECH_LEF, SC_LEF and ADDITIONAL_LEFS. The flow's settings come from the
-environment that the flow exports. Exits non-zero on any miss.
+TECH_LEF, SC_LEF and ADDITIONAL_LEFS. CHECK_STAGE=final adds the checks of
+the routed wires. The flow's settings come from the environment that the
+flow exports. Exits non-zero on any miss.
 """
 import os
 import re
@@ -26,12 +27,21 @@ TOP_CHAINS = {"clk": list(range(32, 40)), "aclk": [40]}
 TILE_PORT_CHAINS = list(range(32))
 CLOCK_CENTRE_TOLERANCE = 2.0
 GRID_TOLERANCE = 0.01
+SLVT_LIMIT = 28.0
+TILE_TOP_LAYER = "M6"
+TOP_TOP_LAYER = "M7"
 
 NON_SCAN = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB\dx)")
 INVERTER = re.compile(r"^INV")
 SUPPLY = ("POWER", "GROUND")
+NOT_COUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+
+# dbWireDecoder has no Python form of getRect, so patches are read from the
+# raw opcode stream (opcode 14, then three operands).
+WIRE_RECT = 14
+WIRE_OPCODE_MASK = 0x1F
 
 failures = []
 
@@ -95,6 +105,259 @@ def pin_layers(bterm):
         for box in bpin.getBoxes():
             layers.add(box.getTechLayer().getName())
     return layers
+
+
+def standard_cells(block):
+    """Placed standard cells, without fill, decap, taps and end caps."""
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isCore() and master.getType() not in NOT_COUNTED:
+            yield inst
+
+
+def check_vt(block, level):
+    flavours = {}
+    for inst in standard_cells(block):
+        flavour = inst.getMaster().getName().rsplit("_", 1)[-1]
+        flavours[flavour] = flavours.get(flavour, 0) + 1
+    total = sum(flavours.values())
+    share = 100.0 * flavours.get("SL", 0) / total if total else float("nan")
+    mix = ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
+    report(f"{level} SLVT share", total > 0 and share <= SLVT_LIMIT,
+           f"{share:.1f}% of {total} standard cells ({mix}; limit {SLVT_LIMIT:.0f}%)")
+
+
+def via_shapes(via, x, y):
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer.getType() == "ROUTING":
+            yield layer, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+
+
+def routed_shapes(wire):
+    """Metal of a routed net: segments, via enclosures and patches."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    width = None
+    virtual = False
+    patches = None
+    patch_count = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            point = None
+            width = None
+            virtual = opcode == odb.dbWireDecoder.VWIRE
+        elif opcode == odb.dbWireDecoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = (decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext())[:2]
+            if point is not None and not virtual:
+                half = (width or layer.getWidth()) // 2
+                yield layer, (min(x, point[0]) - half, min(y, point[1]) - half,
+                              max(x, point[0]) + half, max(y, point[1]) + half)
+            virtual = False
+            point = (x, y)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            yield from via_shapes(via, *point)
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer is not None and layer.getName() == bottom.getName() else bottom
+        elif opcode == odb.dbWireDecoder.RECT:
+            if patches is None:
+                patches = [index for index in range(wire.length())
+                           if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT]
+            index = patches[patch_count]
+            patch_count += 1
+            x1, y1, x2, y2 = (wire.getData(index + offset) for offset in range(4))
+            yield layer, (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+
+
+def special_shapes(net):
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                yield from via_shapes(via, *box.getViaXY())
+            else:
+                yield box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def net_shapes(net):
+    """Every metal shape of a net, as (layer, (x0, y0, x1, y1))."""
+    wire = net.getWire()
+    if wire is not None:
+        yield from routed_shapes(wire)
+    yield from special_shapes(net)
+
+
+def touches(rect, box):
+    return rect[0] < box[2] and box[0] < rect[2] and rect[1] < box[3] and box[1] < rect[3]
+
+
+def inside(rect, box):
+    return box[0] <= rect[0] and rect[2] <= box[2] and box[1] <= rect[1] and rect[3] <= box[3]
+
+
+def clip(rect, box):
+    return (max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3]))
+
+
+def box_tuple(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def where(block, net, layer, rect):
+    return f"{net.getName()} {layer.getName()} at ({um(block, rect[0]):.3f}, {um(block, rect[1]):.3f})"
+
+
+def listing(items):
+    return "; " + ", ".join(items[:4]) if items else ""
+
+
+def routed_signal_nets(block):
+    nets = [net for net in block.getNets() if net.getSigType() not in SUPPLY]
+    routed = sum(1 for net in nets if net.getWire() is not None)
+    report("signal nets routed", routed > 0, f"{routed} of {len(nets)} signal nets carry wires")
+
+
+def check_tile_routing(block, m6_bands):
+    die = block.getDieArea()
+    m6 = block.getTech().findLayer("M6")
+    grid = block.findTrackGrid(m6)
+    tracks = [y for y in grid.getGridY() if die.yMin() < y < die.yMax()] if grid else []
+    in_bands = [y for y in tracks if any(band.yMin() < y < band.yMax() for band in m6_bands)]
+    core = block.getCoreArea()
+    in_core = [y for y in tracks if core.yMin() < y < core.yMax()]
+    report("M6 band tracks", tracks and 3 * len(in_bands) >= len(tracks),
+           f"{len(in_bands)} of {len(tracks)} M6 tracks over the die in the bands, "
+           f"{100.0 * len(in_bands) / max(len(tracks), 1):.1f}% (target at least a third; "
+           f"{100.0 * len(in_bands) / max(len(in_core), 1):.1f}% of the {len(in_core)} in the core)")
+
+    top_level = block.getTech().findLayer(TILE_TOP_LAYER).getRoutingLevel()
+    bands = [box_tuple(band) for band in m6_bands]
+    in_band = []
+    above = []
+    for net in block.getNets():
+        signal = net.getSigType() not in SUPPLY
+        for layer, rect in net_shapes(net):
+            if layer.getRoutingLevel() > top_level:
+                above.append(where(block, net, layer, rect))
+            elif signal and layer.getName() == "M6" and any(touches(rect, band) for band in bands):
+                in_band.append(where(block, net, layer, rect))
+    report("no tile signal wire in an M6 band", not in_band, f"{len(in_band)} shapes in a band" + listing(in_band))
+    report("tile wires on M1 to M6", not above, f"{len(above)} shapes above {TILE_TOP_LAYER}" + listing(above))
+
+
+def place_rect(inst, rect):
+    """Master coordinates to die coordinates for the unrotated orientations."""
+    box = inst.getBBox()
+    orient = inst.getOrient()
+    x0, y0, x1, y1 = rect
+    if orient in ("MY", "R180"):
+        x0, x1 = box.xMax() - x1, box.xMax() - x0
+    else:
+        x0, x1 = box.xMin() + x0, box.xMin() + x1
+    if orient in ("MX", "R180"):
+        y0, y1 = box.yMax() - y1, box.yMax() - y0
+    else:
+        y0, y1 = box.yMin() + y0, box.yMin() + y1
+    return (x0, y0, x1, y1)
+
+
+def tile_bands(tile):
+    """Open M6 bands of a placed tile: the gaps in its abstract's M6 obstruction."""
+    master = tile.getMaster()
+    blocked = sorted((box.yMin(), box.yMax()) for box in master.getObstructions()
+                     if box.getTechLayer().getName() == "M6")
+    bands = []
+    y = 0
+    for low, high in blocked:
+        if low > y:
+            bands.append(place_rect(tile, (0, y, master.getWidth(), low)))
+        y = max(y, high)
+    if y < master.getHeight():
+        bands.append(place_rect(tile, (0, y, master.getWidth(), master.getHeight())))
+    return bands
+
+
+def tile_pins(tile):
+    """Pin shapes of a placed tile by net and layer, grown by a track for the wire ends."""
+    pins = {}
+    for iterm in tile.getITerms():
+        net = iterm.getNet()
+        if net is None:
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer.getType() != "ROUTING":
+                    continue
+                grow = layer.getPitch()
+                x0, y0, x1, y1 = place_rect(tile, box_tuple(box))
+                pins.setdefault((net.getId(), layer.getName()), []).append((x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+    return pins
+
+
+def check_top_routing(block, tiles):
+    tech = block.getTech()
+    m6_level = tech.findLayer("M6").getRoutingLevel()
+    top_level = tech.findLayer(TOP_TOP_LAYER).getRoutingLevel()
+    covers = []
+    for tile in tiles:
+        bands = tile_bands(tile)
+        if len(bands) != 3:
+            report("tile bands in the abstract", False, f"{tile.getName()} has {len(bands)} open M6 bands")
+        name = tile.getName().replace("\\", "")
+        covers.append((name, box_tuple(tile.getBBox()), bands, tile_pins(tile)))
+
+    low = []
+    outside = []
+    banded = 0
+    on_pins = 0
+    above = []
+    supply_layers = set()
+    for net in block.getNets():
+        signal = net.getSigType() not in SUPPLY
+        for layer, rect in net_shapes(net):
+            level = layer.getRoutingLevel()
+            if level > top_level:
+                if signal:
+                    above.append(where(block, net, layer, rect))
+                else:
+                    supply_layers.add((net.getSigType(), layer.getName()))
+            if level > m6_level:
+                continue
+            for name, box, bands, pins in covers:
+                if not touches(rect, box):
+                    continue
+                part = clip(rect, box)
+                if any(inside(part, pin) for pin in pins.get((net.getId(), layer.getName()), [])):
+                    on_pins += 1
+                    continue
+                if level < m6_level:
+                    low.append(where(block, net, layer, rect) + f" over {name}")
+                elif any(band[1] <= part[1] and part[3] <= band[3] for band in bands):
+                    banded += 1
+                else:
+                    outside.append(where(block, net, layer, rect) + f" over {name}")
+    report("no top wire on M1 to M5 over a tile", not low,
+           f"{len(low)} shapes; {on_pins} shapes on M1 to M6 land on a tile's own pin" + listing(low))
+    report("top M6 over a tile only in its bands", not outside,
+           f"{banded} shapes in bands, {len(outside)} outside" + listing(outside))
+
+    power = {layer for kind, layer in supply_layers if kind == "POWER"}
+    ground = {layer for kind, layer in supply_layers if kind == "GROUND"}
+    carried = {"M8", "M9"} <= power and {"M8", "M9"} <= ground
+    report("top signals on M1 to M7, M8 and M9 supply only", not above and carried,
+           f"{len(above)} signal shapes above {TOP_TOP_LAYER}, supply on {', '.join(sorted(power | ground))}" +
+           listing(above))
 
 
 def net_loads(net):
@@ -218,7 +481,7 @@ def check_tile(block, settings):
            f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1 (target {TILE_ASPECT}:1 within 5%)")
 
     cell_area = sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
-                    for inst in block.getInsts() if not inst.getMaster().getName().startswith("TAPCELL"))
+                    for inst in standard_cells(block))
     utilization = 100.0 * cell_area / (width * height)
     report("tile utilization", abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE,
            f"{utilization:.1f}% (target {TILE_UTILIZATION}% within {TILE_UTILIZATION_TOLERANCE} points)")
@@ -248,6 +511,11 @@ def check_tile(block, settings):
 
     report("tile routing layers", settings.get("MAX_ROUTING_LAYER") == "M6",
            f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (target M6)")
+
+    if settings.get("CHECK_STAGE") == "final":
+        routed_signal_nets(block)
+        check_tile_routing(block, m6_bands)
+    check_vt(block, "tile")
 
     check_scan(block, {"clk": list(range(TILE_CHAINS))}, settings.get("SCAN_FIRST_STAGES", ""))
 
@@ -349,6 +617,11 @@ def check_top(block, settings):
     report("top routing layers", settings.get("MAX_ROUTING_LAYER") == "M7",
            f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (target M7)")
 
+    if settings.get("CHECK_STAGE") == "final":
+        routed_signal_nets(block)
+        check_top_routing(block, tiles)
+    check_vt(block, "top")
+
     check_scan(block, TOP_CHAINS, settings.get("SCAN_FIRST_STAGES", ""))
 
     open_ports = []
@@ -378,11 +651,16 @@ def check_top(block, settings):
 
 def main():
     level = os.environ.get("CHECK_LEVEL")
-    if level not in ("mtp_tile", "mtp") or "CHECK_ODB" not in os.environ:
-        print("FAIL setup: set CHECK_LEVEL to mtp_tile or mtp and CHECK_ODB to a database")
+    stage = os.environ.get("CHECK_STAGE", "placed")
+    if level not in ("mtp_tile", "mtp") or "CHECK_ODB" not in os.environ or stage not in ("placed", "final"):
+        print("FAIL setup: set CHECK_LEVEL to mtp_tile or mtp, CHECK_ODB to a database "
+              "and CHECK_STAGE, if at all, to placed or final")
+        sys.exit(1)
+    if not os.path.isfile(os.environ["CHECK_ODB"]):
+        print(f"FAIL setup: no database {os.environ['CHECK_ODB']}")
         sys.exit(1)
     db, block = load()
-    print(f"Checking {level} in {os.environ['CHECK_ODB']}")
+    print(f"Checking the {stage} {level} in {os.environ['CHECK_ODB']}")
     if level == "mtp_tile":
         check_tile(block, os.environ)
     else:

@@ -892,9 +892,10 @@ registers lie behind it.
 
 The tile routes on M1 to M6 and leaves a third of its M6 tracks to the top,
 as three routing-blocked bands across its full width, each centred in one
-third of the core's height. The 67.5 um core has about 1,050 M6 tracks, and
-each band is 7.6 um, a third of the tracks in all. The tile's abstract shows
-the bands open.
+third of the tile's height. The count is taken over the whole 69.66 um
+outline, since the top's tracks cross the margins too: 1,088 M6 tracks at
+0.064 um, so each band takes 121 tracks (7.74 um), 363 in all. The tile's
+abstract shows the bands open.
 
 Top
 ---

@@ -30,8 +30,9 @@ FLOORPLAN_SCRIPTS := $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/pin_r
 PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/connect_supplies.tcl
 TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
-.PHONY: top-synth top-floorplan top-place check-floorplan flow-images
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final check-floorplan flow-images
+.PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
 
@@ -39,6 +40,12 @@ FORCE:
 # replaced by a copy of the database before it.
 define skip_pin_placement
 	cp $(1)/3_1_place_gp_skip_io.odb $(1)/3_2_place_iop.odb
+endef
+
+# The clock tree starts from 3_place.odb, which ORFS copies from before
+# the placement's timing repair: the repaired database takes its place.
+define use_repaired_placement
+	cp $(1)/3_6_place_repair_timing.odb $(1)/3_place.odb
 endef
 
 # Tile
@@ -62,7 +69,8 @@ $(TILE_BUILD)/synth.done: $(TILE_BUILD)/synth.sha256
 	touch $@
 
 $(TILE_BUILD)/floorplan.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/tile/config.mk $(wildcard $(FLOW_DIR)/tile/*.tcl) $(FLOORPLAN_SCRIPTS)
+	@$(STAMP) $@ $(FLOW_DIR)/tile/config.mk $(filter-out $(FLOW_DIR)/tile/cts_%.tcl,$(wildcard $(FLOW_DIR)/tile/*.tcl)) \
+	  $(FLOORPLAN_SCRIPTS)
 
 $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/synth.done $(TILE_BUILD)/floorplan.sha256
 	$(TILE_ORFS) do-floorplan
@@ -79,20 +87,66 @@ $(TILE_BUILD)/gpl.done: $(TILE_BUILD)/floorplan.done $(TILE_BUILD)/place.sha256
 
 $(TILE_BUILD)/place.done: $(TILE_BUILD)/gpl.done
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(call use_repaired_placement,$(TILE_RESULTS))
 	touch $@
 
-# The abstract rests on the placed tile with ideal clocks, an early
-# estimate until the tile is routed.
-$(TILE_BUILD)/abstract.sha256: FORCE
+# Clock tree, routing and GDS
+ROUTE_SCRIPTS := $(FLOW_DIR)/scripts/clock_wires.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
+  $(FLOW_DIR)/scripts/connect_supplies.tcl
+TILE_ROUTE_SCRIPTS := $(ROUTE_SCRIPTS) $(FLOW_DIR)/tile/route.mk $(FLOW_DIR)/tile/cts_end.tcl
+TILE_FINAL_DB := $(TILE_RESULTS)/6_final.odb
+
+$(TILE_BUILD)/route.sha256: FORCE
+	@$(STAMP) $@ $(TILE_ROUTE_SCRIPTS)
+
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/route.sha256
+	$(TILE_ORFS) do-cts
+	touch $@
+
+$(TILE_BUILD)/grt.done: $(TILE_BUILD)/cts.done
+	$(TILE_ORFS) do-5_1_grt
+	touch $@
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/grt.done
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	touch $@
+
+# Views for the top. The abstract LEF (M6 bands open) is fixed by the
+# floorplan, so it is written from the placed tile together with an early
+# timing model (ideal clock, placement parasitics), and the top is placed
+# with those. From its clock tree on, the top uses the routed tile's
+# models, one a corner, each written in a session of its own, since with
+# several corners loaded the fast model gets the slow clock to output. The
+# routed tile's LEF must equal the placed one.
+$(TILE_BUILD)/views.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/scripts/abstract.tcl
 
-$(TILE_BUILD)/abstract.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/abstract.sha256
+$(TILE_BUILD)/abstract.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/views.sha256
 	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract \
-	  ABSTRACT_ODB=$(TILE_PLACED_DB) MTP_ABSTRACT_VIEW=1
+	  CORNER=WC CORNERS= ABSTRACT_ODB=$(TILE_PLACED_DB) VIEW_CORNER=place VIEW_LEF=mtp_tile.lef MTP_ABSTRACT_VIEW=1
+	touch $@
+
+$(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done $(TILE_BUILD)/abstract.done
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_1_view_slow \
+	  CORNER=WC CORNERS= ABSTRACT_ODB=$(TILE_FINAL_DB) VIEW_CORNER=slow VIEW_LEF=mtp_tile_routed.lef MTP_ABSTRACT_VIEW=1
+	cmp $(TILE_RESULTS)/mtp_tile.lef $(TILE_RESULTS)/mtp_tile_routed.lef
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_2_view_fast \
+	  CORNER=BC CORNERS= ABSTRACT_ODB=$(TILE_FINAL_DB) VIEW_CORNER=fast VIEW_LEF=mtp_tile_routed.lef MTP_ABSTRACT_VIEW=1
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_3_view_typical \
+	  CORNER=TC CORNERS= ABSTRACT_ODB=$(TILE_FINAL_DB) VIEW_CORNER=typical VIEW_LEF=mtp_tile_routed.lef MTP_ABSTRACT_VIEW=1
 	touch $@
 
 tile-synth: $(TILE_BUILD)/synth.done
 tile-floorplan: $(TILE_BUILD)/floorplan.done
+tile-cts: $(TILE_BUILD)/cts.done
+tile-grt: $(TILE_BUILD)/grt.done
+tile-final: $(TILE_BUILD)/final.done
+tile-views: $(TILE_BUILD)/views.done
 tile-abstract: $(TILE_BUILD)/abstract.done
 
 # CI stops here: constraints, supplies and macros of the globally placed tile
@@ -110,11 +164,14 @@ tile-place: $(TILE_BUILD)/place.done
 TOP_BUILD := $(FLOW_BUILD)/top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/mtp/base
 TILE_LEF := $(TILE_RESULTS)/mtp_tile.lef
-TILE_LIB := $(TILE_RESULTS)/mtp_tile_WC.lib
+TILE_PLACE_LIB := $(TILE_RESULTS)/mtp_tile_place.lib
+TILE_LIB := $(TILE_RESULTS)/mtp_tile_slow.lib
+TILE_FAST_LIB := $(TILE_RESULTS)/mtp_tile_fast.lib
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TILE_LEF=$(TILE_LEF)
+TOP_PLACE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_PLACE_LIB) TILE_FAST_LIB=$(TILE_PLACE_LIB)
+TOP_ROUTE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB)
 TOP_EARLY_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
@@ -130,35 +187,63 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sha256
 	touch $@
 
 $(TOP_BUILD)/floorplan.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk $(filter-out $(FLOW_DIR)/top/place_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
+	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk \
+	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
 	  $(FLOORPLAN_SCRIPTS)
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TILE_BUILD)/abstract.done $(TOP_BUILD)/floorplan.sha256
-	$(TOP_ORFS) do-1_synth
-	$(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
-	$(TOP_ORFS) do-floorplan
+	$(TOP_PLACE_ORFS) do-1_synth
+	$(TOP_PLACE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+	$(TOP_PLACE_ORFS) do-floorplan
 	touch $@
 
 $(TOP_BUILD)/place.sha256: FORCE
 	@$(STAMP) $@ $(TOP_PLACE_SCRIPTS)
 
 $(TOP_BUILD)/gpl.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/place.sha256
-	$(TOP_ORFS) do-3_1_place_gp_skip_io
+	$(TOP_PLACE_ORFS) do-3_1_place_gp_skip_io
 	$(call skip_pin_placement,$(TOP_RESULTS))
-	$(TOP_ORFS) do-3_3_place_gp
+	$(TOP_PLACE_ORFS) do-3_3_place_gp
 	touch $@
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/gpl.done
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(TOP_PLACE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(call use_repaired_placement,$(TOP_RESULTS))
+	touch $@
+
+TOP_ROUTE_SCRIPTS := $(ROUTE_SCRIPTS) $(FLOW_DIR)/top/route.mk $(wildcard $(FLOW_DIR)/top/cts_*.tcl)
+TOP_FINAL_DB := $(TOP_RESULTS)/6_final.odb
+
+$(TOP_BUILD)/route.sha256: FORCE
+	@$(STAMP) $@ $(TOP_ROUTE_SCRIPTS)
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BUILD)/route.sha256
+	$(TOP_ROUTE_ORFS) do-cts
+	touch $@
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done
+	$(TOP_ROUTE_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
+	$(TOP_ROUTE_ORFS) do-finish
+	$(TOP_ROUTE_ORFS) do-gds
 	touch $@
 
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
+top-cts: $(TOP_BUILD)/cts.done
+top-grt: $(TOP_BUILD)/grt.done
+top-final: $(TOP_BUILD)/final.done
 
 top-place: $(TOP_BUILD)/place.done
-	$(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_6_flow_checks \
+	$(TOP_PLACE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_6_flow_checks \
 	  CHECK_ODB=$(TOP_PLACED_DB) CHECK_LEGAL=1
-	$(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	$(TOP_PLACE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_7_timing \
 	  REPORT_ODB=$(TOP_PLACED_DB)
 
 # Floorplan and scan targets: the tile after global placement, as CI has
@@ -167,8 +252,21 @@ check-floorplan: $(TILE_BUILD)/gpl.done
 	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_LEVEL=mtp_tile CHECK_ODB=$(TILE_EARLY_DB)
 	$(if $(wildcard $(TOP_BUILD)/place.done), \
-	  $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	  $(TOP_PLACE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_LEVEL=mtp CHECK_ODB=$(TOP_PLACED_DB))
+
+# The same targets on the routed databases, with the wires in the M6
+# bands, the routing layers and the Vt mix. make -k check-final reports
+# both levels.
+check-final: check-final-tile check-final-top
+
+check-final-tile: $(TILE_BUILD)/final.done
+	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_final \
+	  CHECK_LEVEL=mtp_tile CHECK_STAGE=final CHECK_ODB=$(TILE_FINAL_DB)
+
+check-final-top: $(TOP_BUILD)/final.done
+	$(TOP_ROUTE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_final \
+	  CHECK_LEVEL=mtp CHECK_STAGE=final CHECK_ODB=$(TOP_FINAL_DB)
 
 # Layout pictures of the placed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -1,23 +1,31 @@
-# Tile abstract for the top: LEF with the M6 bands open, and a timing model at SS
-#
-# Before the tile is routed this rests on placement with ideal clocks, so
-# the top's figures that use it are early estimates.
+# Tile views for the top: the abstract LEF (VIEW_LEF) with the M6 bands
+# open, and the timing model of one corner (VIEW_CORNER). The model named
+# place rests on the placed tile with an ideal clock, an early estimate
+# for the top's placement; the others on the routed tile with its
+# extracted parasitics and propagated clock.
 
 read_db $::env(ABSTRACT_ODB)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(MTP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set corner $::env(VIEW_CORNER)
+if {$corner eq "place"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef [file rootname $::env(ABSTRACT_ODB)].spef
+  set_propagated_clock [all_clocks]
+}
 
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mtp_tile_WC $::env(RESULTS_DIR)/mtp_tile_WC.lib
+write_timing_model -library_name mtp_tile_$corner $::env(RESULTS_DIR)/mtp_tile_$corner.lib
+puts "Model: $::env(RESULTS_DIR)/mtp_tile_$corner.lib"
 
 # Every used layer is blocked whole, then the M6 obstruction is cut back to
 # the rows between the bands, so the top can route through the bands.
-set lef_file $::env(RESULTS_DIR)/mtp_tile.lef
+set lef_file $::env(RESULTS_DIR)/$::env(VIEW_LEF)
 write_abstract_lef -bloat_occupied_layers $lef_file
 
 set block [ord::get_db_block]
@@ -74,4 +82,4 @@ if {!$replaced} {
 set channel [open $lef_file w]
 puts -nonewline $channel [join $output "\n"]
 close $channel
-puts "Abstract: $lef_file with [llength $bands] open M6 bands, model $::env(RESULTS_DIR)/mtp_tile_WC.lib"
+puts "Abstract: $lef_file with [llength $bands] open M6 bands"

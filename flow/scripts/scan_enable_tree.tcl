@@ -56,7 +56,7 @@ proc tree_level {items limit level} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm Y] connect $net
     foreach item $group {
       set iterm [lindex $item 0]

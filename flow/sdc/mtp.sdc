@@ -54,6 +54,17 @@ if {$signoff_mode} {
   set_case_analysis $test_value [get_ports scan_en]
 }
 
+# Scan enable in the flow
+# The flow leaves scan_en free so that shift paths get hold repair, but
+# scan_en only changes while both clocks run at the 10 ns shift period.
+# Its setup paths get those 10 ns (8 periods of clk) and its hold check
+# stays on the launch edge, as in shift mode. Sign-off holds scan_en
+# constant in func and times it at 10 ns in shift, so it never sees this.
+if {!$signoff_mode} {
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+}
+
 # Boundary electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -26,3 +26,11 @@ export POST_GLOBAL_PLACE_TCL = $(MTP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(MTP_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MTP_ROOT)/flow/scripts/connect_supplies.tcl
 export TNS_END_PERCENT = 100
+
+# Corners
+# From the clock tree on, repair sees SS for setup and FF for hold.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+include $(MTP_ROOT)/flow/tile/route.mk

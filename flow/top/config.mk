@@ -32,3 +32,17 @@ export POST_GLOBAL_PLACE_TCL = $(MTP_ROOT)/flow/top/place_end.tcl
 export POST_RESIZE_TCL = $(MTP_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MTP_ROOT)/flow/scripts/connect_supplies.tcl
 export TNS_END_PERCENT = 100
+
+# Reports
+# The stock per-stage metrics take minutes a stage at this size; the
+# project's own timing report reads each database instead.
+export SKIP_REPORT_METRICS = 1
+
+# Corners
+# From the clock tree on, repair sees SS for setup and FF for hold. The
+# SRAMs have a typical view only, in both; each tile has a view a corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIBS)
+
+include $(MTP_ROOT)/flow/top/route.mk

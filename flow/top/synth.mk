@@ -3,8 +3,9 @@
 # needed from the netlist's database on; synthesis runs without them. The
 # SRAMs have typical views only.
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_64x21 fakeregfile_128x64
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(TILE_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
-export ADDITIONAL_LIBS = $(TILE_LIB) $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LIBS = $(TILE_LIB) $(SRAM_LIBS)
 
 # Synthesis
 # mtp_tile is a black box with the ports of its RTL. Slang also treats

@@ -1,0 +1,16 @@
+# Clock tree and routing of the top, from the placed database on
+
+# Hold
+export HOLD_SLACK_MARGIN = 8
+
+# Clock tree
+# SRAM clock pins join the register tree after the tree is built, aclk's
+# root is delayed to clk's register arrival, and repair waits for the SDC
+# to be read again on the built tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(MTP_ROOT)/flow/top/cts_start.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MTP_ROOT)/flow/top/cts_end.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(MTP_ROOT)/flow/scripts/connect_supplies.tcl

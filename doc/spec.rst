@@ -976,6 +976,23 @@ from the tile's timing model.
 match the arrival of ``clk`` at the top's registers. Without that, each path
 between the two domains would need about 0.3 ns of hold padding.
 
+The trees are built by the flow's tree builder with a few fixed choices.
+Clock wires are estimated on M5, where the trees are routed, rather than
+with the platform's average clock wire, which is about 2.7 times as
+resistive and built deeper trees. The builder balances the tiles' pins
+against the top's registers using the insertion delay in the tile's timing
+model, so the top's tree must be built on a model of the tile with its own
+tree in place: a model with an ideal clock shows the clock pin as the load
+of every flop in the tile and ruins the top's tree (runs/clock-tree.rst).
+The SRAM clock pins are taken off the clock before the tree is built and
+then joined to the nearest leaf of the ungated register tree. The ``aclk``
+root delay is a chain of BUFx4 cells at the port, grown until the mean
+arrival at the slave's registers is within 15 ps of ``clk``'s at SS.
+
+Nearly every scan link is a flop's ``QN`` wired to its neighbour's ``SI``
+a few microns away, which misses hold at FF. The hold repair after the tree
+therefore adds a delay cell to most links, about 3,500 in the tile.
+
 Skew is limited to 100 ps per clock domain across both levels, as flat timing
 measures it. We share it out as follows.
 

@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/pin_r
 PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/connect_supplies.tcl
 TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-views
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-final check-floorplan flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
@@ -118,27 +118,39 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
 
 # Views for the top. The abstract LEF (M6 bands open) is fixed by the
 # floorplan, so it is written from the placed tile together with an early
-# timing model (ideal clock, placement parasitics), and the top is placed
-# with those. From its clock tree on, the top uses the routed tile's
-# models, one a corner, each written in a session of its own, since with
-# several corners loaded the fast model gets the slow clock to output. The
-# routed tile's LEF must equal the placed one.
+# timing model (ideal clock, placement parasitics) for the top's
+# placement. The top's clock tree and routing use models of the tile with
+# its tree built (placement parasitics), so the top can start while the
+# tile routes; sign-off uses the routed tile's models. Each model is
+# written in a session of its own corner, since with several corners
+# loaded the fast model gets the slow clock to output. The routed tile's
+# LEF must equal the placed one.
+VIEW = $(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl MTP_ABSTRACT_VIEW=1 CORNERS=
+
 $(TILE_BUILD)/views.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/scripts/abstract.tcl
 
 $(TILE_BUILD)/abstract.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/views.sha256
-	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract \
-	  CORNER=WC CORNERS= ABSTRACT_ODB=$(TILE_PLACED_DB) VIEW_CORNER=place VIEW_LEF=mtp_tile.lef MTP_ABSTRACT_VIEW=1
+	$(VIEW) RUN_LOG_NAME_STEM=3_8_abstract CORNER=WC ABSTRACT_ODB=$(TILE_PLACED_DB) \
+	  VIEW_NAME=place VIEW_CLOCK=ideal VIEW_LEF=mtp_tile.lef
+	touch $@
+
+$(TILE_BUILD)/cts_views.done: $(TILE_BUILD)/cts.done $(TILE_BUILD)/abstract.done
+	$(VIEW) RUN_LOG_NAME_STEM=4_2_view_slow CORNER=WC ABSTRACT_ODB=$(TILE_RESULTS)/4_cts.odb \
+	  VIEW_NAME=cts_slow VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_cts.lef
+	$(VIEW) RUN_LOG_NAME_STEM=4_3_view_fast CORNER=BC ABSTRACT_ODB=$(TILE_RESULTS)/4_cts.odb \
+	  VIEW_NAME=cts_fast VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_cts.lef
+	cmp $(TILE_RESULTS)/mtp_tile.lef $(TILE_RESULTS)/mtp_tile_cts.lef
 	touch $@
 
 $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done $(TILE_BUILD)/abstract.done
-	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_1_view_slow \
-	  CORNER=WC CORNERS= ABSTRACT_ODB=$(TILE_FINAL_DB) VIEW_CORNER=slow VIEW_LEF=mtp_tile_routed.lef MTP_ABSTRACT_VIEW=1
+	$(VIEW) RUN_LOG_NAME_STEM=7_1_view_slow CORNER=WC ABSTRACT_ODB=$(TILE_FINAL_DB) \
+	  VIEW_NAME=slow VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_routed.lef
 	cmp $(TILE_RESULTS)/mtp_tile.lef $(TILE_RESULTS)/mtp_tile_routed.lef
-	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_2_view_fast \
-	  CORNER=BC CORNERS= ABSTRACT_ODB=$(TILE_FINAL_DB) VIEW_CORNER=fast VIEW_LEF=mtp_tile_routed.lef MTP_ABSTRACT_VIEW=1
-	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_3_view_typical \
-	  CORNER=TC CORNERS= ABSTRACT_ODB=$(TILE_FINAL_DB) VIEW_CORNER=typical VIEW_LEF=mtp_tile_routed.lef MTP_ABSTRACT_VIEW=1
+	$(VIEW) RUN_LOG_NAME_STEM=7_2_view_fast CORNER=BC ABSTRACT_ODB=$(TILE_FINAL_DB) \
+	  VIEW_NAME=fast VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_routed.lef
+	$(VIEW) RUN_LOG_NAME_STEM=7_3_view_typical CORNER=TC ABSTRACT_ODB=$(TILE_FINAL_DB) \
+	  VIEW_NAME=typical VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_routed.lef
 	touch $@
 
 tile-synth: $(TILE_BUILD)/synth.done
@@ -148,6 +160,7 @@ tile-grt: $(TILE_BUILD)/grt.done
 tile-final: $(TILE_BUILD)/final.done
 tile-views: $(TILE_BUILD)/views.done
 tile-abstract: $(TILE_BUILD)/abstract.done
+tile-cts-views: $(TILE_BUILD)/cts_views.done
 
 # CI stops here: constraints, supplies and macros of the globally placed tile
 tile-gpl: $(TILE_BUILD)/gpl.done
@@ -165,13 +178,15 @@ TOP_BUILD := $(FLOW_BUILD)/top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/mtp/base
 TILE_LEF := $(TILE_RESULTS)/mtp_tile.lef
 TILE_PLACE_LIB := $(TILE_RESULTS)/mtp_tile_place.lib
+TILE_CTS_LIB := $(TILE_RESULTS)/mtp_tile_cts_slow.lib
+TILE_CTS_FAST_LIB := $(TILE_RESULTS)/mtp_tile_cts_fast.lib
 TILE_LIB := $(TILE_RESULTS)/mtp_tile_slow.lib
 TILE_FAST_LIB := $(TILE_RESULTS)/mtp_tile_fast.lib
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TILE_LEF=$(TILE_LEF)
 TOP_PLACE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_PLACE_LIB) TILE_FAST_LIB=$(TILE_PLACE_LIB)
-TOP_ROUTE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB)
+TOP_ROUTE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_CTS_LIB) TILE_FAST_LIB=$(TILE_CTS_FAST_LIB)
 TOP_EARLY_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
@@ -191,7 +206,12 @@ $(TOP_BUILD)/floorplan.sha256: FORCE
 	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
 	  $(FLOORPLAN_SCRIPTS)
 
-$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TILE_BUILD)/abstract.done $(TOP_BUILD)/floorplan.sha256
+# The tile's LEF and early model by content, so that rewriting them
+# unchanged does not move the top
+$(TOP_BUILD)/tile_views.sha256: FORCE | $(TILE_BUILD)/abstract.done
+	@$(STAMP) $@ $(TILE_LEF) $(TILE_PLACE_LIB)
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TOP_BUILD)/tile_views.sha256 $(TOP_BUILD)/floorplan.sha256
 	$(TOP_PLACE_ORFS) do-1_synth
 	$(TOP_PLACE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
 	$(TOP_PLACE_ORFS) do-floorplan
@@ -217,7 +237,7 @@ TOP_FINAL_DB := $(TOP_RESULTS)/6_final.odb
 $(TOP_BUILD)/route.sha256: FORCE
 	@$(STAMP) $@ $(TOP_ROUTE_SCRIPTS)
 
-$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BUILD)/route.sha256
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/cts_views.done $(TOP_BUILD)/route.sha256
 	$(TOP_ROUTE_ORFS) do-cts
 	touch $@
 
@@ -268,7 +288,7 @@ check-final-top: $(TOP_BUILD)/final.done
 	$(TOP_ROUTE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_final \
 	  CHECK_LEVEL=mtp CHECK_STAGE=final CHECK_ODB=$(TOP_FINAL_DB)
 
-# Layout pictures of the placed levels
+# Layout pictures of the routed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TILE_LEF) $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(KIT_LEF)/$(sram).lef)
@@ -281,6 +301,6 @@ define layout_image
 	  -rd out=$(FLOW_BUILD)/$(2).png -rd width=$(3) -rd height=$(4) -r $(FLOW_DIR)/scripts/layout_image.py
 endef
 
-flow-images: $(TILE_BUILD)/place.done $(TOP_BUILD)/place.done
-	$(call layout_image,$(TILE_PLACED_DB),mtp_tile_placed,640,420)
-	$(call layout_image,$(TOP_PLACED_DB),mtp_placed,800,450)
+flow-images: $(TILE_BUILD)/final.done $(TOP_BUILD)/final.done
+	$(call layout_image,$(TILE_FINAL_DB),mtp_tile_routed,640,420)
+	$(call layout_image,$(TOP_FINAL_DB),mtp_routed,800,450)

@@ -1,4 +1,4 @@
-include = "signoff/mtp.limits.toml"
+include = ["signoff/mtp.limits.toml", "signoff/mtp_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,10 @@ patience = 4
 synth = "build/flow/top/results/asap7/mtp/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/mtp/base/6_final.odb"
 gds = "build/flow/top/results/asap7/mtp/base/6_final.gds"
+
+# Power from the virus run, fed at the bumps
+[power]
+workload = "test=virus"
 
 [[mode]]
 name = "func"

@@ -6,6 +6,10 @@ synth = "build/flow/tile/results/asap7/mtp_tile/base/1_2_yosys.v"
 odb = "build/flow/tile/results/asap7/mtp_tile/base/6_final.odb"
 gds = "build/flow/tile/results/asap7/mtp_tile/base/6_final.gds"
 
+# Power from the virus run, as seen by g_tile[0]
+[power]
+workload = "test=virus"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/mtp_tile.sdc"]

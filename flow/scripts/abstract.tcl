@@ -1,27 +1,30 @@
 # Tile views for the top: the abstract LEF (VIEW_LEF) with the M6 bands
-# open, and the timing model of one corner (VIEW_CORNER). The model named
-# place rests on the placed tile with an ideal clock, an early estimate
-# for the top's placement; the others on the routed tile with its
-# extracted parasitics and propagated clock.
+# open, and the timing model VIEW_NAME of the corner whose Liberty is
+# loaded. A database with its SPEF beside it (the routed tile) is timed
+# with those parasitics, any other with placement estimates; VIEW_CLOCK
+# says whether the clock is ideal (before the tree) or propagated.
 
 read_db $::env(ABSTRACT_ODB)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(MTP_SDC)
-set corner $::env(VIEW_CORNER)
-if {$corner eq "place"} {
+set spef [file rootname $::env(ABSTRACT_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-} else {
-  read_spef [file rootname $::env(ABSTRACT_ODB)].spef
+}
+if {$::env(VIEW_CLOCK) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
 # write_timing_model counts source latency into the model
+set name mtp_tile_$::env(VIEW_NAME)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mtp_tile_$corner $::env(RESULTS_DIR)/mtp_tile_$corner.lib
-puts "Model: $::env(RESULTS_DIR)/mtp_tile_$corner.lib"
+write_timing_model -library_name $name $::env(RESULTS_DIR)/$name.lib
+puts "Model: $::env(RESULTS_DIR)/$name.lib"
 
 # Every used layer is blocked whole, then the M6 obstruction is cut back to
 # the rows between the bands, so the top can route through the bands.

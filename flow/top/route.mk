@@ -8,6 +8,9 @@ export HOLD_SLACK_MARGIN = 8
 # root is delayed to clk's register arrival, and repair waits for the SDC
 # to be read again on the built tree.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# A buffer every 60 um on the tree's long runs across the die took the
+# registers' spread from 159 to 139 ps in a trial (runs/clock-tree.rst).
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(MTP_ROOT)/flow/top/cts_start.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MTP_ROOT)/flow/top/cts_end.tcl

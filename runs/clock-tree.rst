@@ -1,0 +1,81 @@
+Clock tree trials (R10, R11)
+============================
+
+R10: tile hold repair ran out of buffers
+----------------------------------------
+
+The first tile run with a clock tree (working tree on 8368a4b with the new
+clock-tree stage, 8 threads) built the tree with 7 delay buffers and found no
+setup violation after the SDC was read again. Hold repair at FF then stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3625 endpoints with hold violations.
+       final |       0 |    5661 |            0 |    +9.9% |  10.944 |   0.000 | u_reqq.credit_returned$_SDFF_PN0_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Nearly every endpoint was a scan input. A scan link is a flop's ``QN`` wired
+straight into its neighbour's ``SI``, a few microns of wire, and at FF its
+clock to output is shorter than the scan input's hold time plus the 10 ps
+uncertainty and the 15 ps margin we had set. BUFx2 is the only buffer the
+platform leaves for hold, and it took two or three a link.
+
+Fix (748a0c1): the kit's HB delay cells are freed for the repair after the
+tree (``flow/scripts/cts_repair.tcl``), the buffer budget goes from a fifth
+to 40% of the design, and the hold margin drops to 8 ps, which still covers
+the few picoseconds that flat timing reads worse inside a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R12 (748a0c1)
+   * - hold endpoints repaired
+     - 3,625, stopped
+     - 3,625
+   * - hold buffers
+     - 5,661 (limit)
+     - 3,466
+   * - area growth in the repair
+     - +9.9%
+     - +8.5%
+   * - worst hold slack after repair (FF)
+     - +10.9 ps, short of 15
+     - +8.0 ps
+
+R11: top clock tree on the placed trial netlist
+-----------------------------------------------
+
+To try the top's clock-tree scripts while the tile was being routed, we ran
+the top's clock-tree stage on a copy of the placement of R9, with the tile's
+placement-stage model in place of routed views. These runs are not part of
+the delivered flow, and their figures are only used for the decisions below.
+
+The first run gave a tree whose registers sat at 3.1 ns, and TritonCTS
+reported ``inserted 1649 delay buffers`` while balancing. Two causes showed up.
+
+* The tile model from the placed tile has an ideal clock, so its ``clk`` pin
+  carries the capacitance of all 5,268 flop clock pins (802 fF) and a
+  ``max_clock_tree_path`` of 676 ps. The wire to the tile pin shared a net
+  with a clock gate, whose output then took 1,943 ps. With the pin at 2 fF
+  and the path at 250 ps, as a routed tile has them, the same tree reached
+  the registers at 472 to 631 ps with 154 delay buffers. The top therefore
+  builds its tree only on the routed tile's models (748a0c1); the
+  placement-stage model serves its placement alone.
+* TritonCTS puts clock gates on the macro tree with the tiles. Registers on
+  the ungated tree spread over 536 to 596 ps, those behind the 113 clock
+  gates over 472 to 631 ps, so the gated branches set the top's skew. Not
+  fixed yet.
+
+Two script faults were found and fixed on the way. The SRAM clock pins were
+first hung on leaf nets behind clock gates, which would stop their clock with
+the gate. They now join only leaves that lead back to the ``clk`` port
+through buffers. The ``aclk`` delay chain was first grown one buffer and one
+full timing update at a time, 30 s a step. It now sizes each batch from the
+last step's gain and ends within 15 ps of ``clk``: 18 BUFx4 took ``aclk``
+from 153 to 569 ps against ``clk``'s 562 ps.
+
+Not checked in these trials: routing, and any figure that needs the routed
+tile's models.

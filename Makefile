@@ -7,7 +7,7 @@ OUT := build/signoff-runs
 .PHONY: test ci-function ci-flow bench mutants mutants-top mutants-tile coverage coverage-top coverage-tile early cases-check xcheck scan-shift model clean
 
 # the test command of the README, run by CI: the function checks and the
-# flow side by side, four jobs at a time
+# flow side by side, six jobs at a time
 test:
 	$(MAKE) -k -j 6 ci-function ci-flow
 

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 OUT := build/signoff-runs
 
-.PHONY: test ci-function ci-flow bench mutants mutants-top mutants-tile coverage coverage-top coverage-tile early cases-check xcheck scan-shift model clean
+.PHONY: test ci-function ci-flow bench mutants mutants-top mutants-tile coverage coverage-top coverage-tile early cases-check xcheck scan-shift flat-timing model clean
 
 # the test command of the README, run by CI: the function checks and the
 # flow side by side, six jobs at a time
@@ -58,6 +58,11 @@ SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 scan-shift:
 	scripts/scan_shift.py --tile $(SCAN_TILE_NETLIST) --top $(SCAN_TOP_NETLIST)
 
+# flat timing and skew through the hierarchy, from both levels' sign-off
+# runs, each mode and corner in a session of its own
+flat-timing:
+	scripts/flat_timing.sh
+
 # Murphi models of the reference tracker (outside CI)
 model:
 	model/murphi/run.sh
@@ -90,12 +95,14 @@ own-checks: scan-shift flat-timing check-final xcheck
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
-handoff: tile-views top-final
+handoff: tile-views top-views
 	mkdir -p $(HANDOFF)/mtp_tile $(HANDOFF)/mtp
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_LEF) \
 	  $(TILE_RESULTS)/mtp_tile_slow.lib $(TILE_RESULTS)/mtp_tile_typical.lib $(TILE_RESULTS)/mtp_tile_fast.lib \
 	  flow/sdc/mtp_tile.sdc $(HANDOFF)/mtp_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef flow/sdc/mtp.sdc $(HANDOFF)/mtp/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/mtp.lef \
+	  $(TOP_RESULTS)/mtp_slow.lib $(TOP_RESULTS)/mtp_typical.lib $(TOP_RESULTS)/mtp_fast.lib \
+	  flow/sdc/mtp.sdc $(HANDOFF)/mtp/
 
 clean:
 	rm -rf build/flow build/signoff-runs build/bench build/xcheck build/scan build/handoff

@@ -31,7 +31,7 @@ PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/connect
 TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final check-floorplan flow-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-views check-floorplan flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
@@ -254,11 +254,24 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 	$(TOP_ROUTE_ORFS) do-gds
 	touch $@
 
+# Block views for the chip, one corner a session, on the routed tile's
+# models; the SDC is read without the driving cell, as for the tile
+TOP_VIEW = $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl CORNERS= \
+  VIEW_ODB=$(TOP_FINAL_DB)
+
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_1_view_slow CORNER=WC TILE_LIB=$(TILE_LIB) VIEW_NAME=slow
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_2_view_fast CORNER=BC TILE_LIB=$(TILE_FAST_LIB) VIEW_NAME=fast
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_3_view_typical CORNER=TC TILE_LIB=$(TILE_RESULTS)/mtp_tile_typical.lib \
+	  VIEW_NAME=typical
+	touch $@
+
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-cts: $(TOP_BUILD)/cts.done
 top-grt: $(TOP_BUILD)/grt.done
 top-final: $(TOP_BUILD)/final.done
+top-views: $(TOP_BUILD)/views.done
 
 top-place: $(TOP_BUILD)/place.done
 	$(TOP_PLACE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_6_flow_checks \

@@ -34,6 +34,12 @@ Results
    * - coverage of lines and branches
      - both above 90% (3 of 3 items)
      - 0c62de0
+   * - coverage, mtp
+     - lines 99.26% (936 of 943), branches 98.54% (338 of 343)
+     - 8368a4b, ``--only lock,design,bench,coverage``
+   * - coverage, mtp_tile
+     - lines 100% (271 of 271), branches 100% (101 of 101)
+     - 8368a4b, same
    * - mutants, mtp
      - 26 of 30 and 20 of 20 (79fcfd7); 27 of 30 and 20 of 20 (0a00969);
        28 of 30 and 20 of 20 (e023eb4)
@@ -92,5 +98,26 @@ the run at 0a00969, judged by reading the RTL and not yet by a test:
   bookkeeping, the sync kind, the retry pointer's mask, the multiplier's
   clock enable (a power-only enable) and one opcode bound; not analysed yet.
 
-Not run: gate-level simulation (needs the final netlists), coverage in CI
-(from RTL freeze on).
+The lines and branches that no run reaches are all in the top. We traced
+each through the RTL but wrote no test of the reasoning:
+
+* ``mtp_axi_slave.sv:125``, the arm with neither a command nor its
+  acknowledge pending. The acknowledge falls one ``aclk`` cycle after the
+  command and the slave needs two cycles before it accepts again, so no
+  input seems to reach it.
+* ``mtp_sched_command.sv:353``, the ``default`` item: six states in a 3-bit
+  code.
+* ``mtp_sched_command.sv:325``, a PC access waiting for its slot. It is
+  reachable when the access meets one of the two slots that a line fill
+  takes.
+* ``mtp_sched_command.sv:322``, a command dropped in that wait, which needs
+  ``aresetn`` to land in the same single cycle.
+* ``mtp_reset_sync.sv:19``, the ``test_mode`` arm, since no run raises
+  ``test_mode``. The scan shift simulation covers it on the netlists.
+
+Coverage runs in CI at both levels (``make coverage``), about seven minutes
+each, most of it the compile of the instrumented model. The mutant draws
+were run once more at 8368a4b with the same results as at e023eb4
+(mtp 1,125 s, mtp_tile 680 s).
+
+Not run: gate-level simulation (needs the final netlists).

@@ -79,3 +79,26 @@ from 153 to 569 ps against ``clk``'s 562 ps.
 
 Not checked in these trials: routing, and any figure that needs the routed
 tile's models.
+
+R13: top clock tree on a wrong flow exception
+---------------------------------------------
+
+The first top run of the delivered flow (commit 2523664) placed with WNS
+-0.5 ps and hold +14.4 ps at the ideal clock, then stopped making sense
+after the tree:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 11420 endpoints with hold violations.
+       final |       5 |    8750 |            0 |    +1.2% | -3560.465 | -283453.406 | u_axi_slave.cmd_wdata[0]$_SDFF_PP0_/SE
+
+The cause was our own flow-only exception on ``scan_en`` (setup 8, hold 7),
+written for ``clk``. For endpoints on ``aclk`` the setup multiplier counts
+``aclk`` periods and the hold multiplier ``clk`` periods, which put the hold
+edge 8.75 ns after launch. Placement's repair had already strung about
+10 ns of hold buffers between ``scan_en`` and the slave's scan enables
+(shortest arrival 10,600 ps), which shift mode at 10 ns cannot take. The
+exception now comes in two pairs, setup 8 and hold 7 towards ``clk``, setup
+4 and hold 3 with ``-end`` towards ``aclk``, and a check on the placed
+database showed the capture edges at 10,000 ps and 0 for ``aclk``. The top
+was rebuilt from synthesis, since the SDC is an input of every stage.

@@ -57,12 +57,16 @@ if {$signoff_mode} {
 # Scan enable in the flow
 # The flow leaves scan_en free so that shift paths get hold repair, but
 # scan_en only changes while both clocks run at the 10 ns shift period.
-# Its setup paths get those 10 ns (8 periods of clk) and its hold check
-# stays on the launch edge, as in shift mode. Sign-off holds scan_en
-# constant in func and times it at 10 ns in shift, so it never sees this.
+# Its setup paths get those 10 ns (8 periods of clk, 4 of aclk) and its
+# hold check stays on the launch edge, as in shift mode. The hold
+# multiplier of the aclk pair counts aclk periods (-end), since by default
+# it would count clk's. Sign-off holds scan_en constant in func and times
+# it at 10 ns in shift, so it never sees these.
 if {!$signoff_mode} {
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks aclk]
+  set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks aclk]
 }
 
 # Boundary electrical

@@ -112,9 +112,13 @@ The chip routes no signals over the block.
 Hand-off views
 ==============
 
-The hand-off is built from the routed databases of both levels into
-``build/views``. Its make target is not written yet, because the flow ends at
-placement for now. It will contain these views.
+``make handoff`` builds the views from the routed databases of both levels
+into ``build/handoff/mtp`` and ``build/handoff/mtp_tile``. Each timing model
+is written in a session with only its own corner loaded, from the SDC
+without its driving cell, which the model writer would otherwise count
+into every arc. The activity of the power virus and the IR maps come from
+the sign-off runs (``make signoff``), and runs/ keeps the IR maps as small
+pictures with their figures.
 
 .. list-table:: Views
    :header-rows: 1
@@ -127,11 +131,12 @@ placement for now. It will contain these views.
    * - LEF
      - the block abstract of ``mtp`` and the tile abstract
    * - Liberty
-     - timing models of ``mtp`` and ``mtp_tile`` at SS (0.63 V, 100 C) and FF
+     - timing models of ``mtp`` and ``mtp_tile`` at SS (0.63 V, 100 C), TT
+       and FF
    * - Netlist
      - both levels, with scan chains and clock trees
    * - SPEF
-     - both levels, per corner
+     - both levels, from the kit's one set of extraction rules
    * - SDC
      - both levels, for the modes ``func`` and ``shift``
    * - Activity

@@ -204,15 +204,6 @@ module mtp_req_arbiter
   end
 
   // request register
-  logic request_clk;
-
-  mtp_clock_gate u_request_gate (
-    .clk(clk),
-    .enable(load),
-    .test_enable(scan_en),
-    .gclk(request_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
@@ -222,11 +213,16 @@ module mtp_req_arbiter
     end
   end
 
-  always_ff @(posedge request_clk) begin
-    req_addr <= selected_addr;
-    req_data <= selected_data;
-    req_op <= selected_op;
-    req_tag <= {selected_tag, gen};
+  // The request register takes a flop enable rather than a clock gate. Its
+  // enable follows req_ready, which arrives 500 ps into the cycle, too late
+  // for a gate that is clocked ahead of the registers.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      req_addr <= selected_addr;
+      req_data <= selected_data;
+      req_op <= selected_op;
+      req_tag <= {selected_tag, gen};
+    end
   end
 
   assign req_taken = req_valid & req_ready;

@@ -48,18 +48,10 @@ module mtp_rsp_buffer (
 
   // input register
   logic      input_valid;
-  logic      input_clk;
   logic      input_gen;
   response_t input_response;
 
   assign rsp_taken = rsp_valid & rsp_ready;
-
-  mtp_clock_gate u_input_gate (
-    .clk(clk),
-    .enable(rsp_taken),
-    .test_enable(scan_en),
-    .gclk(input_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,7 +62,11 @@ module mtp_rsp_buffer (
     end
   end
 
-  always_ff @(posedge input_clk) begin
+  // The input register samples the port in every cycle and input_valid
+  // marks a response. A clock gate here would be enabled by rsp_valid,
+  // which arrives 500 ps into the cycle, too late for a gate that is
+  // clocked ahead of the registers.
+  always_ff @(posedge clk) begin
     input_response <= {rsp_data, rsp_addr, rsp_tag[11:1], rsp_full, rsp_fail};
     input_gen <= rsp_tag[0];
   end

@@ -102,3 +102,18 @@ exception now comes in two pairs, setup 8 and hold 7 towards ``clk``, setup
 4 and hold 3 with ``-end`` towards ``aclk``, and a check on the placed
 database showed the capture edges at 10,000 ps and 0 for ``aclk``. The top
 was rebuilt from synthesis, since the SDC is an input of every stage.
+
+The same run gave the first setup figures on a built top tree. After repair
+five endpoints still missed, the worst by 98.2 ps:
+
+.. code-block:: text
+
+       final |       5 |     128 |        6 |      0 |     6 |    +0.0% |  -98.193 |    -6921.3 |     -163.6 |      5 | u_req_arbiter.u_request_gate.u_icg/ENA
+
+A clock gate sits at the top of its branch, so its clock arrives well
+ahead of the registers' mean, while its enable here came from ``req_ready``
+500 ps into the cycle through the arbiter's ``load`` term. The response
+buffer's input gate had the same shape with ``rsp_valid``. Both gates were
+removed from the RTL: the request register now loads with a flop enable,
+and the response input register samples the port in every cycle, with
+``input_valid`` marking a response. The bench passed on the change.

@@ -989,6 +989,13 @@ then joined to the nearest leaf of the ungated register tree. The ``aclk``
 root delay is a chain of BUFx4 cells at the port, grown until the mean
 arrival at the slave's registers is within 15 ps of ``clk``'s at SS.
 
+A clock gate sits at the top of its branch, so its clock arrives a few
+hundred picoseconds ahead of the registers, and its enable must settle
+before that. No gate therefore takes its enable from a network input: the
+request register loads with a flop enable (``req_ready`` arrives 500 ps into
+the cycle), and the response buffer's input register samples the port in
+every cycle.
+
 Nearly every scan link is a flop's ``QN`` wired to its neighbour's ``SI``
 a few microns away, which misses hold at FF. The hold repair after the tree
 therefore adds a delay cell to most links, about 3,500 in the tile.

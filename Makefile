@@ -98,10 +98,10 @@ HANDOFF := build/handoff
 handoff: tile-views top-views
 	mkdir -p $(HANDOFF)/mtp_tile $(HANDOFF)/mtp
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_LEF) \
-	  $(TILE_RESULTS)/mtp_tile_slow.lib $(TILE_RESULTS)/mtp_tile_typical.lib $(TILE_RESULTS)/mtp_tile_fast.lib \
+	  $(TILE_VIEWS)/mtp_tile_slow.lib $(TILE_VIEWS)/mtp_tile_typical.lib $(TILE_VIEWS)/mtp_tile_fast.lib \
 	  flow/sdc/mtp_tile.sdc $(HANDOFF)/mtp_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/mtp.lef \
-	  $(TOP_RESULTS)/mtp_slow.lib $(TOP_RESULTS)/mtp_typical.lib $(TOP_RESULTS)/mtp_fast.lib \
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/mtp.lef \
+	  $(TOP_VIEWS)/mtp_slow.lib $(TOP_VIEWS)/mtp_typical.lib $(TOP_VIEWS)/mtp_fast.lib \
 	  flow/sdc/mtp.sdc $(HANDOFF)/mtp/
 
 clean:

@@ -36,6 +36,9 @@ TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $
 .PHONY: FORCE
 FORCE:
 
+# Views of a level are written outside its results folder, because KLayout
+# reads every LEF beside the DEF when it writes the GDS.
+
 # The floorplan scripts place every pin, so ORFS's pin placement step is
 # replaced by a copy of the database before it.
 define skip_pin_placement
@@ -125,7 +128,9 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
 # written in a session of its own corner, since with several corners
 # loaded the fast model gets the slow clock to output. The routed tile's
 # LEF must equal the placed one.
-VIEW = $(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl MTP_ABSTRACT_VIEW=1 CORNERS=
+TILE_VIEWS := $(TILE_BUILD)/views
+VIEW = $(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl MTP_ABSTRACT_VIEW=1 CORNERS= \
+  VIEW_DIR=$(TILE_VIEWS)
 
 $(TILE_BUILD)/views.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/scripts/abstract.tcl
@@ -140,13 +145,13 @@ $(TILE_BUILD)/cts_views.done: $(TILE_BUILD)/cts.done $(TILE_BUILD)/abstract.done
 	  VIEW_NAME=cts_slow VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_cts.lef
 	$(VIEW) RUN_LOG_NAME_STEM=4_3_view_fast CORNER=BC ABSTRACT_ODB=$(TILE_RESULTS)/4_cts.odb \
 	  VIEW_NAME=cts_fast VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_cts.lef
-	cmp $(TILE_RESULTS)/mtp_tile.lef $(TILE_RESULTS)/mtp_tile_cts.lef
+	cmp $(TILE_VIEWS)/mtp_tile.lef $(TILE_VIEWS)/mtp_tile_cts.lef
 	touch $@
 
 $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done $(TILE_BUILD)/abstract.done
 	$(VIEW) RUN_LOG_NAME_STEM=7_1_view_slow CORNER=WC ABSTRACT_ODB=$(TILE_FINAL_DB) \
 	  VIEW_NAME=slow VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_routed.lef
-	cmp $(TILE_RESULTS)/mtp_tile.lef $(TILE_RESULTS)/mtp_tile_routed.lef
+	cmp $(TILE_VIEWS)/mtp_tile.lef $(TILE_VIEWS)/mtp_tile_routed.lef
 	$(VIEW) RUN_LOG_NAME_STEM=7_2_view_fast CORNER=BC ABSTRACT_ODB=$(TILE_FINAL_DB) \
 	  VIEW_NAME=fast VIEW_CLOCK=propagated VIEW_LEF=mtp_tile_routed.lef
 	$(VIEW) RUN_LOG_NAME_STEM=7_3_view_typical CORNER=TC ABSTRACT_ODB=$(TILE_FINAL_DB) \
@@ -176,12 +181,12 @@ tile-place: $(TILE_BUILD)/place.done
 # Top
 TOP_BUILD := $(FLOW_BUILD)/top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/mtp/base
-TILE_LEF := $(TILE_RESULTS)/mtp_tile.lef
-TILE_PLACE_LIB := $(TILE_RESULTS)/mtp_tile_place.lib
-TILE_CTS_LIB := $(TILE_RESULTS)/mtp_tile_cts_slow.lib
-TILE_CTS_FAST_LIB := $(TILE_RESULTS)/mtp_tile_cts_fast.lib
-TILE_LIB := $(TILE_RESULTS)/mtp_tile_slow.lib
-TILE_FAST_LIB := $(TILE_RESULTS)/mtp_tile_fast.lib
+TILE_LEF := $(TILE_VIEWS)/mtp_tile.lef
+TILE_PLACE_LIB := $(TILE_VIEWS)/mtp_tile_place.lib
+TILE_CTS_LIB := $(TILE_VIEWS)/mtp_tile_cts_slow.lib
+TILE_CTS_FAST_LIB := $(TILE_VIEWS)/mtp_tile_cts_fast.lib
+TILE_LIB := $(TILE_VIEWS)/mtp_tile_slow.lib
+TILE_FAST_LIB := $(TILE_VIEWS)/mtp_tile_fast.lib
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TILE_LEF=$(TILE_LEF)
@@ -256,13 +261,14 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 
 # Block views for the chip, one corner a session, on the routed tile's
 # models; the SDC is read without the driving cell, as for the tile
+TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW = $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl CORNERS= \
-  VIEW_ODB=$(TOP_FINAL_DB)
+  VIEW_ODB=$(TOP_FINAL_DB) VIEW_DIR=$(TOP_VIEWS)
 
 $(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_1_view_slow CORNER=WC TILE_LIB=$(TILE_LIB) VIEW_NAME=slow
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_2_view_fast CORNER=BC TILE_LIB=$(TILE_FAST_LIB) VIEW_NAME=fast
-	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_3_view_typical CORNER=TC TILE_LIB=$(TILE_RESULTS)/mtp_tile_typical.lib \
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_3_view_typical CORNER=TC TILE_LIB=$(TILE_VIEWS)/mtp_tile_typical.lib \
 	  VIEW_NAME=typical
 	touch $@
 

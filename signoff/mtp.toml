@@ -81,6 +81,6 @@ reason = "the core's and aclk's own chains are stitched by location after global
 # the hardened tile: its views come from the tile's own flow
 [[macro]]
 name = "mtp_tile"
-lef = "build/flow/tile/results/asap7/mtp_tile/base/mtp_tile.lef"
+lef = "build/flow/tile/views/mtp_tile.lef"
 gds = "build/flow/tile/results/asap7/mtp_tile/base/6_final.gds"
-lib = { slow = "build/flow/tile/results/asap7/mtp_tile/base/mtp_tile_slow.lib", typical = "build/flow/tile/results/asap7/mtp_tile/base/mtp_tile_typical.lib", fast = "build/flow/tile/results/asap7/mtp_tile/base/mtp_tile_fast.lib" }
+lib = { slow = "build/flow/tile/views/mtp_tile_slow.lib", typical = "build/flow/tile/views/mtp_tile_typical.lib", fast = "build/flow/tile/views/mtp_tile_fast.lib" }

@@ -4,6 +4,7 @@
 # with those parasitics, any other with placement estimates; VIEW_CLOCK
 # says whether the clock is ideal (before the tree) or propagated.
 
+file mkdir $::env(VIEW_DIR)
 read_db $::env(ABSTRACT_ODB)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -23,12 +24,12 @@ if {$::env(VIEW_CLOCK) eq "propagated"} {
 # write_timing_model counts source latency into the model
 set name mtp_tile_$::env(VIEW_NAME)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $name $::env(RESULTS_DIR)/$name.lib
-puts "Model: $::env(RESULTS_DIR)/$name.lib"
+write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
+puts "Model: $::env(VIEW_DIR)/$name.lib"
 
 # Every used layer is blocked whole, then the M6 obstruction is cut back to
 # the rows between the bands, so the top can route through the bands.
-set lef_file $::env(RESULTS_DIR)/$::env(VIEW_LEF)
+set lef_file $::env(VIEW_DIR)/$::env(VIEW_LEF)
 write_abstract_lef -bloat_occupied_layers $lef_file
 
 set block [ord::get_db_block]

@@ -317,9 +317,9 @@ space := $(empty) $(empty)
 define layout_image
 	ODB_FILE=$(1) DEF_FILE=$(FLOW_BUILD)/$(2).def openroad -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd lefs=$(subst $(space),$(comma),$(strip $(IMAGE_LEFS))) \
-	  -rd out=$(FLOW_BUILD)/$(2).png -rd width=$(3) -rd height=$(4) -r $(FLOW_DIR)/scripts/layout_image.py
+	  -rd out=$(FLOW_BUILD)/$(2).png -rd width=$(3) -rd height=$(4) -rd show=$(5) -r $(FLOW_DIR)/scripts/layout_image.py
 endef
 
 flow-images: $(TILE_BUILD)/final.done $(TOP_BUILD)/final.done
-	$(call layout_image,$(TILE_FINAL_DB),mtp_tile_routed,640,420)
-	$(call layout_image,$(TOP_FINAL_DB),mtp_routed,800,450)
+	$(call layout_image,$(TILE_FINAL_DB),mtp_tile_routed,640,420,M4$(comma)M5$(comma)M6)
+	$(call layout_image,$(TOP_FINAL_DB),mtp_routed,800,450,M5$(comma)M6$(comma)M7)

@@ -33,6 +33,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# Ports of the common tile interface that this tile does not read
+[[allow]]
+what = "unread_input"
+names = ["mrsp_full"]
+reason = "a synchronizing reference's outcome comes on mrsp_fail; the full/empty state itself is not needed by the tracker"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer of its own (its reset arrives registered from the spine), so nothing in it bypasses for test"
+
 # the top's bench carries the spine's macros
 [[macro]]
 name = "fakeram_256x128"

@@ -25,20 +25,20 @@ for layer_index in layout.layer_indexes():
         top_layers.add(layout.get_info(layer_index).name)
 view.set_config("background-color", "#ffffff")
 
-# Cell outlines and the top straps of each level (M6 in a tile, where its
-# gaps mark the bands left to the top, M9 above); the lower grid would
-# hide the cells
+# Layers shown (show=a,b,...): by default cell outlines and the top straps
+# of each level (M6 in a tile, where its gaps mark the bands left to the
+# top, M9 above); the lower grid would hide the cells. A routed level is
+# clearer as its upper routing layers alone.
+colours = {"OUTLINE": 0x3060c0, "M4": 0x60a060, "M5": 0x3060c0, "M6": 0xe0a040, "M7": 0xc04040, "M9": 0xe0a040}
+default = ["OUTLINE", "M9"] + ([] if "M9" in top_layers else ["M6"])
+shown = show.split(",") if "show" in globals() and show else default
 for layer in view.each_layer():
     name = layer.source.split()[0]
-    layer.visible = name in ("OUTLINE", "M9") or (name == "M6" and "M9" not in top_layers)
-    if name == "OUTLINE":
-        layer.fill_color = 0x3060c0
-        layer.frame_color = 0x203080
-        layer.dither_pattern = 1
-    if name in ("M6", "M9"):
-        layer.fill_color = 0xe0a040
-        layer.frame_color = 0xe0a040
-        layer.dither_pattern = 5
+    layer.visible = name in shown
+    if name in colours:
+        layer.fill_color = colours[name]
+        layer.frame_color = colours[name]
+        layer.dither_pattern = 1 if name == "OUTLINE" else 5
 view.zoom_fit()
 view.save_image(out, int(width), int(height))
 print(f"layout_image: wrote {out}")

@@ -4,8 +4,11 @@ Runs
 One row per run that decided something, newest last. WNS and TNS are setup
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps uncertainty,
 read by ``flow/scripts/timing_report.tcl`` on the database named; hold is at
-the same corner with an ideal clock unless a row says otherwise. Overflow
-and DRC columns stay empty until a run reaches global and detailed routing.
+the same corner with an ideal clock unless a row says otherwise. From R12
+on, routed figures are sign-off's own (extracted parasitics, propagated
+clocks, setup at SS and hold at the worst corner, named in the cell).
+Overflow and DRC columns stay empty until a run reaches global and
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +123,47 @@ and DRC columns stay empty until a run reaches global and detailed routing.
      -
      - 7,657
      - top-place.rst
+   * - R10
+     - 8368a4b + clock-tree stage (not committed)
+     - mtp_tile
+     - clock tree (failed: hold buffers, RSZ-0060)
+     - no violation
+     - 0
+     - +10.9 (FF, margin 15)
+     -
+     -
+     -
+     - clock-tree.rst
+   * - R11
+     - 748a0c1 (trial copy of R9)
+     - mtp
+     - clock tree on the placed-stage tile model (trial)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-tree.rst
+   * - R12
+     - 748a0c1, ee0e63a
+     - mtp_tile
+     - GDS and full sign-off
+     - +40.7 (SS)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 4,480
+     - tile-route.rst
+   * - R13
+     - 2523664
+     - mtp
+     - clock tree (stopped: wrong scan_en exception, gate enable -98.2 ps)
+     - -98.2
+     - -163.6
+     - -3,560 (flow only)
+     -
+     -
+     -
+     - clock-tree.rst

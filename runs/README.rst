@@ -167,3 +167,25 @@ detailed routing.
      -
      -
      - clock-tree.rst
+   * - R12b
+     - 7b17e82
+     - mtp_tile
+     - full sign-off with --record: SIGNOFF PASS
+     - +40.7 (SS)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 4,480
+     - tile-route.rst
+   * - R14
+     - be9320e
+     - mtp
+     - clock tree; global route not converged
+     - +0.3 (placement parasitics)
+     - 0
+     - +8.0 (flow, FF)
+     - see record
+     -
+     -
+     - top-route.rst

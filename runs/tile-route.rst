@@ -92,6 +92,29 @@ The worst drop of each rail sits at a leaf clock buffer near the port edge
 The maps are ``runs/img/mtp_tile_ir_vdd.png`` and ``mtp_tile_ir_vss.png``
 (``scripts/ir_map.py`` on the run's voltage files; red is the worst drop).
 
+With those rows removed and the two inputs listed, the run was repeated
+with ``--record`` at 7b17e82 (same database, 6 threads, 28 minutes), which
+wrote the tile's row of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 154 s
+   PASS  corners      11 of 11 items passed, 154 s
+   PASS  lvs          7 of 7 items passed, 162 s
+   PASS  crossings    2 of 2 items passed, 166 s
+   PASS  routing      6 of 6 items passed, 583 s
+   PASS  power        3 of 3 items passed, 1258 s
+   PASS  clocks       10 of 10 items passed, 1449 s
+   PASS  ir           2 of 2 items passed, 1524 s
+   PASS  gatesim      24 of 24 items passed, 1542 s
+   PASS  drc          3 of 3 items passed, 1576 s
+   PASS  mutants      2 of 2 items passed, 1680 s
+   SIGNOFF PASS mtp_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The tile is therefore signed off by the command at its own level. What the
+command does not judge for a hardened block, flat timing through the top
+and the tile's Liberty against its layout, waits for the routed top.
+
 What misses
 -----------
 

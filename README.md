@@ -11,36 +11,61 @@ instruction cache, the eight register banks, the network ports, the AXI4-Lite
 slave and all 15 SRAM macros. The target is sign-off of static IR drop under a
 power virus.
 
-![Placed top level](runs/img/mtp_placed.png)
+![Top level after placement and clock tree](runs/img/mtp_placed.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement of both levels are in; routing, GDS and the full sign-off run are
-the next stage. What is open stands in `signoff/pending` and in the table below.
+The picture is the top after placement and clock-tree synthesis at commit
+be9320e: the eight tiles in two rows, the banks, cache and scheduler macros in
+the spine, and the top's own cells (blue) clustered around the centre of the
+spine, which is where global routing congests.
+
+The design is **not signed off**. The tile `mtp_tile` is routed to GDS and
+its full sign-off run gives SIGNOFF PASS (commit 7b17e82, runs/tile-route.rst),
+with one miss of the project's own checks: its utilization after routing. The top `mtp` is placed
+and has its clock tree, but its global routing did not converge in this
+session (runs/top-route.rst), so the top has no GDS, no full sign-off run, and
+the project's flat timing, skew and summed IR checks have not run. Every open
+item stands in `signoff/pending` with its figure or reason.
+
+## RTL freeze
+
+The RTL is frozen at commit be9320e. Later RTL changes need a reason from a
+report, a review finding or a failing test. The last change before the freeze
+removed two clock gates whose enables came from network inputs, after the
+top's first clock tree showed their enable check failing (runs/clock-tree.rst).
+
+| Level | Die (um) | Core (um, lower left to upper right) |
+|---|---|---|
+| `mtp_tile` | 110.106 x 69.66 | (1.08, 1.08) to (109.026, 68.58), 107.946 x 67.5 |
+| `mtp` | 488.304 x 272.97 | (1.08, 1.08) to (487.188, 271.89), 486.108 x 270.81 |
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it; the runs are
-described in `runs/`.
+described in `runs/`, whose table (runs/README.rst) lists every run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | 0a00969, CI run of `.ci/run` (`signoff run signoff/mtp.toml --only lock,design,bench`) |
-| Power virus length | under 50,000 cycles | 23,554 cycles | 0a00969, same run, `test=virus` |
-| Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | 0a00969, same run, `test=virus` |
-| Request and response port duty in the virus | ports full | 1.000 and 1.000 | 0a00969, same run, `test=virus` |
-| Tile cells at first synthesis | about 24,000 | 25,607 at MUL_STEP 8 (27,244 at 16, 31,086 at 32); 26,684 at 650864b | 8cd353e, R1 in runs/synthesis-mul-step.rst |
-| Top's own cells | about 15,000 | 43,631 synthesized, 47,014 placed | 0c62de0, R4; 650864b, R7 in runs/top-place.rst |
-| All cells | about 207,000 | 256,300 placed (8 x 26,164 + 47,014) | 650864b, R6 and R7 |
-| Tile placed setup WNS at SS (5% OCV, 40 ps) | no worse than -62 ps | +93.1 ps, TNS 0, hold +9.4 ps (ideal clock) | 650864b, R6 in runs/tile-place.rst |
-| Top placed setup WNS at SS | no worse than -62 ps | -22.2 ps on the `rst_n` bypass (R8); +58.1 ps register to register (R7) | dae74db, R8 and R7 in runs/top-place.rst |
-| Tile aspect and utilization | 1.6:1 at 54% | 1.599:1 at 53.7%, 636 pins on the north edge | 650864b, R6, `scripts/check_floorplan.py` |
-| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | dae74db, R8, `scripts/check_floorplan.py` |
-| SLVT share | at most 28% a level | tile 8.9%, top 6.8% of placed cells | 650864b, R6 and R7 |
-| RTL coverage, lines and branches | 90% each | passed both bars (percentages of that run not kept) | 0c62de0, `signoff run signoff/mtp.toml --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 28 and 16 | e023eb4, function half of CI on a clean clone (survivors listed in runs/bench.rst) |
-| Setup and hold after routing, both modes and corners | closed | not run yet | |
-| Static IR drop at 1.25 times virus power | 3% per rail | not run yet | |
-| Skew per domain through the hierarchy | 100 ps | not run yet | |
+| Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | be9320e, `signoff run signoff/mtp.toml --only lock,design,bench` |
+| Power virus length | under 50,000 cycles | 23,554 cycles | be9320e, same run, `test=virus` |
+| Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | be9320e, same run |
+| Request and response port duty in the virus | ports full | 1.000 and 1.000 | be9320e, same run |
+| Tile cells | about 24,000 | 26,684 synthesized, 30,801 placed after routing (3,504 of them hold buffers) | 748a0c1, R12 (runs/tile-route.rst) |
+| Top's own cells | about 15,000 | 43,855 synthesized | be9320e, top synthesis of this session |
+| Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +40.7 ps (SS), hold +4.4 ps (FF) | ee0e63a, R12, `signoff run signoff/mtp_tile.toml` |
+| Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS, hold +8.0 ps (flow's repair, both corners) | be9320e, top clock-tree stage (runs/top-route.rst) |
+| Top and flat setup and hold after routing | closed | not run: the top is not routed | |
+| Tile static IR drop at virus power | 0.6% per rail (the tile's share) | VDD 0.322%, VSS 0.329% | ee0e63a, R12 |
+| Static IR drop at 1.25 times virus power, both levels | 3% per rail | not run: needs the routed top | |
+| Skew per domain through the hierarchy | 100 ps | tile alone 33 ps; through the hierarchy not run | ee0e63a, R12 |
+| Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | ee0e63a, `make check-final-tile` |
+| Tile utilization | about 54% | 53.7% at placement, 61.5% after routing (miss) | ee0e63a, `make check-final-tile` |
+| Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ee0e63a, `make check-final-tile` |
+| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | `scripts/check_floorplan.py` on the placed top |
+| SLVT share | at most 28% a level | tile 8.2% routed, top 11.8% synthesized | ee0e63a, `make check-final-tile`; be9320e synthesis |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains on the routed netlist; top: 41 of 41 on the placed netlist of R9, none yet on a routed one | ee0e63a and 230b31d, `scripts/scan_shift.py` |
+| RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.54%, mtp_tile 100% and 100% | 8368a4b, `--only coverage`; tile again at ee0e63a |
+| Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 28 and 16 | 8368a4b; tile again at ee0e63a (survivors in runs/bench.rst) |
+| Tile DRC, LVS, routing | clean | 0 DRC violations, LVS passed (metal traced to cell pins), 0 router violations | ee0e63a, R12 |
 
 ## Tools
 
@@ -50,20 +75,33 @@ The project needs these installed tools; CI checks that they are on the path:
   limits in `signoff/*.limits.toml`,
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD and KLayout,
 - Yosys with the built-in `read_slang` front end, Verilator 5 and Icarus Verilog,
+- OpenSTA (`sta`) for the flat timing,
 - Python 3,
 - `rumur` (Debian package) for `make model` only.
 
 ## Building and checking
 
-    make test               # what CI runs (.ci/run): bench, mutants, checks, tile to global placement, early sign-off
-    make tile-place         # tile through placement with timing repair
-    make top-place          # top through placement (needs the tile's abstract)
-    make check-floorplan    # floorplan and scan targets on the placed databases
+    make test               # what CI runs (.ci/run): bench, coverage, mutants, checks, tile to global placement, early sign-off
+    make tile-final         # tile to GDS; make tile-views writes its LEF and one Liberty model per corner
+    make top-final          # top to GDS (needs the tile's views)
+    make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
+    make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
+    make check-final        # floorplan, M6, layer and Vt checks on the routed databases
+    make scan-shift         # scan shift simulation through every chain of the final netlists
+    make flat-timing        # flat setup, hold and skew through the hierarchy, from the sign-off runs
     make model              # Murphi models of the reference tracker (outside CI)
     make xcheck             # four-state simulation of the outputs after reset
 
 Build products go to `build/`. Each flow step keeps a hash of its inputs and
-reruns when their content changes.
+reruns when their content changes. `make signoff` runs for hours and is not
+part of CI.
+
+The project's own checks, each seen to fail once on a bad input: the scan
+shift simulation (`scripts/scan_shift.py`), flat timing and skew
+(`flow/scripts/flat_timing.tcl`), the floorplan, M6, layer and Vt checks
+(`scripts/check_floorplan.py`), the summed IR drop at 1.25 times virus power
+(`scripts/ir_total.py`), the four-state check (`scripts/xcheck.sh`) and the
+IR maps (`scripts/ir_map.py`).
 
 ## Repository
 
@@ -71,10 +109,10 @@ reruns when their content changes.
 |---|---|
 | `doc/` | specification, instruction set, interface, design review, integration notes, tracker models |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds our behavioral models of the SRAM macros |
-| `tb/` | self-checking top-level testbench with twelve runs, and the four-state check |
+| `tb/` | self-checking top-level testbench with twelve runs, the four-state check and the scan shift bench |
 | `model/` | reference model, assembler, case generator and the Murphi models |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
-| `flow/` | constraints, OpenROAD-flow-scripts configurations and hooks, floorplan, pin, macro, grid and scan scripts |
+| `flow/` | constraints, OpenROAD-flow-scripts configurations and hooks, floorplan, pin, macro, grid, clock-tree and scan scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and open items |
-| `runs/` | table of runs, run records and layout pictures |
+| `signoff/` | sign-off configurations, locked limits, the top's bump feeds and the open items |
+| `runs/` | table of runs, run records, layout pictures and IR maps |

@@ -84,3 +84,4 @@ name = "mtp_tile"
 lef = "build/flow/tile/views/mtp_tile.lef"
 gds = "build/flow/tile/results/asap7/mtp_tile/base/6_final.gds"
 lib = { slow = "build/flow/tile/views/mtp_tile_slow.lib", typical = "build/flow/tile/views/mtp_tile_typical.lib", fast = "build/flow/tile/views/mtp_tile_fast.lib" }
+report = "build/signoff-runs/mtp_tile.full/report.json"

@@ -49,11 +49,64 @@ Global routing
 --------------
 
 Pin access took 369 s. The router then found overflow and was still
-removing it after 18 of its 30 extra iterations, one to eight minutes each,
-when this record was written. The picture of the placed top
-(``runs/img/mtp_placed.png``) shows why: the top's own cells sit in one
-dense cluster around the centre of the spine, between the middle banks and
-around the scheduler and cache macros, while the spine's east and west ends
-stay almost empty. The pick logic, the fetch unit, the request arbiter and
-the operand broadcast to all eight tiles meet there, and the clock-tree
-stage added 9,479 hold buffers to the same cells.
+removing it after 19 of its 30 extra iterations, one to eight minutes each,
+when the run was stopped at 04:14 (about 55 minutes into the stage), since
+detailed routing could no longer finish within the session.
+
+To see where the overflow sits, the placed top of the same run (before the
+clock tree, so without its 9,479 hold buffers) was routed globally with five
+extra iterations and ``-allow_congestion``:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1583673        345640           21.83%             3 /  0 / 108
+   M3             1999704        470352           23.52%             0 /  1 / 9
+   M4             1540294        392756           25.50%             3 /  0 / 716
+   M5             1632129        331407           20.31%             1 /  1 / 702
+   M6             1338385        486556           36.35%             2 /  0 / 500
+   M7             1491673         40008            2.68%             0 /  1 / 3023
+   Total          9585858       2066719           21.56%             9 /  3 / 5058
+
+Sorting the congestion report's boxes by the floorplan's bands gives the
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Direction
+     - Overflow
+   * - north tile row
+     - vertical
+     - 3,653
+   * - spine
+     - horizontal
+     - 1,134
+   * - channel between spine and north row
+     - both
+     - 190
+   * - elsewhere
+     - both
+     - 81
+
+Most of it is vertical over the north tiles, between x = 150 and 350 um.
+Over a tile the top has no vertical layer but M7, since the tile's abstract
+blocks M1 to M5 and leaves M6 open only in its horizontal bands. Every net
+between the spine and the north channel (the network ports, the response
+buffer and its release broadcast to the tiles) must therefore cross the
+north row on M7, between the top's M7 straps, and the top's cells that
+drive them sit in one cluster at the centre of the spine. The rest is
+horizontal in that cluster. The picture of the placed top
+(``runs/img/mtp_placed.png``) shows the cluster; the spine's east and west
+ends stay almost empty.
+
+A second trial placed the same netlist at a density of 0.40 instead of
+0.55 to spread the cluster; its result is below if it finished.
+
+Next steps, judged at global routing before any detailed routing: give the
+vertical crossing of the north row its own capacity (fewer or narrower M7
+straps over the north tiles, with M8 and M9 carrying the current, or the
+response buffer moved from the north channel into the spine), spread the
+spine's cluster over the whole spine, and count the clock tree's hold
+buffers into the spine's area.

@@ -92,11 +92,14 @@ cause:
 
 Most of it is vertical over the north tiles, between x = 150 and 350 um.
 Over a tile the top has no vertical layer but M7, since the tile's abstract
-blocks M1 to M5 and leaves M6 open only in its horizontal bands. Every net
-between the spine and the north channel (the network ports, the response
-buffer and its release broadcast to the tiles) must therefore cross the
-north row on M7, between the top's M7 straps, and the top's cells that
-drive them sit in one cluster at the centre of the spine. The rest is
+blocks M1 to M5 and leaves M6 open only in its horizontal bands. The
+placer kept the request arbiter and the response buffer in the spine (median
+y of their cells 175.8 and 180.9 um, the north row starting at 190.35 um)
+rather than in the north channel, so every net between them and the 262
+network pins on the north edge crosses the north row on M7, between the
+top's M7 straps, or squeezes through the three 12 um channels between the
+north tiles. The cells that drive them sit in one cluster at the centre of
+the spine. The rest is
 horizontal in that cluster. The picture of the placed top
 (``runs/img/mtp_placed.png``) shows the cluster; the spine's east and west
 ends stay almost empty.
@@ -109,4 +112,7 @@ vertical crossing of the north row its own capacity (fewer or narrower M7
 straps over the north tiles, with M8 and M9 carrying the current, or the
 response buffer moved from the north channel into the spine), spread the
 spine's cluster over the whole spine, and count the clock tree's hold
-buffers into the spine's area.
+buffers into the spine's area. Placing the network port registers and the
+response buffer in the north channel, as the plan has them, would move the
+crossing of the north row from 262 port nets to the narrower internal
+paths, and is the first thing to try.

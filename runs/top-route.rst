@@ -112,7 +112,7 @@ vertical crossing of the north row its own capacity (fewer or narrower M7
 straps over the north tiles, with M8 and M9 carrying the current, or the
 response buffer moved from the north channel into the spine), spread the
 spine's cluster over the whole spine, and count the clock tree's hold
-buffers into the spine's area. Placing the network port registers and the
-response buffer in the north channel, as the plan has them, would move the
-crossing of the north row from 262 port nets to the narrower internal
-paths, and is the first thing to try.
+buffers into the spine's area. Moving the port registers into the north
+channel, as the plan has them, would not by itself help, since the same
+buses would then cross the north row between those registers and the
+spine.

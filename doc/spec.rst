@@ -879,6 +879,10 @@ scan growth for 5,268 flops at 54% give a core of 108.0 x 67.5 um, and the
 margin of 1.08 um (four rows) an outline of 110.16 x 69.66 um. The tile came
 out larger than planned because it has about 26,700 cells, a fifth of them
 flops, rather than 24,000 (runs/synthesis-mul-step.rst).
+After routing the tile's cells fill 61.9% of the core (taps included),
+because the clock tree and the hold buffers of the scan links came after
+the core was sized. The 54% therefore holds at placement only, and a core
+sized with the hold buffers counted is an open item.
 
 All ports sit on the north edge (in R0) on M5. The tile has 636 signal ports.
 At two M5 tracks per pin they take about 61 um of the 108 um edge, so there
@@ -998,7 +1002,14 @@ every cycle.
 
 Nearly every scan link is a flop's ``QN`` wired to its neighbour's ``SI``
 a few microns away, which misses hold at FF. The hold repair after the tree
-therefore adds a delay cell to most links, about 3,500 in the tile.
+therefore adds a delay cell to most links, about 3,500 in the tile and
+9,500 in the top.
+
+The routed tile's tree reaches its registers at a mean of 235 ps at SS,
+with 33 ps of skew among them and a clock slew of 41 ps (runs/tile-route.rst).
+Its timing model gives 169 to 175 ps from the clock pin, against 134 to
+140 ps in the model written after the tile's clock tree, on which the top's
+tree was built.
 
 Skew is limited to 100 ps per clock domain across both levels, as flat timing
 measures it. We share it out as follows.

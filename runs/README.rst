@@ -1,6 +1,11 @@
 Runs
 ====
 
+The RTL is frozen at commit be9320e, after the last change that a run
+called for (the clock gates on network inputs, runs/clock-tree.rst, R13).
+Later RTL changes need a reason from a report, a review finding or a
+failing test.
+
 One row per run that decided something, newest last. WNS and TNS are setup
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps uncertainty,
 read by ``flow/scripts/timing_report.tcl`` on the database named; hold is at

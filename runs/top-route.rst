@@ -104,15 +104,50 @@ horizontal in that cluster. The picture of the placed top
 (``runs/img/mtp_placed.png``) shows the cluster; the spine's east and west
 ends stay almost empty.
 
-A second trial placed the same netlist at a density of 0.40 instead of
-0.55 to spread the cluster; its result is below if it finished.
+Every one of the 3,653 boxes over the north row reports a capacity of 0,
+and the nets most often named in them are ``req_data`` and ``rsp_data``
+port nets and the port buffers' nets, each through up to 80 boxes in a line
+(45 um). The overflow therefore sits in columns where the router has no
+vertical track at all, not in a general shortage: the layer usage over the
+whole die is 2.7% on M7.
 
-Next steps, judged at global routing before any detailed routing: give the
-vertical crossing of the north row its own capacity (fewer or narrower M7
-straps over the north tiles, with M8 and M9 carrying the current, or the
-response buffer moved from the north channel into the spine), spread the
-spine's cluster over the whole spine, and count the clock tree's hold
-buffers into the spine's area. Moving the port registers into the north
-channel, as the plan has them, would not by itself help, since the same
-buses would then cross the north row between those registers and the
-spine.
+Two ideas were judged at global routing on copies of the same placement
+(before the clock tree, 4 threads, five extra iterations with
+``-allow_congestion``), and neither helps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total overflow
+   * - placement of R14 (density 0.55, north pins on M5)
+     - 716
+     - 702
+     - 500
+     - 3,023
+     - 5,058
+   * - placed again at density 0.40
+     - 648
+     - 767
+     - 561
+     - 2,676
+     - 4,772
+   * - north pins moved to M7
+     - 525
+     - 735
+     - 571
+     - 2,991
+     - 4,925
+
+Spreading the spine's cells barely moves the count, and neither does giving
+the port nets a pin on the layer they cross the tiles on. What is left to
+try, judged the same way before any detailed routing: find what takes the
+vertical capacity of those columns (the top's M7 straps with their via
+arrays to the tiles' M6 pins are the first suspect, at a pitch of 10.8 um
+and 1.54 um wide a pair), keep the north pins and the port buffers out of
+them, and give the crossing of the north row enough free M7 between straps.
+The clock tree's hold buffers must also be counted into the spine's area.

@@ -105,9 +105,10 @@ horizontal in that cluster. The picture of the placed top
 ends stay almost empty.
 
 Every one of the 3,653 boxes over the north row reports a capacity of 0,
-and the nets most often named in them are ``req_data`` and ``rsp_data``
-port nets and the port buffers' nets, each through up to 80 boxes in a line
-(45 um). The overflow therefore sits in columns where the router has no
+and the nets most often named in them are the ``req_data`` and
+``rsp_data`` port nets, the nets from the input port buffers to the
+response buffer's input register, and buffered long nets, many of them
+through 80 boxes in a line (45 um). The overflow therefore sits in columns where the router has no
 vertical track at all, not in a general shortage: the layer usage over the
 whole die is 2.7% on M7.
 

@@ -13,7 +13,9 @@ FLOW_THREADS ?= 8
 STAMP := $(FLOW_PYTHON) $(FLOW_DIR)/scripts/stamp.py
 
 # ORFS's run target pipes the tool through tee: pipefail keeps a failing
-# script from passing.
+# script from passing. Its make runs with -j1, since the do- targets named
+# together on one command line are steps in order, with no dependencies
+# between them, and a parent make's job slots would run them at once.
 ORFS_RUN := SHELL=/bin/bash .SHELLFLAGS='-eo pipefail -c' run
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
@@ -54,7 +56,7 @@ endef
 # Tile
 TILE_BUILD := $(FLOW_BUILD)/tile
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/mtp_tile/base
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/tile/config.mk WORK_HOME=$(TILE_BUILD) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(MUL_STEP),VERILOG_TOP_PARAMS='MUL_STEP $(MUL_STEP)')
@@ -187,7 +189,7 @@ TILE_CTS_LIB := $(TILE_VIEWS)/mtp_tile_cts_slow.lib
 TILE_CTS_FAST_LIB := $(TILE_VIEWS)/mtp_tile_cts_fast.lib
 TILE_LIB := $(TILE_VIEWS)/mtp_tile_slow.lib
 TILE_FAST_LIB := $(TILE_VIEWS)/mtp_tile_fast.lib
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TILE_LEF=$(TILE_LEF)
 TOP_PLACE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_PLACE_LIB) TILE_FAST_LIB=$(TILE_PLACE_LIB)

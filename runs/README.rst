@@ -194,3 +194,36 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R14a
+     - be9320e (trial copy)
+     - mtp
+     - global route of the placement, five iterations
+     -
+     -
+     -
+     - 5,058
+     -
+     -
+     - top-route.rst
+   * - R14b
+     - be9320e (trial copy)
+     - mtp
+     - placed again at density 0.40, global route
+     -
+     -
+     -
+     - 4,772
+     -
+     -
+     - top-route.rst
+   * - R14c
+     - be9320e (trial copy)
+     - mtp
+     - north pins on M7, global route
+     -
+     -
+     -
+     - 4,925
+     -
+     -
+     - top-route.rst

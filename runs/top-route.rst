@@ -145,10 +145,12 @@ Two ideas were judged at global routing on copies of the same placement
      - 4,925
 
 Spreading the spine's cells barely moves the count, and neither does giving
-the port nets a pin on the layer they cross the tiles on. What is left to
-try, judged the same way before any detailed routing: find what takes the
-vertical capacity of those columns (the top's M7 straps with their via
-arrays to the tiles' M6 pins are the first suspect, at a pitch of 10.8 um
-and 1.54 um wide a pair), keep the north pins and the port buffers out of
-them, and give the crossing of the north row enough free M7 between straps.
-The clock tree's hold buffers must also be counted into the spine's area.
+the port nets a pin on the layer they cross the tiles on. The top's M7
+straps are not the cause either: over the north row they cover 52.2 um of
+the 488.3 um width (10.7%), and the database holds no M6 or M7 obstruction
+or placement blockage of the top's own. What takes the vertical capacity of
+those columns is still open. The next run should read the global router's
+capacity per layer over one north tile (M7 above all) before anything else
+is changed, and judge each fix at global routing before any detailed
+routing. The clock tree's hold buffers must also be counted into the
+spine's area.

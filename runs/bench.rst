@@ -120,4 +120,14 @@ each, most of it the compile of the instrumented model. The mutant draws
 were run once more at 8368a4b with the same results as at e023eb4
 (mtp 1,125 s, mtp_tile 680 s).
 
-Not run: gate-level simulation (needs the final netlists).
+With coverage added and six jobs at a time, ``.ci/run`` on a clean clone of
+5eb12f7 failed in its flow half: the top's synthesis ran its canonicalize
+and synthesis steps at once and found no canonical RTLIL. ORFS's make now
+runs with ``-j1``, and a clean clone of 0cc44d2 passed every check in
+24 minutes 23 seconds (the function half alone took 21 minutes 21 seconds
+in the failed run), over the 20-minute aim because of the two coverage
+runs. The mutant and coverage figures at 0cc44d2, after the RTL change of
+be9320e, equal those above, with the same survivors.
+
+Gate-level simulation of the tile ran in its full sign-off run (24 of 24
+items, runs/tile-route.rst); the top's needs its final netlist.

@@ -126,8 +126,10 @@ and synthesis steps at once and found no canonical RTLIL. ORFS's make now
 runs with ``-j1``, and a clean clone of 0cc44d2 passed every check in
 24 minutes 23 seconds (the function half alone took 21 minutes 21 seconds
 in the failed run), over the 20-minute aim because of the two coverage
-runs. The mutant and coverage figures at 0cc44d2, after the RTL change of
-be9320e, equal those above, with the same survivors.
+runs. At 0cc44d2, after the RTL change of be9320e, coverage is 99.26% of
+lines and 98.55% of branches for mtp and 100% for mtp_tile, and the mutant
+draws give 28 of 30 and 20 of 20 (mtp) and 28 of 30 and 16 of 20 (mtp_tile),
+with the same survivors as above.
 
 Gate-level simulation of the tile ran in its full sign-off run (24 of 24
 items, runs/tile-route.rst); the top's needs its final netlist.

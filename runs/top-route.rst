@@ -149,8 +149,12 @@ the port nets a pin on the layer they cross the tiles on. The top's M7
 straps are not the cause either: over the north row they cover 52.2 um of
 the 488.3 um width (10.7%), and the database holds no M6 or M7 obstruction
 or placement blockage of the top's own. What takes the vertical capacity of
-those columns is still open. The next run should read the global router's
-capacity per layer over one north tile (M7 above all) before anything else
-is changed, and judge each fix at global routing before any detailed
-routing. The clock tree's hold buffers must also be counted into the
+those columns is still open. One lead, not checked here: the global router
+reduces a macro's obstructions to one rectangle per layer and extends each
+layer's rectangle by the layers above it (OpenROAD pull request 1594,
+"grt: update macro obstructions"), so the tile's M6 obstruction, which
+spans the whole tile around its three bands, may look solid to it. The next
+run should read the global router's capacity per layer over one north tile
+(M6 and M7 above all) before anything else is changed, and judge each fix
+at global routing before any detailed routing. The clock tree's hold buffers must also be counted into the
 spine's area.

@@ -33,13 +33,10 @@ PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/connect
 TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-views check-floorplan flow-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-views check-floorplan placed-images flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
-
-# Views of a level are written outside its results folder, because KLayout
-# reads every LEF beside the DEF when it writes the GDS.
 
 # The floorplan scripts place every pin, so ORFS's pin placement step is
 # replaced by a copy of the database before it.
@@ -129,7 +126,8 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
 # tile routes; sign-off uses the routed tile's models. Each model is
 # written in a session of its own corner, since with several corners
 # loaded the fast model gets the slow clock to output. The routed tile's
-# LEF must equal the placed one.
+# LEF must equal the placed one. Views go outside the results folder,
+# because KLayout reads every LEF beside the DEF when it writes the GDS.
 TILE_VIEWS := $(TILE_BUILD)/views
 VIEW = $(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl MTP_ABSTRACT_VIEW=1 CORNERS= \
   VIEW_DIR=$(TILE_VIEWS)
@@ -264,7 +262,7 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 # Block views for the chip, one corner a session, on the routed tile's
 # models; the SDC is read without the driving cell, as for the tile
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_VIEW = $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl CORNERS= \
+TOP_VIEW = $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl MTP_ABSTRACT_VIEW=1 CORNERS= \
   VIEW_ODB=$(TOP_FINAL_DB) VIEW_DIR=$(TOP_VIEWS)
 
 $(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl
@@ -321,6 +319,11 @@ define layout_image
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd lefs=$(subst $(space),$(comma),$(strip $(IMAGE_LEFS))) \
 	  -rd out=$(FLOW_BUILD)/$(2).png -rd width=$(3) -rd height=$(4) -rd show=$(5) -r $(FLOW_DIR)/scripts/layout_image.py
 endef
+
+# The placed tile and the top with its clock tree (runs/img/mtp_placed.png)
+placed-images: $(TILE_BUILD)/place.done $(TOP_BUILD)/cts.done
+	$(call layout_image,$(TILE_PLACED_DB),mtp_tile_placed,640,420,)
+	$(call layout_image,$(TOP_RESULTS)/4_cts.odb,mtp_placed,800,450,)
 
 flow-images: $(TILE_BUILD)/final.done $(TOP_BUILD)/final.done
 	$(call layout_image,$(TILE_FINAL_DB),mtp_tile_routed,640,420,M4$(comma)M5$(comma)M6)

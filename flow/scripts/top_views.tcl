@@ -7,17 +7,7 @@ read_db $::env(VIEW_ODB)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-# The SDC without its driving cell, which write_timing_model would count
-# into every arc of the model
-set channel [open $::env(MTP_SDC) r]
-set constraints [read $channel]
-close $channel
-set lines [lsearch -all -inline -not -regexp [split $constraints "\n"] {^\s*set_driving_cell}]
-set view_sdc $::env(VIEW_DIR)/mtp_view_$::env(VIEW_NAME).sdc
-set channel [open $view_sdc w]
-puts $channel [join $lines "\n"]
-close $channel
-read_sdc $view_sdc
+read_sdc $::env(MTP_SDC)
 read_spef [file rootname $::env(VIEW_ODB)].spef
 set_propagated_clock [all_clocks]
 

@@ -70,7 +70,11 @@ if {!$signoff_mode} {
 }
 
 # Boundary electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Block views are written without the driving cell, because
+# write_timing_model would count it into every arc of the model.
+if {![info exists ::env(MTP_ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Network ports

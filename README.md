@@ -13,7 +13,7 @@ power virus.
 
 ![Top level after placement and clock tree](runs/img/mtp_placed.png)
 
-The picture is the top after placement and clock-tree synthesis at commit
+The picture (`make placed-images`) is the top after placement and clock-tree synthesis at commit
 be9320e: the eight tiles in two rows, the banks, cache and scheduler macros in
 the spine, and the top's own cells (blue) clustered around the centre of the
 spine, which is where global routing congests.

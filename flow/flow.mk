@@ -121,9 +121,11 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
 # Views for the top. The abstract LEF (M6 bands open) is fixed by the
 # floorplan, so it is written from the placed tile together with an early
 # timing model (ideal clock, placement parasitics) for the top's
-# placement. The top's clock tree and routing use models of the tile with
-# its tree built (placement parasitics), so the top can start while the
-# tile routes; sign-off uses the routed tile's models. Each model is
+# placement. The top's clock tree, routing and sign-off use the routed
+# tile's models: the models of the tile with its tree built (placement
+# parasitics, make tile-cts-views) put the tile's clock insertion 35 ps
+# below the routed tile's, and a top balanced to them would have clocked
+# the tiles' registers late (runs/clock-tree.rst). Each model is
 # written in a session of its own corner, since with several corners
 # loaded the fast model gets the slow clock to output. The routed tile's
 # LEF must equal the placed one. Views go outside the results folder,
@@ -182,6 +184,7 @@ tile-place: $(TILE_BUILD)/place.done
 TOP_BUILD := $(FLOW_BUILD)/top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/mtp/base
 TILE_LEF := $(TILE_VIEWS)/mtp_tile.lef
+TILE_FLOW_LEF := $(TILE_VIEWS)/mtp_tile_flow.lef
 TILE_PLACE_LIB := $(TILE_VIEWS)/mtp_tile_place.lib
 TILE_CTS_LIB := $(TILE_VIEWS)/mtp_tile_cts_slow.lib
 TILE_CTS_FAST_LIB := $(TILE_VIEWS)/mtp_tile_cts_fast.lib
@@ -189,9 +192,9 @@ TILE_LIB := $(TILE_VIEWS)/mtp_tile_slow.lib
 TILE_FAST_LIB := $(TILE_VIEWS)/mtp_tile_fast.lib
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(TOP_BUILD) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TILE_LEF=$(TILE_LEF)
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' TILE_LEF=$(TILE_FLOW_LEF) TILE_ABSTRACT_LEF=$(TILE_LEF)
 TOP_PLACE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_PLACE_LIB) TILE_FAST_LIB=$(TILE_PLACE_LIB)
-TOP_ROUTE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_CTS_LIB) TILE_FAST_LIB=$(TILE_CTS_FAST_LIB)
+TOP_ROUTE_ORFS = $(TOP_ORFS) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB)
 TOP_EARLY_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
@@ -211,10 +214,17 @@ $(TOP_BUILD)/floorplan.sha256: FORCE
 	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
 	  $(FLOORPLAN_SCRIPTS)
 
-# The tile's LEF and early model by content, so that rewriting them
+# The top's flow reads the tile's abstract without its M6 obstruction, and
+# its floorplan blocks M6 over each tile from the full abstract: the global
+# router had counted no M7 track over a tile with the obstruction in the
+# block (flow/scripts/flow_lef.py, runs/top-route.rst).
+$(TILE_FLOW_LEF): $(TILE_BUILD)/abstract.done $(FLOW_DIR)/scripts/flow_lef.py
+	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/flow_lef.py $(TILE_LEF) $@
+
+# The tile's LEFs and early model by content, so that rewriting them
 # unchanged does not move the top
-$(TOP_BUILD)/tile_views.sha256: FORCE | $(TILE_BUILD)/abstract.done
-	@$(STAMP) $@ $(TILE_LEF) $(TILE_PLACE_LIB)
+$(TOP_BUILD)/tile_views.sha256: FORCE | $(TILE_FLOW_LEF)
+	@$(STAMP) $@ $(TILE_LEF) $(TILE_FLOW_LEF) $(TILE_PLACE_LIB)
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TOP_BUILD)/tile_views.sha256 $(TOP_BUILD)/floorplan.sha256
 	$(TOP_PLACE_ORFS) do-1_synth
@@ -242,7 +252,7 @@ TOP_FINAL_DB := $(TOP_RESULTS)/6_final.odb
 $(TOP_BUILD)/route.sha256: FORCE
 	@$(STAMP) $@ $(TOP_ROUTE_SCRIPTS)
 
-$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/cts_views.done $(TOP_BUILD)/route.sha256
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BUILD)/route.sha256
 	$(TOP_ROUTE_ORFS) do-cts
 	touch $@
 

@@ -271,11 +271,38 @@ def place_rect(inst, rect):
     return (x0, y0, x1, y1)
 
 
-def tile_bands(tile):
+def abstract_m6(block):
+    """M6 obstruction of the tile's full abstract (TILE_ABSTRACT_LEF), in
+    database units of the tile's own frame. The top's flow reads the tile
+    without it and blocks M6 over each tile itself (flow/top/pdn_finish.tcl)."""
+    path = os.environ.get("TILE_ABSTRACT_LEF", "")
+    if not os.path.isfile(path):
+        report("tile abstract", False, f"no full tile abstract in TILE_ABSTRACT_LEF ({path or 'unset'})")
+        return []
+    dbu = block.getDbUnitsPerMicron()
+    rects = []
+    in_obs = False
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["OBS"]:
+                in_obs = True
+            elif words[:1] == ["END"]:
+                in_obs = False
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and in_obs and layer == "M6":
+                rects.append(tuple(round(float(value) * dbu) for value in words[1:5]))
+    if not rects:
+        report("tile abstract", False, f"no M6 obstruction in {path}")
+    return sorted(rects, key=lambda rect: rect[1])
+
+
+def tile_bands(tile, blocked_rects):
     """Open M6 bands of a placed tile: the gaps in its abstract's M6 obstruction."""
     master = tile.getMaster()
-    blocked = sorted((box.yMin(), box.yMax()) for box in master.getObstructions()
-                     if box.getTechLayer().getName() == "M6")
+    blocked = sorted((rect[1], rect[3]) for rect in blocked_rects)
     bands = []
     y = 0
     for low, high in blocked:
@@ -310,8 +337,9 @@ def check_top_routing(block, tiles):
     m6_level = tech.findLayer("M6").getRoutingLevel()
     top_level = tech.findLayer(TOP_TOP_LAYER).getRoutingLevel()
     covers = []
+    blocked_rects = abstract_m6(block)
     for tile in tiles:
-        bands = tile_bands(tile)
+        bands = tile_bands(tile, blocked_rects)
         if len(bands) != 3:
             report("tile bands in the abstract", False, f"{tile.getName()} has {len(bands)} open M6 bands")
         name = tile.getName().replace("\\", "")
@@ -616,6 +644,18 @@ def check_top(block, settings):
 
     report("top routing layers", settings.get("MAX_ROUTING_LAYER") == "M7",
            f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (target M7)")
+
+    # The top's M6 obstructions over each tile stand for the abstract's
+    expected = set()
+    for tile in tiles:
+        expected |= {place_rect(tile, rect) for rect in abstract_m6(block)}
+    found = {box_tuple(obs.getBBox()) for obs in block.getObstructions()
+             if obs.getBBox().getTechLayer().getName() == "M6"}
+    in_master = [tile.getName() for tile in tiles
+                 if any(box.getTechLayer().getName() == "M6" for box in tile.getMaster().getObstructions())]
+    report("M6 over the tiles", expected and found == expected and not in_master,
+           f"{len(found & expected)} of {len(expected)} abstract M6 rectangles blocked by the top, "
+           f"{len(found - expected)} other M6 obstructions, M6 in the flow's abstract: {len(in_master)} tiles")
 
     if settings.get("CHECK_STAGE") == "final":
         routed_signal_nets(block)

@@ -78,6 +78,9 @@ source $::env(MTP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Registers behind clock gates delayed to the ungated ones
+source $::env(MTP_ROOT)/flow/top/cts_gates.tcl
+
 # aclk root delay
 # The aclk tree reaches only the slave's registers and is far shorter than
 # the clk tree, so its root is delayed by a chain of buffers at the port

@@ -211,7 +211,7 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sha256
 
 $(TOP_BUILD)/floorplan.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk \
-	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
+	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl $(FLOW_DIR)/top/grt_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
 	  $(FLOORPLAN_SCRIPTS)
 
 # The top's flow reads the tile's abstract without its M6 obstruction, and
@@ -256,8 +256,13 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 	$(TOP_ROUTE_ORFS) do-cts
 	touch $@
 
-$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done
-	$(TOP_ROUTE_ORFS) do-5_1_grt
+# Global routing's own settings (flow/top/grt_start.tcl) move only the
+# steps from global routing on.
+$(TOP_BUILD)/grt.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.sha256
+	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl do-5_1_grt
 	touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done

@@ -104,6 +104,14 @@ left open for the top's routing. Timing comes as a Liberty model of the
 routed tile for each corner. The top places the tile in R0 in its south row
 and mirrored (MX) in its north row.
 
+OpenROAD's global router, given this abstract, counts no M7 track over the
+tile, though the tile has nothing on M7 (runs/top-route.rst). The top's own
+flow therefore reads a copy of the abstract without the M6 obstruction
+(``mtp_tile_flow.lef``, written by ``flow/scripts/flow_lef.py``) and puts
+the same M6 rectangles into its floorplan as routing obstructions over each
+tile. A level above that routes with the same router needs the same
+treatment; the hand-off and sign-off use the full abstract.
+
 The block itself routes signals on M1 to M7 and carries power on M8 and M9,
 with the bumps on a 50 um array over the whole block, VDD and VSS alternating.
 The chip routes no signals over the block.

@@ -899,7 +899,10 @@ as three routing-blocked bands across its full width, each centred in one
 third of the tile's height. The count is taken over the whole 69.66 um
 outline, since the top's tracks cross the margins too: 1,088 M6 tracks at
 0.064 um, so each band takes 121 tracks (7.74 um), 363 in all. The tile's
-abstract shows the bands open.
+abstract shows the bands open. The top's flow reads the abstract without its
+M6 obstruction and blocks the same rectangles as its own routing
+obstructions, since the global router, with the obstruction in the block,
+counts no M7 over the tile (Integration notes, Tile abstract).
 
 Top
 ---
@@ -988,10 +991,19 @@ against the top's registers using the insertion delay in the tile's timing
 model, so the top's tree must be built on a model of the tile with its own
 tree in place: a model with an ideal clock shows the clock pin as the load
 of every flop in the tile and ruins the top's tree (runs/clock-tree.rst).
+The flow builds it on the routed tile's models, whose clock insertion is
+35 ps above that of the tile's own clock-tree stage.
 The SRAM clock pins are taken off the clock before the tree is built and
 then joined to the nearest leaf of the ungated register tree. The ``aclk``
 root delay is a chain of BUFx4 cells at the port, grown until the mean
 arrival at the slave's registers is within 15 ps of ``clk``'s at SS.
+
+The tree builder balances the clock gates' clock pins, not the registers
+behind them, against the register tree, which left most gated registers up
+to 56 ps ahead of the ungated ones. Each such gate gets a chain of BUFx4
+cells at its clock pin, sized at SS until its registers' mean arrival is
+within half a buffer of the ungated registers' mean. Gated branches that
+come out late are left as they are.
 
 A clock gate sits at the top of its branch, so its clock arrives a few
 hundred picoseconds ahead of the registers, and its enable must settle
@@ -1003,7 +1015,7 @@ every cycle.
 Nearly every scan link is a flop's ``QN`` wired to its neighbour's ``SI``
 a few microns away, which misses hold at FF. The hold repair after the tree
 therefore adds a delay cell to most links, about 3,500 in the tile and
-9,500 in the top.
+10,000 in the top.
 
 The routed tile's tree reaches its registers at a mean of 235 ps at SS,
 with 33 ps of skew among them and a clock slew of 41 ps (runs/tile-route.rst).

@@ -117,3 +117,66 @@ buffer's input gate had the same shape with ``rsp_valid``. Both gates were
 removed from the RTL: the request register now loads with a flop enable,
 and the response input register samples the port in every cycle, with
 ``input_valid`` marking a response. The bench passed on the change.
+
+Top tree on the routed tile's models, gated registers delayed (R15)
+------------------------------------------------------------------
+
+From 1c4fc93 the top's tree and routing use the routed tile's timing
+models (tile clock insertion 169 to 175 ps at SS) in place of the models
+of the tile with its tree built (134 to 140 ps), so that the top does not
+balance its registers to a tile that clocks 35 ps later than planned.
+
+The tree builder again put the 111 clock gates of ``clk`` (and the two of
+``aclk``) with the tiles on its macro tree and balanced the gates' clock
+pins, not the registers behind them. On the first tree of R15 (10 threads,
+``4_1_cts.log``), read at SS with placement parasitics:
+
+* ungated ``clk`` registers: mean 519.3 ps;
+* registers behind each gate: group means from 463.1 to 572.1 ps.
+
+A scan link from a register behind an early gate into an ungated one then
+needs the difference as hold padding at FF: after the tree's repair,
+7,543 hold buffers and still -35.8 ps (TNS -3,656 ps, RSZ-0064), for
+example a path from ``u_issue.p6_pc[0]`` (clock 273.6 ps at FF, behind
+``u_issue.u_p6_gate``) into ``u_sched.group_free[6]`` (372.7 ps).
+
+Two cures were tried on that database in a session of its own (SS and FF
+loaded, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change after the tree
+     - ``clk`` registers at SS
+   * - none
+     - 463 to 578 ps (group means 463.1 to 572.1)
+   * - each gate's clock pin moved to the register-tree net whose arrival
+       plus the gate's own delay comes nearest the ungated mean
+       (0.1 ps per um of distance counted), idle tree buffers removed
+     - 513.0 to 711.5 ps
+   * - a chain of BUFx4 at each early gate's clock pin, sized at SS to
+       half a buffer (``flow/top/cts_gates.tcl``)
+     - 496.6 to 578.3 ps
+
+Moving the pins put long wires on the few register-tree nets early
+enough, and those branches came out late. The delay chains are in the flow
+(a8c8646): 53 buffers at 47 gates, group means 509.3 to 572.1 ps. Gates
+whose registers arrive late (up to 572 ps, deep gated branches) are not
+touched, since nothing here makes a branch earlier. After the chains and
+the ``aclk`` root delay (16 BUFx4, ``clk`` 527.4 ps, ``aclk`` 519.3 ps),
+the tree's repair put in 9,927 hold buffers and ended at -24.1 ps (TNS
+-434.8 ps, RSZ-0064); setup +0.3 ps (WNS 0.255 ps):
+
+.. code-block:: text
+
+       final |       5 |    9927 |            0 |    +1.2% | -24.062 | -434.770 | u_req_arbiter.g_tile_buffer[5].entry[199]$_DFF_P_/SI
+
+The worst path left is a scan link whose capture register hangs on a
+gated leaf buffer with 68 ps of delay (slew 63 ps at the register at FF);
+the repair stops there with one HB4xp67 already in the link. These
+figures use placement parasitics; global routing repairs again.
+
+Not done: the late gated groups (up to 53 ps after the ungated mean) set
+the top's register spread of 82 ps at SS, which leaves 18 ps of the
+specification's 100 ps through the hierarchy for the tiles and the
+routed parasitics.

@@ -158,3 +158,92 @@ run should read the global router's capacity per layer over one north tile
 (M6 and M7 above all) before anything else is changed, and judge each fix
 at global routing before any detailed routing. The clock tree's hold buffers must also be counted into the
 spine's area.
+
+
+The missing capacity over the tiles (R14d, R14e)
+-----------------------------------------------
+
+The lead above was checked first in this run. The global router's own
+resource table for the top with the clock tree of R14, read three ways
+(4 threads, same database as a DEF, the kit's 0.25 adjustment on M2 to M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile abstract as the router reads it
+     - M6 resources
+     - M7 resources
+   * - full abstract: M6 obstruction between the three bands
+     - 1,957,022
+     - 2,213,446
+   * - M6 obstruction removed from the abstract
+     - 2,396,409
+     - 3,231,267
+   * - M6 obstruction removed, the same rectangles as routing obstructions
+       of the top over each tile
+     - 1,965,523
+     - 3,231,267
+
+With the obstruction in the block, the router counted no M7 track over
+any of the eight tiles (1,017,821 resources, which is the tiles' share of
+the die), though nothing of the tiles sits on M7. With the same
+rectangles placed as the top's own obstructions, M7 is whole and M6 is
+blocked as before. The flow now does that: the top reads a copy of the
+tile's abstract without the M6 obstruction (``flow/scripts/flow_lef.py``,
+``mtp_tile_flow.lef``), and the top's floorplan puts the abstract's M6
+rectangles back as routing obstructions over each tile
+(``flow/top/pdn_finish.tcl``, 32 rectangles). Sign-off and the hand-off
+read the full abstract, and ``check_floorplan.py`` checks that the top's
+M6 obstructions equal the abstract's.
+
+Top rebuilt with M7 over the tiles (R15)
+----------------------------------------
+
+The top was rebuilt from its floorplan at 1c4fc93 (10 threads), with the
+flow's abstract and the top's M6 obstructions, then given its clock tree
+at a8c8646 (runs/clock-tree.rst, R15). Synthesis: 43,855 cells. Global
+placement took 1,237 s; placement's repair put in 472 hold buffers; the
+floorplan checks passed, among them the new one that the top's M6
+obstructions equal the abstract's 32 rectangles.
+
+Global routing was judged on that database (R15a) before the flow's own
+stage ran, 12 threads, five extra iterations and ``-allow_congestion``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Overflow
+     - Time
+   * - kit's 0.25, tree's non-default rule kept, no extra iteration
+     - 246,610 (77,271 boxes horizontal; 66,713 of it in the gcell rows
+       along the tiles' pin edges)
+     - 25 s
+   * - 0.15, rule kept, 15 iterations (on the tree before the gates'
+       delay chains)
+     - not ended after 36 min: each time overflow remains, the router
+       drops the rule from a few clock nets and starts another round
+     -
+   * - 0.15, rule taken off every net, five iterations
+     - 150 (72 in the spine, 48 in the north channel, 20 in the south
+       channel, all horizontal)
+     - 5 min 11 s
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1811751        351546           19.40%             2 /  0 / 33
+   M3             2184144        450423           20.62%             0 /  0 /  0
+   M4             1717928        402253           23.42%             3 /  0 / 60
+   M5             1840416        321483           17.47%             0 /  0 /  0
+   M6             1513451        501754           33.15%             2 /  0 / 57
+   M7             2500864         58568            2.34%             0 /  0 /  0
+   Total         11568554       2086027           18.03%             7 /  0 / 150
+
+The horizontal demand comes from the buses that reach several tiles of a
+row: of the top's nets, 145 reach all four south tiles, 137 all four
+north tiles, 180 two tiles of each row, and 227 more two or three tiles
+of one row (counted on the database of R15); each
+needs a trunk along its row's channel (11.88 um, M2, M4 and M6), or in the
+tiles' M6 bands, which the router can now reach on M7. The flow's global
+routing stage runs with both settings (``flow/top/grt_start.tcl``).

@@ -257,12 +257,19 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 	touch $@
 
 # Global routing's own settings (flow/top/grt_start.tcl) move only the
-# steps from global routing on.
+# steps from global routing on. The stage's timing repair is skipped: in
+# its session of two corners, the global-route parasitics put hold at FF
+# 180 ps below what a session of the fast corner alone reads on the same
+# routes (-216 against -35.4 ps at u_issue.p6_a[54]/SI), and setup at SS
+# about 240 ps below (runs/top-route.rst), so that it would pad and
+# upsize paths that need nothing. Timing is repaired on the routed top
+# instead, one corner a session.
+TOP_GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1
 $(TOP_BUILD)/grt.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl
+	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS)
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.sha256
-	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl do-5_1_grt
+	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS) do-5_1_grt
 	touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done

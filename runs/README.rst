@@ -227,3 +227,28 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R14d
+     - be9320e (trial copy)
+     - mtp
+     - global router's resources with the tile's M6 obstruction in the
+       block, removed, and moved to the top: M7 2,213,446, 3,231,267 and
+       3,231,267
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - R15a
+     - a8c8646 (trial copy)
+     - mtp
+     - global route of R15's tree, 0.15 adjustment, no clock rule, five
+       iterations
+     -
+     -
+     -
+     - 150
+     -
+     -
+     - top-route.rst

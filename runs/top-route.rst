@@ -247,3 +247,21 @@ of one row (counted on the database of R15); each
 needs a trunk along its row's channel (11.88 um, M2, M4 and M6), or in the
 tiles' M6 bands, which the router can now reach on M7. The flow's global
 routing stage runs with both settings (``flow/top/grt_start.tcl``).
+
+The flow's global routing stage on the same database (14 threads, 30
+extra iterations allowed, 0.15 and no clock rule from
+``flow/top/grt_start.tcl``) ended without overflow after 12 extra
+iterations, 20 min 36 s after pin access:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1811751        404295           22.32%             0 /  0 /  0
+   M3             2184144        487337           22.31%             0 /  0 /  0
+   M4             1717928        403289           23.48%             0 /  0 /  0
+   M5             1840416        309955           16.84%             0 /  0 /  0
+   M6             1513451        455095           30.07%             0 /  0 /  0
+   M7             2500864         70711            2.83%             0 /  0 /  0
+   Total         11568554       2130682           18.42%             0 /  0 /  0
+
+   [INFO GRT-0018] Total wirelength: 1377699 um

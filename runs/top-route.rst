@@ -265,3 +265,74 @@ iterations, 20 min 36 s after pin access:
    Total         11568554       2130682           18.42%             0 /  0 /  0
 
    [INFO GRT-0018] Total wirelength: 1377699 um
+
+The stage was run again at 1d6643c without its timing repair (see below):
+the same 12 iterations and the same table, 1,210 s of routing after 304 s
+of pin access.
+
+Timing after global routing
+---------------------------
+
+The stage's timing repair (ORFS, both corners in one session, global-route
+parasitics) started from figures far below what a session of one corner
+reads on the same database with its own global routes (5 extra
+iterations, 0.15, no clock rule):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - stage, SS and FF in one session
+     - one corner a session
+   * - setup WNS at SS
+     - -343.8 ps (``u_fetch.write_base[6]``)
+     - -104.5 ps (``u_sched.ready[88]``; -77.5 ps at ``u_fetch.write_base[6]``)
+   * - hold WNS at FF
+     - -240.2 ps
+     - -66.1 ps (``u_issue.p5_stream[4]/SI``)
+   * - hold at ``u_issue.p6_a[54]/SI``
+     - -216.1 ps
+     - -35.4 ps
+
+The stage's repair took setup to -139.0 ps in 30 minutes with 3,319 hold
+endpoints still to go, and was stopped. The gap matches a trap that the sign-off command's notes on closing
+(``signoff help closing``) describe for several corners in one session
+(a clock's latency at one corner mixed with the other's); it was not
+traced further here. The flow now skips the stage's repair (``SKIP_INCREMENTAL_REPAIR``,
+1d6643c); the routed top's timing is read by sign-off, one corner a run,
+and repaired from there.
+
+The paths that miss setup at SS in the one-corner session are inside the
+spine (the scheduler's ready vector, the fetch unit's write base, the
+picker's masks, the request arbiter's credits): at the placement's
+estimates they met with about 0 ps to spare, and the global routes add
+about 100 ps. The ``path delay`` group also holds flow-only paths from
+``rst_n`` through the test-mode reset bypass (worst -91.3 ps); sign-off
+holds ``test_mode`` at 0 in ``func`` and times shift at 10 ns.
+
+Detailed routing (R15, not finished)
+------------------------------------
+
+Detailed routing of R15 started at 09:36 on 14 threads from the global
+routes above. Iteration 0 took 41 min 14 s (peak 23.9 GB) and left 34,634
+violations, most of them on M2 in the spine's cell area:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    404      0    373      0    116      0     42      0
+   EOL                  0   1768      0    468      0    396      0     17      0     13      0      0
+   Metal Spacing       13    798      0   1618      0    682      0     27      0     77      0     23
+   Recheck             30   4135      0   2769      0    969      0    440      0    227      0     46
+   Short                0   3852    159   1080     22   1070     35    325     38    439     17     20
+   eolKeepOut           0   8533      0   1598      0   1851      0     96      0     48      0      0
+
+   Total wire length on LAYER M2 = 211867 um (of 1,226,116 um)
+
+The tile's iteration 0 took 25 minutes and left 10,167 violations
+(runs/tile-route.rst). The top's global routes put 212 mm of wire on M2,
+the layer of the cells' pins, at the 0.15 adjustment that made global
+routing converge; the next trial at global routing is a higher adjustment
+on M2 alone (about 0.5; the sign-off command's closing notes report
+that a crowded lowest routing layer slows detailed routing), with 0.15
+kept above it.

@@ -20,11 +20,13 @@ spine.
 
 The design is **not signed off**. The tile `mtp_tile` is routed to GDS and
 its full sign-off run gives SIGNOFF PASS (commit 7b17e82, runs/tile-route.rst),
-with one miss of the project's own checks: its utilization after routing. The top `mtp` is placed
-and has its clock tree, but its global routing did not converge in this
-session (runs/top-route.rst), so the top has no GDS, no full sign-off run, and
-the project's flat timing, skew and summed IR checks have not run. Every open
-item stands in `signoff/pending` with its figure or reason.
+with one miss of the project's own checks: its utilization after routing. The top `mtp` is placed,
+has its clock tree, and its global routing converges (0 overflow at 1d6643c,
+once the global router was given M7 over the tiles, runs/top-route.rst); its
+detailed routing (run R15) was stopped unfinished, with 34,634 violations
+after its first iteration, so the top has no GDS, no full sign-off run, and the project's
+flat timing, skew and summed IR checks have not run. Every open item stands in
+`signoff/pending` with its figure or reason.
 
 ## RTL freeze
 
@@ -52,7 +54,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile cells | about 24,000 | 26,684 synthesized, 30,801 placed after routing (3,504 of them hold buffers) | 748a0c1, R12 (runs/tile-route.rst) |
 | Top's own cells | about 15,000 | 43,855 synthesized | be9320e, top synthesis of this session |
 | Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +40.7 ps (SS), hold +4.4 ps (FF) | ee0e63a, R12, `signoff run signoff/mtp_tile.toml` |
-| Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS, hold +8.0 ps (flow's repair, both corners) | be9320e, top clock-tree stage (runs/top-route.rst) |
+| Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS; hold -24.1 ps after the flow's repair at both corners (9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
+| Top global routing | no overflow | 0 overflow after 12 extra iterations; setup -104.5 ps (SS), hold -66.1 ps (FF) on a trial's routes, one corner a session | 1d6643c, R15 and R15a (runs/top-route.rst) |
 | Top and flat setup and hold after routing | closed | not run: the top is not routed | |
 | Tile static IR drop at virus power | 0.6% per rail (the tile's share) | VDD 0.322%, VSS 0.329% | ee0e63a, R12 |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | not run: needs the routed top | |

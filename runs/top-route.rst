@@ -336,3 +336,11 @@ routing converge; the next trial at global routing is a higher adjustment
 on M2 alone (about 0.5; the sign-off command's closing notes report
 that a crowded lowest routing layer slows detailed routing), with 0.15
 kept above it.
+
+Scan shift on the clock-tree netlist
+------------------------------------
+
+``scripts/scan_shift.py --level top`` on R15's ``4_cts.odb`` (with the
+9,927 hold buffers and the gates' delay chains) shifted a pattern through
+all 41 chains (11,594 scan flops of the top, the eight tiles' 32 chains
+through the top's ports, 1,695 shift cycles) in 335 s: 41 PASS.

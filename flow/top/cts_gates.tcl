@@ -19,15 +19,6 @@ namespace eval cts_gates {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
 
-  # Arrival at SS of a rising clock at a pin, in seconds, for the clock named
-  proc arrival {iterm clock} {
-    set found [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
-    if {![dict exists $found $clock slow]} {
-      error "cts_gates.tcl: no arrival of $clock at SS on [[$iterm getInst] getName]"
-    }
-    return [dict get $found $clock slow]
-  }
-
   proc driver {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

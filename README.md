@@ -65,7 +65,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ee0e63a, `make check-final-tile` |
 | Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | `scripts/check_floorplan.py` on the placed top |
 | SLVT share | at most 28% a level | tile 8.2% routed, top 11.8% synthesized | ee0e63a, `make check-final-tile`; be9320e synthesis |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains on the routed netlist; top: 41 of 41 on the placed netlist of R9, none yet on a routed one | ee0e63a and 230b31d, `scripts/scan_shift.py` |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains on the routed netlist; top: 41 of 41 on R15's netlist after the clock tree, none yet on a routed one | ee0e63a and 1d6643c (R15), `scripts/scan_shift.py` |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 28 and 16 | 0cc44d2, CI of a clean clone (survivors in runs/bench.rst) |
 | Tile DRC, LVS, routing | clean | 0 DRC violations, LVS passed (metal traced to cell pins), 0 router violations | ee0e63a, R12 |

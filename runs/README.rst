@@ -263,3 +263,15 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R15b
+     - a8c8646 (trial copy)
+     - mtp
+     - global route of R15's tree, 0.5 on M2 and 0.15 above, no clock
+       rule, 15 iterations
+     -
+     -
+     -
+     - 505
+     -
+     -
+     - top-route.rst

@@ -329,13 +329,44 @@ violations, most of them on M2 in the spine's cell area:
 
    Total wire length on LAYER M2 = 211867 um (of 1,226,116 um)
 
-The tile's iteration 0 took 25 minutes and left 10,167 violations
-(runs/tile-route.rst). The top's global routes put 212 mm of wire on M2,
+Iteration 1 took 43 min 11 s (peak 25.3 GB) and left 7,658:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    197      0    147      0     28      0     10      0
+   EOL                  0    481      0    126      0    198      0     11      0      8      0      0
+   Metal Spacing       20    156      0    782      0    266      0      8      0      8      0      0
+   Recheck             10    333      0    231      0     26      0      1      0      0      0      0
+   Short                0    555     28    267      5    346      2     10      0      9      1      1
+   eolKeepOut           0   1947      0    426      0    939      0     48      0     27      0      0
+
+The tile's iteration 0 took 25 minutes and left 10,167 violations, and
+its iteration 1 left 1,393 (runs/tile-route.rst). The top's global routes put 212 mm of wire on M2,
 the layer of the cells' pins, at the 0.15 adjustment that made global
-routing converge; the next trial at global routing is a higher adjustment
-on M2 alone (about 0.5; the sign-off command's closing notes report
-that a crowded lowest routing layer slows detailed routing), with 0.15
-kept above it.
+routing converge; a higher adjustment on M2 alone was tried at global
+routing (R15b; the sign-off command's closing notes report that a
+crowded lowest routing layer slows detailed routing): on R15's tree,
+without the clock rule, 0.5 on M2 and 0.15 above, 2 threads, 15 extra
+iterations and ``-allow_congestion``:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1050335        267765           25.49%             2 /  0 / 23
+   M3             2184144        498556           22.83%             1 /  0 /  1
+   M4             1717928        462743           26.94%             3 /  0 / 263
+   M5             1840416        363609           19.76%             1 /  0 /  3
+   M6             1513451        517439           34.19%             3 /  0 / 214
+   M7             2500864        139169            5.56%             1 /  0 /  1
+   Total         10807138       2249281           20.81%            11 /  0 / 505
+
+   [INFO GRT-0018] Total wirelength: 1454148 um
+
+M2's demand falls by a third (404,295 to 267,765), but 505 overflow is
+left on M4 and M6 after 15 iterations, where 0.15 everywhere ended at 0
+after 12. A value between the two is the next trial; detailed routing of
+R15 went on at 0.15.
 
 Scan shift on the clock-tree netlist
 ------------------------------------

@@ -243,12 +243,12 @@ detailed routing.
    * - R15
      - 1c4fc93 to 1d6643c
      - mtp
-     - detailed routing, iteration 1 (stopped at the session's end)
+     - detailed routing, iteration 3 (stopped unfinished)
      - +0.3 after the tree (placement parasitics); -104.5 on R15a's routes
      -
      - -24.1 after the tree (flow, FF); -66.1 on R15a's routes (FF)
      - 0
-     - 34,634 after iteration 0
+     - 34,634, 7,658 and 6,850 after iterations 0 to 2
      -
      - top-route.rst, clock-tree.rst
    * - R15a

@@ -341,8 +341,13 @@ Iteration 1 took 43 min 11 s (peak 25.3 GB) and left 7,658:
    Short                0    555     28    267      5    346      2     10      0      9      1      1
    eolKeepOut           0   1947      0    426      0    939      0     48      0     27      0      0
 
+Iteration 2 took 22 min 10 s and left 6,850 (M2 eolKeepOut 1,710, M4
+eolKeepOut 985, M3 metal spacing 691, M2 shorts 461, M4 shorts 344).
 The tile's iteration 0 took 25 minutes and left 10,167 violations, and
-its iteration 1 left 1,393 (runs/tile-route.rst). The top's global routes put 212 mm of wire on M2,
+its iteration 1 left 1,393 (runs/tile-route.rst): the top's violations
+fall far more slowly, and the run was stopped in iteration 3 (5,198
+violations at 30% of it) when the session had to end. Nothing of it was
+saved; global routing (``5_1_grt.odb``) is the last database of R15. The top's global routes put 212 mm of wire on M2,
 the layer of the cells' pins, at the 0.15 adjustment that made global
 routing converge; a higher adjustment on M2 alone was tried at global
 routing (R15b; the sign-off command's closing notes report that a

@@ -23,8 +23,8 @@ its full sign-off run gives SIGNOFF PASS (commit 7b17e82, runs/tile-route.rst),
 with one miss of the project's own checks: its utilization after routing. The top `mtp` is placed,
 has its clock tree, and its global routing converges (0 overflow at 1d6643c,
 once the global router was given M7 over the tiles, runs/top-route.rst); its
-detailed routing (run R15) was stopped unfinished, with 34,634 violations
-after its first iteration, so the top has no GDS, no full sign-off run, and the project's
+detailed routing (run R15) was stopped unfinished, with 6,850 violations
+after its third iteration (34,634 after the first), so the top has no GDS, no full sign-off run, and the project's
 flat timing, skew and summed IR checks have not run. Every open item stands in
 `signoff/pending` with its figure or reason.
 

@@ -275,3 +275,28 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R15c
+     - R15's first tree (trial copy)
+     - mtp
+     - gates' clock pins moved onto the register tree (dropped: clk
+       registers 513.0 to 711.5 ps at SS, against 463 to 578 ps before)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-tree.rst
+   * - R15d
+     - a7e4432
+     - mtp
+     - global route stage with its own timing repair, two corners in one
+       session (stopped: read setup -343.8 and hold -240.2 ps, where one
+       corner a session reads -104.5 and -66.1 ps)
+     - -139.0 after 30 min of its repair
+     -
+     - -216.1 (stage's reading)
+     - 0
+     -
+     -
+     - top-route.rst

@@ -10,11 +10,11 @@ set_global_routing_layer_adjustment M2-M7 0.15
 
 # Clock nets without the tree's non-default rule
 # The router answers overflow by dropping the rule from clock nets a few
-# at a time, each time with a new round of its extra iterations, and with
-# the rule on the top's clock nets it had not ended after an hour. Without
-# it the same database routed in 5 minutes with 150 overflow after five
-# iterations (runs/top-route.rst, R15a). Sign-off holds every net to the
-# LEF's spacing in any case.
+# at a time, each time with a new round of its extra iterations: with the
+# rule kept, on the top's first tree of R15, it had not ended after 36
+# minutes. Without it, the tree with the gates' delay chains routed in
+# 5 minutes with 150 overflow after five iterations (runs/top-route.rst,
+# R15a). Sign-off holds every net to the LEF's spacing in any case.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

@@ -54,8 +54,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile cells | about 24,000 | 26,684 synthesized, 30,801 placed after routing (3,504 of them hold buffers) | 748a0c1, R12 (runs/tile-route.rst) |
 | Top's own cells | about 15,000 | 43,855 synthesized | be9320e, top synthesis of this session |
 | Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +40.7 ps (SS), hold +4.4 ps (FF) | ee0e63a, R12, `signoff run signoff/mtp_tile.toml` |
-| Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS; hold -24.1 ps after the flow's repair at both corners (9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
-| Top global routing | no overflow | 0 overflow after 12 extra iterations; setup -104.5 ps (SS), hold -66.1 ps (FF) on a trial's routes, one corner a session | 1d6643c, R15 and R15a (runs/top-route.rst) |
+| Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS (met); hold -24.1 ps after the flow's repair at both corners (miss: 9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
+| Top global routing (the flow's own aim, not a limit of the specification) | no overflow | 0 overflow after 12 extra iterations (met); setup -104.5 ps (SS) and hold -66.1 ps (FF) on a trial's routes, one corner a session (open) | 1d6643c, R15 and R15a (runs/top-route.rst) |
 | Top and flat setup and hold after routing | closed | not run: the top is not routed | |
 | Tile static IR drop at virus power | 0.6% per rail (the tile's share) | VDD 0.322%, VSS 0.329% | ee0e63a, R12 |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | not run: needs the routed top | |

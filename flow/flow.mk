@@ -211,7 +211,7 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sha256
 
 $(TOP_BUILD)/floorplan.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk \
-	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl $(FLOW_DIR)/top/grt_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
+	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl $(FLOW_DIR)/top/grt_%.tcl $(FLOW_DIR)/top/final_%.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
 	  $(FLOORPLAN_SCRIPTS)
 
 # The top's flow reads the tile's abstract without its M6 obstruction, and
@@ -273,12 +273,24 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.sha256
 	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS) do-5_1_grt
 	touch $@
 
-$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing of the top is cut off after eight iterations. The
+# first three took 106 minutes at 14 threads and left 6,850 violations
+# (runs/top-route.rst), so the router's default of 64 does not end within
+# a working session; what is left stands as a miss in the sign-off run.
+TOP_DRT_SETTINGS := DETAILED_ROUTE_END_ITERATION=8
+$(TOP_BUILD)/drt.sha256: FORCE
+	@$(STAMP) $@ $(TOP_DRT_SETTINGS)
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done $(TOP_BUILD)/drt.sha256
+	$(TOP_ROUTE_ORFS) $(TOP_DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
-	$(TOP_ROUTE_ORFS) do-finish
+TOP_FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/top/final_start.tcl
+$(TOP_BUILD)/final.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/top/final_start.tcl
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256
+	$(TOP_ROUTE_ORFS) $(TOP_FINAL_SETTINGS) do-finish
 	$(TOP_ROUTE_ORFS) do-gds
 	touch $@
 

@@ -285,13 +285,16 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done $(TOP_BUILD)/drt.sha256
 	$(TOP_ROUTE_ORFS) $(TOP_DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The GDS takes the routed tile's layout. The SRAMs are abstracts alone,
+# the scheduler's register file among them.
 TOP_FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/top/final_start.tcl
+TOP_GDS_SETTINGS := ADDITIONAL_GDS=$(TILE_RESULTS)/6_final.gds GDS_ALLOW_EMPTY='fake.*'
 $(TOP_BUILD)/final.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/final_start.tcl
+	@$(STAMP) $@ $(FLOW_DIR)/top/final_start.tcl $(TOP_GDS_SETTINGS)
 
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TILE_BUILD)/final.done
 	$(TOP_ROUTE_ORFS) $(TOP_FINAL_SETTINGS) do-finish
-	$(TOP_ROUTE_ORFS) do-gds
+	$(TOP_ROUTE_ORFS) $(TOP_GDS_SETTINGS) do-gds
 	touch $@
 
 # Block views for the chip, one corner a session, on the routed tile's

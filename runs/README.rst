@@ -300,3 +300,15 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R16
+     - 840945c
+     - mtp
+     - detailed routing of R15's global routes, cut off after iteration 8;
+       final report, GDS, sign-off without drc, drc alone, flat timing
+     - -294.8 (sign-off, SS)
+     - -23,440 (344 endpoints)
+     - -202.7 (sign-off, FF)
+     - 0
+     - 41 router violations, 13 LVS shorts
+     - 85,556 with the macros (65% of the core)
+     - top-route.rst

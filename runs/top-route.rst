@@ -373,6 +373,231 @@ left on M4 and M6 after 15 iterations, where 0.15 everywhere ended at 0
 after 12. A value between the two is the next trial; detailed routing of
 R15 went on at 0.15.
 
+Detailed routing to the end (R16)
+---------------------------------
+
+R16 routed R15's global routes again, on the same 14 threads, with the
+router stopped after its iteration 8 (``DETAILED_ROUTE_END_ITERATION``
+of 8, from the three iterations of R15 that had taken 106 minutes). The
+first three iterations gave R15's counts exactly, and from iteration 3,
+where the router repairs only the regions around violations, the count
+fell fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after it
+   * - pin access
+     - 4 min
+     -
+   * - 0
+     - 35 min
+     - 34,634
+   * - 1
+     - 50 min
+     - 7,658
+   * - 2
+     - 21 min
+     - 6,850
+   * - 3
+     - 18 min
+     - 685
+   * - 4
+     - 9 min
+     - 233
+   * - 5
+     - 6 min
+     - 78
+   * - 6
+     - 11 min
+     - 65
+   * - 7
+     - 9 min
+     - 57
+   * - 8
+     - 10 min
+     - 41
+
+The stage took 2 h 48 min (peak 25.4 GB) and left 41 violations:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     V4
+   CutSpcTbl            0      0      0      1
+   EOL                  3      1      0      0
+   Metal Spacing        2      5      0      0
+   Short               11      1      2      0
+   eolKeepOut          12      3      0      0
+
+   Total wire length = 1224225 um.
+   Total wire length on LAYER M2 = 206239 um.
+   Total number of vias = 819160.
+
+37 of the 41 lie in one 40 x 20 um window, (160, 180) to (200, 200),
+the channel between the spine's macros (top edge at y = 172.7) and
+tile 1 (bottom edge at y = 190.3), where the scheduler's ready and
+running registers sit right under the tile's port edge. The window holds
+2,937 of the top's cells (318 um2 of its 800 um2), and the nets in the
+violations are the scheduler's (``u_sched.running``, ``u_sched.ready``),
+a 73-pin select net and one of the response buses to four tiles. The
+count was still falling by 8 to 16 an iteration when the cap stopped it;
+the router's default of 64 iterations would likely have gone on. The
+remaining shorts stand as a miss of sign-off's ``routing`` check.
+
+The first GDS merge stopped: the flow had not been given the tile's GDS
+(``ADDITIONAL_GDS``), and the scheduler's register file, like the other
+SRAMs an abstract without layout, did not match the platform's
+``GDS_ALLOW_EMPTY`` pattern (``fakeram.*``). Both are now passed on the
+GDS step of the flow (``fake.*``), and the merge took 41 s.
+
+The flow's final report (one extraction corner, the flow's own activity
+and supply points on every M9 strap, not sign-off's bumps) read a worst
+drop of 9.49% on VDD and 9.13% on VSS. Sign-off's ``ir`` figure, at the
+virus activity fed from the bumps, is the one that counts.
+
+Sign-off of the routed top (R16)
+--------------------------------
+
+The routed top of R16 went through ``signoff run signoff/mtp.toml`` in
+two runs side by side: every check but ``drc`` (``-j 10``, into
+``build/signoff-runs/mtp.full``, which the project's own checks read),
+and ``drc`` alone (``-j 3``), since the deck takes most of a top's run.
+Neither is a whole run, so neither is recorded in ``runs/signoff.csv``.
+Timing is read from the tile's Liberty views; the flat figures below
+come from ``make flat-timing`` on the same runs' netlists and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, func, SS
+     - -294.8 ps, 344 of 27,479 endpoints (``u_fetch.write_select[0][3]``
+       to ``g_icache[2]`` ``wd_in[45]``)
+   * - hold, FF (SS, TT)
+     - -202.7 ps, 1,857 endpoints (-186.5 ps at SS, 729 endpoints), worst
+       at ``u_issue.p6_a[54]/SI``
+   * - port skew, clk
+     - 77.9 ps at SS against 62.5 ps, 91 of 381 port registers
+   * - slew, capacitance
+     - 470 pins over 320 ps at SS (worst 678.5 ps at the fetch fill
+       registers' D pins), one pin over capacitance (94.5 fF against
+       92.16 fF)
+   * - routing
+     - 41 rule violations (28 on M2) and 14 shorts, all but a few in the
+       channel under tile 1 around (180, 183)
+   * - lvs
+     - 13 shorts, the same leftover violations
+   * - ir
+     - 4.46% on VDD (28.1 mV) and 5.08% on VSS (32.0 mV) at virus power
+       (101.91 mW), against the top's 1.8%; worst at the cache tag SRAM
+       ``g_tag[0]`` at (244.1, 127.2)
+   * - gatesim
+     - both netlists pass every test from seeds 1 and 3 and from all
+       ones; from seed 2 every test stops at 1 ns on the assertion at
+       ``rtl/mtp_tile.sv`` line 385 in tile 6
+   * - structure
+     - five constant outputs and four unread inputs not listed (see below)
+   * - macros
+     - the tile's LEF differs from the one the layout was made with in
+       its M6 obstructions (the flow reads the copy without them)
+   * - lock, design, bench, coverage, mutants, size, equiv, rtl,
+       crossings, placement, grid, antenna, power, parasitics, corners,
+       sdc, constrained, exceptions, levels, goals
+     - pass (those still under a pending row reported it as no longer
+       failing, and the rows are gone)
+   * - record
+     - open: ``runs/signoff.csv`` gets the top's row from its first whole
+       run
+
+The hold misses are a clock-tree fault of the routed top, not of the
+data paths. At the worst endpoint the launching register
+(``u_sched.u_command.cmd_rdata[26]``) is clocked at 486 ps and the
+capturing one (``u_issue.p6_a[54]``) at 810 ps. The capture branch
+passes the ``u_issue.u_p6_gate`` clock gate, and three of its stages
+carry long routed nets: the root net ``clknet_0_clk`` (341 um, 116 um
+of it on M7 and 101 um on M5) gives the next buffer 146 ps, the gate's
+root net 121 ps, and the last leaf wire 52 ps with a 157 ps slew at the
+register. The tree was built on M5 estimates with a non-default rule,
+and global routing took the rule off (grt_start.tcl). Flat timing puts the
+spread of the clk sinks at 260.2 ps at SS (496.1 ps at a tile's tracker
+to 756.3 ps at ``u_issue.p6_a[61]``), where the tree's own report after
+CTS gave 82 ps. The setup misses are partly the same skew and partly
+the spine's long paths (the broadcast to tile 3 misses by 251.8 ps at
+the boundary).
+
+.. code-block:: text
+
+   Flat timing of mtp: top build/signoff-runs/mtp.full, tile build/signoff-runs/mtp_tile.full
+   mode   corner setup_wns   setup_tns  hold_wns    hold_tns  skew_clk  skew_aclk verdict
+   func   SS        -294.8    -22904.3    -186.5    -21407.8     260.2        4.1 FAIL
+   shift  SS        5435.7         0.0    -186.5    -21407.8     260.2        4.1 FAIL
+   func   FF         199.9         0.0    -202.7    -46860.0     211.6        5.1 FAIL
+   shift  FF        5608.6         0.0    -202.7    -46860.0     211.6        5.1 FAIL
+
+The summed drop of both levels at 1.25 times the virus power
+(``scripts/ir_total.py``) is far over the limit, and nearly all of it is
+the top's:
+
+.. code-block:: text
+
+   Static drop at 1.25 times the virus power, tile plus top (limit 3% of 0.63 V = 18.90 mV a rail)
+   rail    tile mV    top mV   sum x 1.25 mV  share %  limit mV  result
+   VDD       2.031    28.122          37.691    5.983     18.90  FAIL
+   VSS       2.074    32.003          42.596    6.761     18.90  FAIL
+
+The maps (``runs/img/mtp_ir_vdd.png`` and ``mtp_ir_vss.png``, from
+``scripts/ir_map.py``) show the drop rising toward the middle of the
+spine, around the cache's tag macros and the scheduler's register file
+(x = 209 to 279 um); the cause there (current density, strap pitch or
+the macros' own connections) was not analysed in this run. These are the
+"before" figures for the hot-spot work; no strap or via has been added
+yet.
+
+The gatesim stop is a power-up artifact of the assertion, not of the
+netlists: at the first clock edge the tile's reset register
+(``rst_n_q``, which has no reset of its own) still holds its random
+start value, so with seed 2 the assertion's ``disable iff (reset)`` is
+off while ``p8_valid`` and the multiplier's state are random. The same
+netlists pass all twelve tests from the other three starts. The
+assertion must wait for the first reset; that is an RTL change (to an
+assertion only) and rebuilds both levels from synthesis, so it waits
+for the next rebuild.
+
+The structure check listed the top's constant outputs (``req_op`` bits
+3, 6 and 7; bit 0 of ``s_axi_bresp`` and ``s_axi_rresp``) and unread
+inputs (bits 1 and 0 of both AXI addresses). Each follows from the
+specification (the network opcodes are 0x30 to 0x34, the responses are
+OKAY or SLVERR, registers are word-addressed), and they are now listed
+under ``[[allow]]`` with that reason.
+
+Own checks on the routed top (R16)
+----------------------------------
+
+``make scan-shift`` shifted a pattern through the tile's 4 chains and
+the top's 41 chains (11,594 top flops, the eight tiles through the top's
+ports, 1,695 shift cycles) on both routed netlists: PASS in 433 s.
+
+``make check-final-top`` passes every floorplan, layer, Vt and scan
+target but one: 275 wire shapes of the top on M1 to M5 lie over a tile.
+They run along the tiles' edges, for example net ``_07445_`` on M3 to M5
+at y = 259.58 um, 0.42 um inside the top edge of ``g_tile[2]``; none of sign-off's 41
+routing violations lies near a tile edge, and whether the shapes come
+near the tile's own metal was not checked. SLVT is 6.8% of
+the top's 60,041 cells.
+
+.. code-block:: text
+
+   FAIL no top wire on M1 to M5 over a tile: 275 shapes; 8559 shapes on M1 to M6 land on a tile's own pin
+   PASS top M6 over a tile only in its bands: 660 shapes in bands, 0 outside
+   PASS top SLVT share: 6.8% of 60041 standard cells (L 19806, R 36180, SL 4055; limit 28%)
+
+The routed top (M5 to M7 shown, ``make flow-images``):
+
+.. image:: img/mtp_routed.png
+
 Scan shift on the clock-tree netlist
 ------------------------------------
 

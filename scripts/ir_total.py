@@ -29,7 +29,8 @@ def read_ir(folder):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise Missing(f"{path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
-    if check.get("status") not in ("pass", "fail"):
+    # open is a fail listed in signoff/pending: measured all the same
+    if check.get("status") not in ("pass", "fail", "open"):
         raise Missing(f"the ir check in {path} is {check.get('status')}: "
                       + "; ".join(item["text"] for item in check.get("items", []) if item["status"] == "error"))
     power = report.get("figures", {}).get("power_mw")
@@ -47,7 +48,7 @@ def rail_from_report(check, rail):
         return None
     if item.get("status") == "error":
         raise Missing(f"the ir check could not measure {rail}: {item.get('text')}")
-    match = RAIL_ITEM.match(item.get("text", ""))
+    match = RAIL_ITEM.match(re.sub(r" \[open: .*\]$", "", item.get("text", "")))
     if match is None:
         return None
     return 10 * SUPPLY_V * float(match["pct"]), f"{match['pct']}%, {match['mv']} mV at {match['where']}"

@@ -78,6 +78,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the core's and aclk's own chains are stitched by location after global placement"
 
+# Port bits that the design never drives or reads
+[[allow]]
+what = "constant_output"
+names = ["req_op[3]", "req_op[6]", "req_op[7]"]
+reason = "the network opcodes are 0x30 to 0x34, so these bits of req_op are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and selected by address bits 11 to 2; bits 1 and 0 are ignored"
+
 # the hardened tile: its views come from the tile's own flow
 [[macro]]
 name = "mtp_tile"

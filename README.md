@@ -20,13 +20,16 @@ spine.
 
 The design is **not signed off**. The tile `mtp_tile` is routed to GDS and
 its full sign-off run gives SIGNOFF PASS (commit 7b17e82, runs/tile-route.rst),
-with one miss of the project's own checks: its utilization after routing. The top `mtp` is placed,
-has its clock tree, and its global routing converges (0 overflow at 1d6643c,
-once the global router was given M7 over the tiles, runs/top-route.rst); its
-detailed routing (run R15) was stopped unfinished, with 6,850 violations
-after its third iteration (34,634 after the first), so the top has no GDS, no full sign-off run, and the project's
-flat timing, skew and summed IR checks have not run. Every open item stands in
-`signoff/pending` with its figure or reason.
+with one miss of the project's own checks: its utilization after routing.
+The top `mtp` is routed to GDS (run R16 at 840945c, runs/top-route.rst)
+with 41 router violations left, and has been through the sign-off command
+(every check, with `drc` in a run of its own) and the project's own checks.
+It misses setup by 294.8 ps at SS and hold by 202.7 ps at FF, mainly
+because its clock tree came out of routing with 260 ps of spread where the
+tree had been built to 82 ps; its static drop is 4.46% (VDD) and 5.08%
+(VSS) at virus power against the top's 1.8%, worst at the spine's cache
+tags. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## RTL freeze
 
@@ -56,19 +59,22 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +40.7 ps (SS), hold +4.4 ps (FF) | ee0e63a, R12, `signoff run signoff/mtp_tile.toml` |
 | Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS (met); hold -24.1 ps after the flow's repair at both corners (miss: 9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
 | Top global routing (the flow's own aim, not a limit of the specification) | no overflow | 0 overflow after 12 extra iterations (met); setup -104.5 ps (SS) and hold -66.1 ps (FF) on a trial's routes, one corner a session (open) | 1d6643c, R15 and R15a (runs/top-route.rst) |
-| Top and flat setup and hold after routing | closed | not run: the top is not routed | |
+| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -294.8 ps (SS), hold -202.7 ps (FF), -186.5 ps at SS (miss) | 840945c, R16, `signoff run signoff/mtp.toml` (runs/top-route.rst) |
+| Flat setup and hold through the eight tiles | closed | setup -294.8 ps (SS, boundary -251.8 ps), hold -202.7 ps (FF, boundary -47.8 ps) (miss) | 840945c, R16, `make flat-timing` |
 | Tile static IR drop at virus power | 0.6% per rail (the tile's share) | VDD 0.322%, VSS 0.329% | ee0e63a, R12 |
-| Static IR drop at 1.25 times virus power, both levels | 3% per rail | not run: needs the routed top | |
-| Skew per domain through the hierarchy | 100 ps | tile alone 33 ps; through the hierarchy not run | ee0e63a, R12 |
+| Top static IR drop at virus power | 1.8% per rail (the top's share) | VDD 4.46%, VSS 5.08%, worst at the cache tag SRAM `g_tag[0]` (244.1, 127.2) (miss) | 840945c, R16, `signoff run signoff/mtp.toml` |
+| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 5.98%, VSS 6.76% (miss) | 840945c, R16, `scripts/ir_total.py` |
+| Skew per domain through the hierarchy | 100 ps | clk 260.2 ps at SS, 211.6 ps at FF (miss); aclk 4.1 ps; tile alone 33 ps | 840945c, R16, `make flat-timing`; ee0e63a, R12 |
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | ee0e63a, `make check-final-tile` |
 | Tile utilization | about 54% | 53.7% at placement, 61.5% after routing (miss) | ee0e63a, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ee0e63a, `make check-final-tile` |
 | Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | `scripts/check_floorplan.py` on the placed top |
-| SLVT share | at most 28% a level | tile 8.2% routed, top 11.8% synthesized | ee0e63a, `make check-final-tile`; be9320e synthesis |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains on the routed netlist; top: 41 of 41 on R15's netlist after the clock tree, none yet on a routed one | ee0e63a and 1d6643c (R15), `scripts/scan_shift.py` |
+| SLVT share | at most 28% a level | tile 8.2%, top 6.8%, routed | ee0e63a, `make check-final-tile`; 840945c, R16, `make check-final-top` |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists | ee0e63a and 840945c (R16), `make scan-shift` |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 28 and 16 | 0cc44d2, CI of a clean clone (survivors in runs/bench.rst) |
 | Tile DRC, LVS, routing | clean | 0 DRC violations, LVS passed (metal traced to cell pins), 0 router violations | ee0e63a, R12 |
+| Top DRC, LVS, routing | clean | 41 router violations and 14 shorts, 13 LVS shorts (miss); the DRC deck's run did not end in the session | 840945c, R16 |
 
 ## Tools
 

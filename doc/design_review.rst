@@ -99,7 +99,8 @@ runs/. An item marked planned is not built yet.
        rail. IR split moved to 0.6% in the tile and 1.8% in the top at virus
        power.
      - tile: sign-off's ir, 0.322% and 0.329% at virus power, maps in
-       runs/ (runs/tile-route.rst); top: planned, the top is not routed yet
+       runs/ (runs/tile-route.rst); top: sign-off's ir on the routed top
+       (R16), 4.46% and 5.08%, a miss (runs/top-route.rst)
    * - R9
      - Multiplies and loads share the one issue slot, and a few spinning
        streams give at most 0.5 retries per cycle, so the virus would keep
@@ -124,8 +125,8 @@ runs/. An item marked planned is not built yet.
        them on a chain, and shift breaks.
      - minor
      - Only functional ports are registered.
-     - ``scripts/scan_shift.py``: tile's routed netlist (4 chains) and the
-       top's placed netlist (41 chains); the top's final netlist is planned
+     - ``scripts/scan_shift.py``: both routed netlists, 4 chains in the
+       tile and 41 at the top (R16)
    * - R12
      - Two fills to one cache index cannot be told apart by their responses.
      - minor
@@ -145,9 +146,10 @@ runs/. An item marked planned is not built yet.
      - minor
      - M1/M2 rails and M5/M6 straps over the spine and channels, and the
        ``aclk`` root delayed to match.
-     - ``aclk`` delay chain built in the top's clock-tree stage (14 BUFx4,
-       471.6 ps against ``clk``'s 471.1 ps); planned: grid run of the top
-       and flat timing of hold between ``clk`` and ``aclk``
+     - ``aclk`` delay chain built in the top's clock-tree stage (16 BUFx4
+       in R15); sign-off's grid check of the routed top passes, and flat
+       timing of the routed top (R16) puts ``aclk``'s registers at 517 to
+       521 ps at SS, inside the 496 to 756 ps of ``clk``'s sinks
    * - R15
      - The 96 um spine holds only with macro halos of at most 6 um, and the
        cells of the top alone may come nearer 20,000 than 15,000.

@@ -273,10 +273,10 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.sha256
 	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS) do-5_1_grt
 	touch $@
 
-# Detailed routing of the top is cut off after eight iterations. The
-# first three took 106 minutes at 14 threads and left 6,850 violations
-# (runs/top-route.rst), so the router's default of 64 does not end within
-# a working session; what is left stands as a miss in the sign-off run.
+# Detailed routing of the top is cut off after its iteration 8, so that
+# the stage ends within a working session: at 14 threads it took 2 h 48 min
+# and left 41 violations, still falling (R16, runs/top-route.rst). What is
+# left stands as a miss in the sign-off run.
 TOP_DRT_SETTINGS := DETAILED_ROUTE_END_ITERATION=8
 $(TOP_BUILD)/drt.sha256: FORCE
 	@$(STAMP) $@ $(TOP_DRT_SETTINGS)

@@ -180,3 +180,20 @@ Not done: the late gated groups (up to 53 ps after the ungated mean) set
 the top's register spread of 82 ps at SS, which leaves 18 ps of the
 specification's 100 ps through the hierarchy for the tiles and the
 routed parasitics.
+
+After routing (R16)
+-------------------
+
+On the routed top with sign-off's extracted parasitics, the same tree
+spreads the ``clk`` sinks over 260.2 ps at SS (flat timing through the
+tiles, 496.1 to 756.3 ps), against 82 ps for the top's registers on
+placement parasitics. The latest registers sit behind the issue stage's
+clock gate (``u_issue.u_p6_gate``): on the way to ``u_issue.p6_a[54]``
+the root net ``clknet_0_clk`` (341 um) gives the next buffer 146 ps, the
+gate's root net 121 ps and the last leaf wire 52 ps (157 ps slew at the
+register). The tree was built on M5 wire estimates and with the
+non-default rule that global routing takes off (runs/top-route.rst,
+R15a), so the routed wires are not what the tree was balanced for. This
+skew sets most of the top's hold misses (-202.7 ps at FF) and part of its
+setup misses. Not yet done: routing the clock nets first and on the
+layers that the tree assumed, then repairing skew on the routed tree.

@@ -524,9 +524,12 @@ register. The tree was built on M5 estimates with a non-default rule,
 and global routing took the rule off (grt_start.tcl). Flat timing puts the
 spread of the clk sinks at 260.2 ps at SS (496.1 ps at a tile's tracker
 to 756.3 ps at ``u_issue.p6_a[61]``), where the tree's own report after
-CTS gave 82 ps. The setup misses are partly the same skew and partly
-the spine's long paths (the broadcast to tile 3 misses by 251.8 ps at
-the boundary).
+CTS gave 82 ps. The worst setup path is mostly data: from
+``u_fetch.write_select[0][3]`` (clocked at 594 ps) to the cache macro's
+``wd_in[45]`` (clocked at 520 ps) the data takes 1.44 ns, ending in a
+177 ps slew at the macro pin. The broadcast to tile 3 misses by 251.8 ps
+at the boundary. The routed top has had no timing repair since the
+tree.
 
 .. code-block:: text
 

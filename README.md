@@ -24,9 +24,10 @@ with one miss of the project's own checks: its utilization after routing.
 The top `mtp` is routed to GDS (run R16 at 840945c, runs/top-route.rst)
 with 41 router violations left, and has been through the sign-off command
 (every check, with `drc` in a run of its own) and the project's own checks.
-It misses setup by 294.8 ps at SS and hold by 202.7 ps at FF, mainly
-because its clock tree came out of routing with 260 ps of spread where the
-tree had been built to 82 ps; its static drop is 4.46% (VDD) and 5.08%
+It misses setup by 294.8 ps at SS, on long paths in the spine that had
+no repair after routing, and hold by 202.7 ps at FF, mostly because its
+clock tree came out of routing with 260 ps of spread where the tree had
+been built to 82 ps; its static drop is 4.46% (VDD) and 5.08%
 (VSS) at virus power against the top's 1.8%, worst at the spine's cache
 tags. Every open item stands in `signoff/pending` with its figure and
 cause.

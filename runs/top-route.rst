@@ -463,7 +463,8 @@ Sign-off of the routed top (R16)
 The routed top of R16 went through ``signoff run signoff/mtp.toml`` in
 two runs side by side: every check but ``drc`` (``-j 10``, into
 ``build/signoff-runs/mtp.full``, which the project's own checks read),
-and ``drc`` alone (``-j 3``), since the deck takes most of a top's run.
+and ``drc`` alone, since the deck takes most of a top's run (started at
+``-j 3`` and restarted at ``-j 14`` once the first run had ended).
 Neither is a whole run, so neither is recorded in ``runs/signoff.csv``.
 Timing is read from the tile's Liberty views; the flat figures below
 come from ``make flat-timing`` on the same runs' netlists and SPEF.
@@ -485,6 +486,10 @@ come from ``make flat-timing`` on the same runs' netlists and SPEF.
      - 470 pins over 320 ps at SS (worst 678.5 ps at the fetch fill
        registers' D pins), one pin over capacitance (94.5 fF against
        92.16 fF)
+   * - drc (run of its own, ``-j 14``, 48 min)
+     - pass: the deck ran on 275 of the die's 1,372 windows, which
+       sign-off draws; 159,282 markers lie in 18 rules that stock blocks
+       break too and are not judged
    * - routing
      - 41 rule violations (28 on M2) and 14 shorts, all but a few in the
        channel under tile 1 around (180, 183)

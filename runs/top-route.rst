@@ -517,7 +517,7 @@ come from ``make flat-timing`` on the same runs' netlists and SPEF.
      - open: ``runs/signoff.csv`` gets the top's row from its first whole
        run
 
-The hold misses are a clock-tree fault of the routed top, not of the
+The worst hold misses come from the routed clock tree, not from short
 data paths. At the worst endpoint the launching register
 (``u_sched.u_command.cmd_rdata[26]``) is clocked at 486 ps and the
 capturing one (``u_issue.p6_a[54]``) at 810 ps. The capture branch
@@ -528,8 +528,8 @@ root net 121 ps, and the last leaf wire 52 ps with a 157 ps slew at the
 register. The tree was built on M5 estimates with a non-default rule,
 and global routing took the rule off (grt_start.tcl). Flat timing puts the
 spread of the clk sinks at 260.2 ps at SS (496.1 ps at a tile's tracker
-to 756.3 ps at ``u_issue.p6_a[61]``), where the tree's own report after
-CTS gave 82 ps. The worst setup path is mostly data: from
+to 756.3 ps at ``u_issue.p6_a[61]``), where the top's own registers
+spread over 82 ps after the tree on placement parasitics. The worst setup path is mostly data: from
 ``u_fetch.write_select[0][3]`` (clocked at 594 ps) to the cache macro's
 ``wd_in[45]`` (clocked at 520 ps) the data takes 1.44 ns, ending in a
 177 ps slew at the macro pin. The broadcast to tile 3 misses by 251.8 ps
@@ -564,8 +564,8 @@ the macros' own connections) was not analysed in this run. These are the
 "before" figures for the hot-spot work; no strap or via has been added
 yet.
 
-The gatesim stop is a power-up artifact of the assertion, not of the
-netlists: at the first clock edge the tile's reset register
+The gatesim stop reads as a power-up artifact of the assertion rather
+than a fault of the netlists: at the first clock edge the tile's reset register
 (``rst_n_q``, which has no reset of its own) still holds its random
 start value, so with seed 2 the assertion's ``disable iff (reset)`` is
 off while ``p8_valid`` and the multiplier's state are random. The same
@@ -590,10 +590,11 @@ ports, 1,695 shift cycles) on both routed netlists: PASS in 433 s.
 
 ``make check-final-top`` passes every floorplan, layer, Vt and scan
 target but one: 275 wire shapes of the top on M1 to M5 lie over a tile.
-They run along the tiles' edges, for example net ``_07445_`` on M3 to M5
-at y = 259.58 um, 0.42 um inside the top edge of ``g_tile[2]``; none of sign-off's 41
-routing violations lies near a tile edge, and whether the shapes come
-near the tile's own metal was not checked. SLVT is 6.8% of
+The check names net ``_07445_`` on M3 to M5 at y = 259.58 um, 0.42 um
+inside the top edge of ``g_tile[2]``; the other shapes were not looked
+at one by one. None of sign-off's 41 routing violations lies near a
+tile edge, and whether the shapes come near the tile's own metal was
+not checked. SLVT is 6.8% of
 the top's 60,041 cells.
 
 .. code-block:: text

@@ -275,8 +275,10 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.sha256
 
 # Detailed routing of the top is cut off after its iteration 8, so that
 # the stage ends within a working session: at 14 threads it took 2 h 48 min
-# and left 41 violations, still falling (R16, runs/top-route.rst). What is
-# left stands as a miss in the sign-off run.
+# and left 41 violations, still falling (R16, runs/top-route.rst). Most of
+# them crowd the channel under tile 1, where the scheduler's registers meet
+# the tile's port edge, so the cap stands in for a floorplan fix there.
+# What is left stands as a miss in the sign-off run.
 TOP_DRT_SETTINGS := DETAILED_ROUTE_END_ITERATION=8
 $(TOP_BUILD)/drt.sha256: FORCE
 	@$(STAMP) $@ $(TOP_DRT_SETTINGS)

@@ -57,7 +57,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | be9320e, same run |
 | Request and response port duty in the virus | ports full | 1.000 and 1.000 | be9320e, same run |
 | Tile cells | about 24,000 | 26,684 synthesized, 30,801 placed after routing (3,504 of them hold buffers) | 748a0c1, R12 (runs/tile-route.rst) |
-| Top's own cells | about 15,000 | 43,855 synthesized | be9320e, top synthesis of this session |
+| Top's own cells | about 15,000 | 43,855 synthesized, 60,041 after routing | be9320e, top synthesis of R14 (runs/top-route.rst); 840945c, R16, `make check-final-top` |
 | Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +40.7 ps (SS), hold +4.4 ps (FF) | ee0e63a, R12, `signoff run signoff/mtp_tile.toml` |
 | Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS (met); hold -24.1 ps after the flow's repair at both corners (miss: 9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
 | Top global routing (the flow's own aim, not a limit of the specification) | no overflow | 0 overflow after 12 extra iterations (met); setup -104.5 ps (SS) and hold -66.1 ps (FF) on a trial's routes, one corner a session (open) | 1d6643c, R15 and R15a (runs/top-route.rst) |
@@ -70,7 +70,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | ee0e63a, `make check-final-tile` |
 | Tile utilization | about 54% | 53.7% at placement, 61.5% after routing (miss) | ee0e63a, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ee0e63a, `make check-final-tile` |
-| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | `scripts/check_floorplan.py` on the placed top |
+| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um | 840945c, R16, `make check-final-top` |
 | SLVT share | at most 28% a level | tile 8.2%, top 6.8%, routed | ee0e63a, `make check-final-tile`; 840945c, R16, `make check-final-top` |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists | ee0e63a and 840945c (R16), `make scan-shift` |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |

@@ -32,9 +32,8 @@ MUL_STEP ?=
 RTL_SOURCES := $(sort $(wildcard $(MTP_ROOT)/rtl/*.sv))
 TILE_SOURCES := $(MTP_ROOT)/rtl/mtp_pkg.sv $(MTP_ROOT)/rtl/mtp_clock_gate.sv $(sort $(wildcard $(MTP_ROOT)/rtl/mtp_tile*.sv))
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/pin_row.tcl
-PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_chain.tcl $(FLOW_DIR)/scripts/connect_supplies.tcl
 TILE_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl
-TOP_PLACE_SCRIPTS := $(PLACE_SCRIPTS) $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
+TOP_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-views check-floorplan placed-images flow-images
@@ -106,9 +105,9 @@ $(TILE_BUILD)/place.done: $(TILE_BUILD)/gpl.done
 
 # Clock tree, routing and GDS
 ROUTE_SCRIPTS := $(FLOW_DIR)/scripts/clock_wires.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
-  $(FLOW_DIR)/scripts/connect_supplies.tcl
+  $(FLOW_DIR)/scripts/connect_supplies.tcl $(FLOW_DIR)/scripts/cts_scan.tcl $(FLOW_DIR)/scripts/scan_chain.tcl
 TILE_ROUTE_SCRIPTS := $(ROUTE_SCRIPTS) $(FLOW_DIR)/tile/route.mk $(FLOW_DIR)/tile/cts_end.tcl \
-  $(FLOW_DIR)/tile/cts_scan.tcl $(FLOW_DIR)/scripts/scan_chain.tcl $(FLOW_DIR)/tile/grt_start.tcl
+  $(FLOW_DIR)/tile/grt_start.tcl
 TILE_FINAL_DB := $(TILE_RESULTS)/6_final.odb
 
 $(TILE_BUILD)/route.sha256: FORCE

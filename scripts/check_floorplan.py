@@ -762,7 +762,10 @@ def check_top(block, settings):
         check_top_routing(block, tiles)
     check_vt(block, "top")
 
-    check_scan(block, TOP_CHAINS, settings.get("SCAN_FIRST_STAGES", ""))
+    if settings.get("CHECK_STAGE") != "final" and not any_scan_input_connected(block):
+        check_chain_settings(block, TOP_CHAINS, settings.get("SCAN_CHAINS", ""))
+    else:
+        check_scan(block, TOP_CHAINS, settings.get("SCAN_FIRST_STAGES", ""))
 
     open_ports = []
     for index in TILE_PORT_CHAINS:

@@ -1,4 +1,4 @@
-# Scan chain wiring shared by the placement and clock-tree stitchers
+# Scan chain wiring for the clock-tree stitcher
 
 namespace eval scan_chain {
 
@@ -122,6 +122,24 @@ namespace eval scan_chain {
     set out_net [odb::dbNet_create $block "scan_out_${index}_port"]
     [$out_buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
+  }
+
+  # Second stage of a synchronizer: the flop that the first stage's output
+  # reaches directly or through one inverter or buffer
+  proc follower {first} {
+    set net [[$first findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+      if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          set next [$load getInst]
+          if {[string match SDFH* [[$next getMaster] getName]] && [[$load getMTerm] getName] eq "D"} { return $next }
+        }
+      }
+    }
+    return ""
   }
 
   proc check_all_on_chains {stitched caller} {

@@ -117,6 +117,25 @@ set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[40]}]
 set_output_delay {*}$axi_outside -max $axi_test_budget [get_ports {scan_out[40]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[40]}]
 
+# Scan ports in the flow
+# Like scan_en, the scan ports carry data only in shift, at the 10 ns
+# period, since every load of a scan_in port is a chain's first SI and
+# every scan_out port is driven by a chain's last flop (check_floorplan
+# traces each chain from port to port, on the top's chains and the tiles').
+# The flow times them at the functional clock all the same, so they get
+# the setup of 8 clk or 4 aclk periods, and their hold stays on the launch
+# edge. Sign-off times them only in shift.
+if {!$signoff_mode} {
+  set_multicycle_path -setup 8 -from [get_ports $core_scan_in]
+  set_multicycle_path -hold 7 -from [get_ports $core_scan_in]
+  set_multicycle_path -setup 8 -to $core_test_outputs
+  set_multicycle_path -hold 7 -to $core_test_outputs
+  set_multicycle_path -setup 4 -from [get_ports {scan_in[40]}]
+  set_multicycle_path -hold -end 3 -from [get_ports {scan_in[40]}]
+  set_multicycle_path -setup 4 -to [get_ports {scan_out[40]}]
+  set_multicycle_path -hold -end 3 -to [get_ports {scan_out[40]}]
+}
+
 # Reset pins
 # rst_n and aresetn are asynchronous at the pins and enter two-flop
 # synchronizers (and, in test_mode, the reset nets directly). Their paths

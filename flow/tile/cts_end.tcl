@@ -8,7 +8,7 @@ source $::env(MTP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-source $::env(MTP_ROOT)/flow/tile/cts_scan.tcl
+source $::env(MTP_ROOT)/flow/scripts/cts_scan.tcl
 estimate_parasitics -placement
 
 source $::env(MTP_ROOT)/flow/scripts/cts_repair.tcl

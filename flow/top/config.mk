@@ -19,9 +19,10 @@ export PDN_TCL = $(MTP_ROOT)/flow/top/pdn.tcl
 export POST_PDN_TCL = $(MTP_ROOT)/flow/top/pdn_finish.tcl
 export MAX_ROUTING_LAYER = M7
 
-# Scan: eight chains on clk and one on aclk; the tiles' chains reach their
-# ports through the RTL. The first stage of each reset synchronizer is
-# followed by its second stage on the chain.
+# Scan: eight chains on clk and one on aclk, stitched once the clock tree
+# is built; the tiles' chains reach their ports through the RTL. The first
+# stage of each reset synchronizer is followed by its second stage on the
+# chain.
 export SCAN_CHAINS = clk:32-39 aclk:40
 export SCAN_FIRST_STAGES = *meta_n*
 

@@ -1,4 +1,5 @@
-# Top clock tree: SRAMs on the register tree, aclk root delay, then repair
+# Top clock tree: SRAMs on the register tree, aclk root delay, scan chains,
+# then repair
 
 set block [ord::get_db_block]
 
@@ -120,5 +121,8 @@ while {$axi_arrival < $core_arrival - 15e-12} {
 }
 puts [format "Clock tree: clk %.1f ps, aclk %.1f ps at SS after %d delay buffers" \
   [expr {1e12 * $core_arrival}] [expr {1e12 * $axi_arrival}] $buffers]
+
+source $::env(MTP_ROOT)/flow/scripts/cts_scan.tcl
+estimate_parasitics -placement
 
 source $::env(MTP_ROOT)/flow/scripts/cts_repair.tcl

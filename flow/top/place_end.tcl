@@ -1,5 +1,5 @@
-# Channel blockages off, chains, then the scan enable released and built
-# into a tree
+# Channel blockages off, then the scan enable released and built into a
+# tree
 
 foreach blockage [[ord::get_db_block] getBlockages] {
   set density [$blockage getMaxDensity]
@@ -8,6 +8,5 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-source $::env(MTP_ROOT)/flow/scripts/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]
 source $::env(MTP_ROOT)/flow/scripts/scan_enable_tree.tcl

@@ -106,6 +106,7 @@ proc scan_order {flops from} {
   return $order
 }
 
+set first_stages [expr {[info exists ::env(SCAN_FIRST_STAGES)] ? $::env(SCAN_FIRST_STAGES) : ""}]
 set stitched 0
 foreach domain $::env(SCAN_CHAINS) {
   lassign [scan_chain::domain $domain cts_scan] clock chains
@@ -134,11 +135,37 @@ foreach domain $::env(SCAN_CHAINS) {
   }
   set sequence [scan_order $flops [scan_chain::bterm_centre $first_port]]
 
+  # Each synchronizer's second stage follows its first stage, and a chain
+  # that would end on a first stage takes the second one too.
+  set first_stage_names {}
+  foreach pattern $first_stages {
+    foreach flop $sequence {
+      set inst [dict get $flop inst]
+      if {![string match $pattern [$inst getName]]} continue
+      set next [scan_chain::follower $inst]
+      set position [lsearch -exact [lmap item $sequence {dict get $item inst}] $next]
+      if {$next eq "" || $position < 0} {
+        error "cts_scan: no second stage of [$inst getName] on $clock"
+      }
+      set moved [lindex $sequence $position]
+      set sequence [lreplace $sequence $position $position]
+      set at [lsearch -exact [lmap item $sequence {dict get $item inst}] $inst]
+      set sequence [linsert $sequence [expr {$at + 1}] $moved]
+      lappend first_stage_names [$inst getName]
+    }
+  }
+
   set count [llength $chains]
   set total [llength $sequence]
+  set start 0
   for {set k 0} {$k < $count} {incr k} {
     set index [lindex $chains $k]
-    set order [lrange $sequence [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    set end [expr {$k == $count - 1 ? $total - 1 : ($k + 1) * $total / $count - 1}]
+    if {[lsearch -exact $first_stage_names [[dict get [lindex $sequence $end] inst] getName]] >= 0} {
+      incr end
+    }
+    set order [lrange $sequence $start $end]
+    set start [expr {$end + 1}]
     set insts [lmap flop $order {dict get $flop inst}]
     scan_chain::connect $index $insts cts_scan
 

@@ -20,7 +20,9 @@ foreach line [split $sdc_messages "\n"] {
 
 # A level whose chains are stitched on the built clock tree has every scan
 # input open before then, and each one counts as an unconstrained
-# endpoint. Those are set aside only while no chain is stitched at all.
+# endpoint. Those are set aside only while no chain is stitched at all,
+# and with them the top's scan_out ports, which the placed tile's model
+# leaves without a path until the tile's own chains are stitched.
 set open_scan_inputs {}
 set stitched_scan_inputs 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -38,16 +40,22 @@ sta::redirect_string_begin
 check_setup -verbose
 set setup_messages [string trim [sta::redirect_string_end]]
 set setup_lines {}
+set open_scan_outputs 0
 foreach line [split $setup_messages "\n"] {
   if {[string trim $line] eq ""} continue
   if {$unstitched} {
     if {[lsearch -sorted -exact $open_scan_inputs [string trim $line]] >= 0} continue
-    if {[regexp {There are (\d+) unconstrained endpoints} $line -> count] && $count == [llength $open_scan_inputs]} continue
+    if {[regexp {^scan_out\[\d+\]$} [string trim $line]]} {
+      incr open_scan_outputs
+      continue
+    }
   }
   lappend setup_lines $line
 }
 if {$unstitched} {
-  puts "Scan inputs: [llength $open_scan_inputs] open until the chains are stitched"
+  set open_count [expr {[llength $open_scan_inputs] + $open_scan_outputs}]
+  set setup_lines [lsearch -all -inline -not -regexp $setup_lines "There are $open_count unconstrained endpoints"]
+  puts "Scan inputs: [llength $open_scan_inputs] open, and $open_scan_outputs scan_out ports without a path, until the chains are stitched"
 }
 foreach line [lrange $setup_lines 0 20] {
   lappend failures "check_setup: $line"

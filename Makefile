@@ -111,15 +111,78 @@ own-checks: scan-shift flat-timing check-final xcheck
 	scripts/ir_total.py --tile $(OUT)/mtp_tile.full --top $(OUT)/mtp.full
 
 # Hand-off views of both levels
+# GDS, netlists, LEF and Liberty are the flow's. SPEF, the virus activity
+# and the IR maps are taken from the sign-off runs of make signoff, since
+# they are the parasitics that sign-off timed and the activity and drop
+# that its power and ir checks judged. The activity is the power check's
+# annotation from the bench's test=virus run on the final netlist, so it
+# is made there and never committed. Each SDC is written from the
+# committed one in a session of its own mode and corner on the same
+# database and SPEF, because the committed file needs the sign-off
+# command's helpers and takes the reference register of its port delays
+# from the corner that is loaded. A sign-off run that read a database,
+# tile view or SDC other than the build's stops the hand-off.
 HANDOFF := build/handoff
-handoff: tile-views top-views
-	mkdir -p $(HANDOFF)/mtp_tile $(HANDOFF)/mtp
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_LEF) \
-	  $(TILE_VIEWS)/mtp_tile_slow.lib $(TILE_VIEWS)/mtp_tile_typical.lib $(TILE_VIEWS)/mtp_tile_fast.lib \
-	  flow/sdc/mtp_tile.sdc $(HANDOFF)/mtp_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/mtp.lef \
-	  $(TOP_VIEWS)/mtp_slow.lib $(TOP_VIEWS)/mtp_typical.lib $(TOP_VIEWS)/mtp_fast.lib \
-	  flow/sdc/mtp.sdc $(HANDOFF)/mtp/
+HANDOFF_LOGS := $(FLOW_BUILD)/handoff
+TILE_SIGNOFF := $(OUT)/mtp_tile.full
+TOP_SIGNOFF := $(OUT)/mtp.full
+SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_64x21 fakeregfile_128x64
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+
+# SPEF, activity and IR maps of a level: level, sign-off run, IR heading
+# The activity's copy gets the namespace line that lets it be sourced alone.
+define signoff_views
+	mkdir -p $(HANDOFF)/$(1)/spef $(HANDOFF)/$(1)/activity $(HANDOFF)/$(1)/ir
+	cmp $(2)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in SS TT FF; do cp $(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)/spef/$(1)_$$corner.spef || exit 1; done
+	(echo "# Virus activity of $(1) from sign-off's power check on test=virus: transitions a second and duty of each pin"; \
+	  echo "namespace eval ::so {}"; cat $(2)/activity/activity.tcl) > $(HANDOFF)/$(1)/activity/$(1)_virus.tcl
+	echo "$(3)" > $(HANDOFF)/$(1)/ir/$(1)_ir.txt
+	scripts/ir_map.py $(2)/ir/VDD.voltage.csv --rail VDD --out $(HANDOFF)/$(1)/ir/$(1)_ir_vdd.png >> $(HANDOFF)/$(1)/ir/$(1)_ir.txt
+	scripts/ir_map.py $(2)/ir/VSS.voltage.csv --rail VSS --out $(HANDOFF)/$(1)/ir/$(1)_ir_vss.png >> $(HANDOFF)/$(1)/ir/$(1)_ir.txt
+	cat $(HANDOFF)/$(1)/ir/$(1)_ir.txt
+endef
+
+# SDC of a level for each mode and corner: level, database, sign-off run,
+# committed SDC, libraries beside the kit's cells, in which $$view stands
+# for the corner's Liberty view (slow, typical or fast)
+define handoff_sdc
+	mkdir -p $(HANDOFF)/$(1)/sdc $(HANDOFF_LOGS)
+	for mode in func shift; do for corner_view in SS:slow TT:typical FF:fast; do \
+	  corner=$${corner_view%:*}; view=$${corner_view#*:}; name=$(1)_$${mode}_$$corner; \
+	  SDC_MODE=$$mode SDC_CORNER=$$corner SDC_ODB=$(2) SDC_SPEF=$(3)/parasitics/$$corner.spef SDC_FILE=$(4) \
+	  SDC_LIBS="$(5)" SDC_WORK=$(HANDOFF_LOGS)/$(1) SDC_OUT=$(HANDOFF)/$(1)/sdc/$$name.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads 1 -exit $(FLOW_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$$name.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/$$name.log; exit 1; }; \
+	  echo "SDC: $(HANDOFF)/$(1)/sdc/$$name.sdc"; \
+	done; done
+endef
+
+.PHONY: handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+
+handoff-tile: tile-views
+	scripts/signoff_current.py $(TILE_SIGNOFF) $(TILE_FINAL_DB) $(TILE_RESULTS)/6_final.gds flow/sdc/mtp_tile.sdc
+	rm -rf $(HANDOFF)/mtp_tile
+	mkdir -p $(HANDOFF)/mtp_tile
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/mtp_tile/mtp_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/mtp_tile/mtp_tile.v
+	cp $(TILE_LEF) $(TILE_VIEWS)/mtp_tile_slow.lib $(TILE_VIEWS)/mtp_tile_typical.lib $(TILE_VIEWS)/mtp_tile_fast.lib \
+	  $(HANDOFF)/mtp_tile/
+	$(call signoff_views,mtp_tile,$(TILE_SIGNOFF),Static IR drop of mtp_tile at virus power and SS (0.63 V))
+	$(call handoff_sdc,mtp_tile,$(TILE_FINAL_DB),$(TILE_SIGNOFF),flow/sdc/mtp_tile.sdc,)
+
+handoff-top: top-views
+	scripts/signoff_current.py $(TOP_SIGNOFF) $(TOP_FINAL_DB) $(TOP_RESULTS)/6_final.gds flow/sdc/mtp.sdc \
+	  $(TILE_RESULTS)/6_final.gds $(TILE_LEF) $(TILE_VIEWS)/mtp_tile_slow.lib $(TILE_VIEWS)/mtp_tile_typical.lib \
+	  $(TILE_VIEWS)/mtp_tile_fast.lib $(TILE_SIGNOFF)/report.json
+	rm -rf $(HANDOFF)/mtp
+	mkdir -p $(HANDOFF)/mtp
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mtp/mtp.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mtp/mtp.v
+	cp $(TOP_VIEWS)/mtp.lef $(TOP_VIEWS)/mtp_slow.lib $(TOP_VIEWS)/mtp_typical.lib $(TOP_VIEWS)/mtp_fast.lib $(HANDOFF)/mtp/
+	$(call signoff_views,mtp,$(TOP_SIGNOFF),Static IR drop of mtp at virus power and SS (0.63 V)$(comma) an estimate since the SRAMs' power rests on their typical-only models)
+	$(call handoff_sdc,mtp,$(TOP_FINAL_DB),$(TOP_SIGNOFF),flow/sdc/mtp.sdc,$(SRAM_LIBS) $(TILE_VIEWS)/mtp_tile_$$view.lib)
 
 clean:
 	rm -rf build/flow build/signoff-runs build/bench build/xcheck build/scan build/handoff

@@ -405,55 +405,113 @@ What the block leaves to the chip
 Hand-off views
 ==============
 
-``make handoff`` builds the tile's views and the top's views, then copies
-them with the constraints into ``build/handoff/mtp_tile`` and
-``build/handoff/mtp``. It reads the flow's base databases: the routed tile
-of R12 and the routed top of R16. The post-route repair of the top (R17)
-has no routed result, and the hand-off does not read it. Each timing model
-is written in a session with only its own corner loaded, from the SDC
-without its driving cell, which the model writer would otherwise count into
-every arc.
+``make handoff`` collects the views of both levels in
+``build/handoff/mtp_tile`` and ``build/handoff/mtp``. GDS, netlists, LEF and
+Liberty come from the flow's final databases. SPEF, the virus activity and
+the IR maps come from the sign-off runs that ``make signoff`` writes
+(``build/signoff-runs/mtp_tile.full`` and ``mtp.full``), since they are the
+parasitics that sign-off timed and the activity and drop that it judged.
+Before it copies anything, ``scripts/signoff_current.py`` compares the
+run's record of its inputs with the build, and the hand-off stops when the
+run read a database, tile view or SDC other than the one the build holds
+now. The top's run must also have read the report of the tile's run, so
+both runs are of the tile that the hand-off carries. The post-route repair of the top (R17) has no routed result, and the hand-off
+does not read it.
 
-.. list-table:: Views that make handoff builds
+.. list-table:: Views that make handoff builds, in build/handoff/LEVEL
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 12 24 36 16 12
 
    * - View
      - Files
-     - Source
+     - Made from
+     - Corner, mode
+     - Estimate
    * - GDS
-     - ``6_final.gds`` of each level
-     - The routed databases. The top's GDS holds the tile's routed layout
-       and the 15 SRAMs as empty cells.
-   * - LEF
+     - ``mtp_tile.gds``, ``mtp.gds``
+     - The final databases. The top's GDS holds the tile's routed layout and
+       the 15 SRAMs as empty cells.
+     -
+     - no
+   * - Abstract
      - ``mtp_tile.lef``, ``mtp.lef``
-     - The tile's abstract is written from the placed tile and checked equal
-       to the routed one's. The top's is written from the routed top.
-   * - Liberty
-     - ``mtp_tile_slow``, ``_typical``, ``_fast``; ``mtp_slow``,
-       ``_typical``, ``_fast``
-     - The routed databases with their extracted parasitics and propagated
-       clocks, at SS (0.63 V, 100 C), TT and FF. The top's models use the
-       routed tile's model of the same corner. The top's three models rest
-       on the SRAMs' typical-only models and are estimates.
+     - The tile's is written from the placed tile with its three M6 bands
+       open and checked equal to the routed tile's. The top's is written
+       from the routed top.
+     -
+     - no
+   * - Timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - The final databases with their extracted parasitics and propagated
+       clocks, each corner in a session of its own, from the SDC without
+       the driving cell. The top's models use the tile's model of the same
+       corner.
+     - SS (0.63 V, 100 C), TT, FF, functional clocks
+     - top only
    * - Netlist
-     - ``6_final.v`` of each level
-     - The routed databases, with scan chains and clock trees.
+     - ``mtp_tile.v``, ``mtp.v``
+     - The final databases, with scan chains and clock trees. The hand-off
+       checks that each equals the netlist that sign-off exported, whose
+       nets the SPEF names.
+     -
+     - no
    * - SPEF
-     - ``6_final.spef`` of each level
-     - The flow's extraction with the kit's one set of rules.
+     - ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - Sign-off's extraction of the final database. The kit has one set of
+       extraction rules, so the three files hold the same parasitics.
+     - SS, TT, FF
+     - no
    * - SDC
-     - ``mtp_tile.sdc``, ``mtp.sdc``
-     - The committed constraints. One file holds both modes, chosen by
-       ``SIGNOFF_MODE`` (``func`` or ``shift``).
+     - ``sdc/LEVEL_MODE_CORNER.sdc``, six a level
+     - The committed constraints, read as sign-off reads them and written
+       out by ``flow/scripts/handoff_sdc.tcl``.
+     - func and shift, each at SS, TT and FF
+     - no
+   * - Virus activity
+     - ``activity/LEVEL_virus.tcl``
+     - Sign-off's power check, from the bench's ``test=virus`` run on the
+       final netlist. The tile's is that of ``g_tile[0]``. It is made by
+       ``make signoff`` and never committed.
+     - func
+     - no
+   * - IR maps
+     - ``ir/LEVEL_ir_vdd.png``, ``ir/LEVEL_ir_vss.png``, ``ir/LEVEL_ir.txt``
+     - ``scripts/ir_map.py`` on the voltage files of sign-off's IR check.
+       The text file gives each rail's worst drop and its place, which the
+       maps mark with a cross.
+     - SS, virus power
+     - top only
 
-The hand-off does not collect the power virus activity or the IR maps. The
-activity comes out of sign-off's power check on the final netlist and stays
-in that run's folder (``build/signoff-runs/mtp.full`` under ``make
-signoff``). The IR maps are drawn from sign-off's voltage files by
-``scripts/ir_map.py`` and kept in runs/img with their worst drop and its
-place. Every figure that depends on the SRAM macros' timing or power is an
-estimate, because the macros come with typical-corner models only.
+The committed SDC files take their mode from ``SIGNOFF_MODE`` and source the
+sign-off command's Tcl helpers, so the chip gets them written out. Each mode
+is read at each corner in an OpenROAD session on the final database and the
+run's SPEF, with the clock tree taken as built, and written with
+``write_sdc``. The port delays count from the register whose clock arrives
+nearest the mean arrival of the corner that is loaded, and that register
+can change from corner to corner, so each mode has one file per corner.
+The three files of a mode differ only in that reference pin. They keep the
+``BUFx2_ASAP7_75t_R`` driving cell on the inputs, as sign-off timed them,
+and their times are in ps and capacitances in fF, the units of the kit's
+Liberty files. On R18t's tile the six files match, line by line, the
+constraints that sign-off wrote out in its own sessions. Note that with the
+kit's sequential libraries as they are, OpenSTA passes no clock through a
+clock gate that ``scan_en`` holds open, and the registers behind the gates
+go untimed in shift. The session reads copies without the condition on the
+gate's falling arc, as sign-off does, and a timing run of the shift mode at
+the chip needs the same copies.
+
+The activity file is sign-off's annotation as written, a Tcl array with
+the transitions a second and the fraction of time high of each pin,
+followed by the loop that applies it in OpenSTA. The hand-off adds the
+line that creates its namespace, so it can be sourced on its own once the
+netlist is linked. The tile's file names the pins of the tile's cells, and
+the top's those of the top's own cells and of its macros, the tiles among
+them.
+
+The top's timing models and IR maps are estimates, because the SRAM macros
+come with typical-corner models only and their power is what those models
+state. The same holds for every other figure that depends on the SRAMs'
+timing or power.
 
 
 Power virus activity
@@ -466,5 +524,5 @@ cycles (23,554 in the bench, with an issue rate of 1.000, a multiplier duty
 of 0.977 and both ports at 1.000, at 79fcfd7 in runs/bench.rst), and its
 activity is taken
 over the counting window of ``test=virus``. The chip's IR analysis should use
-this activity for the block, with the share of the IR limit given under
-Power, supply pins and bumps.
+this activity for the block (``activity/mtp_virus.tcl`` of the hand-off),
+with the share of the IR limit given under Power, supply pins and bumps.

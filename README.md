@@ -141,7 +141,7 @@ The project needs these installed tools; CI checks that they are on the path:
     make top-final          # top to GDS (needs the tile's views)
     make top-eco            # post-route timing repair of the top, in the flow variant eco (stops in detailed routing, R17)
     make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
-    make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
+    make handoff            # after make signoff: both levels' GDS, LEF, Liberty, netlist, SPEF, SDC per mode, activity, IR maps
     make check-final        # floorplan, M6, layer and Vt checks on the routed databases
     make scan-shift         # scan shift simulation through every chain of the final netlists
     make flat-timing        # flat setup, hold and skew through the hierarchy, from the sign-off runs

@@ -111,12 +111,6 @@ foreach inst $changed_cells {
   }
 }
 
-# Detailed routing of this set has stopped in its second iteration with
-# DRT-1231 on an untouched register pin beside new cells. Routing the
-# nets of the changed cells' row neighbours as well (R17's fourth
-# attempt, 60eb8cd) passed that pin, tripled the violations and stopped
-# the same way on another, so the set stays as it is until the cause is
-# found (runs/top-route.rst).
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -139,6 +133,69 @@ source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
 tile_abstract::for_global_routing
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 tile_abstract::for_detailed_routing
+
+# Nets with a wire end on a pin at a gcell edge
+# Detailed routing cuts wires where a worker's box ends, and the routed
+# database keeps some of those cut ends on a pin, a few nm short of its
+# access points. A later worker whose box ends on that line holds the end
+# but no access point, and stops with DRT-1231 on a net that the repair
+# never touched. Such nets lose their wires here and are routed again
+# from their pins (ECO detailed routing, in the top's routing record).
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set decoder [odb::dbWireDecoder]
+set cut_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set ends {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension == 0 && ([lsearch -sorted -integer $grid_x $x] >= 0 || [lsearch -sorted -integer $grid_y $y] >= 0)} {
+        lappend ends $layer $x $y
+      }
+    }
+  }
+  if {[llength $ends] == 0} continue
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry pin_layer box
+      lappend shapes [list $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+      }
+    }
+  }
+  set pin ""
+  foreach {layer x y} $ends {
+    foreach shape $shapes {
+      lassign $shape pin_layer x0 y0 x1 y1 name
+      if {$pin_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set pin "$name ([$layer getName] $x $y)"
+        break
+      }
+    }
+    if {$pin ne ""} break
+  }
+  if {$pin ne ""} {
+    puts "ECO: wire of [$net getName] cut on $pin"
+    odb::dbWire_destroy $wire
+    incr cut_nets
+  }
+}
+puts "ECO: $cut_nets more nets with a wire cut on a pin at a gcell edge"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
   -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1
 filler_placement $::env(FILL_CELLS)

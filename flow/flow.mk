@@ -320,7 +320,10 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 # setup at SS and hold at FF in one session on the extracted parasitics,
 # then the final report and GDS again in the flow variant eco. Its
 # detailed routing keeps the wires of every net that the repair left
-# alone, and its result depends on the thread count (R17 ran at FLOW_THREADS=14). The
+# alone, but for nets with a wire cut on a pin at a gcell edge, and its
+# result depends on the thread count (R17 ran at FLOW_THREADS=14). It held
+# 18.6 GB at 4 threads and 20.3 GB at 14 early in its first iteration, so
+# it needs about 30 GB free at any thread count (R17e). The
 # sign-off configuration reads this database with -D layout=eco; the
 # default stays the flow's final database until the ECO has been through
 # sign-off (runs/top-route.rst, R17).

@@ -3,8 +3,9 @@
 # Repair works on the extracted parasitics of the final database, with
 # setup judged at SS and hold at FF in one session, so a hold buffer never
 # takes a slow path's slack. Only new and resized cells are placed again,
-# and only their nets and the nets whose pins changed are routed again;
-# every other cell and wire stays where it is.
+# and only their nets, the nets whose pins changed and the few nets whose
+# wires were left cut on a pin are routed again; every other cell and wire
+# stays where it is.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -448,3 +448,17 @@ detailed routing.
      - 0
      - 4,136
      - tile-route.rst
+   * - R17e
+     - ac2aaf1
+     - mtp
+     - the ECO stage on R16's routed database with the script's routing of
+       nets whose wires are cut on a pin at a gcell edge (88 nets, both of
+       R17's stop pins among them); detailed routing stopped for memory at
+       10% of iteration 0 (18.6 GB at 4 threads); no routed result
+     - -49.8 (repair's estimate, SS)
+     - -551.1 (estimate)
+     - -25.1 (repair's estimate, FF)
+     -
+     - 0 at 10% of iteration 0
+     - not measured
+     - top-route.rst

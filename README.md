@@ -52,7 +52,10 @@ placed at half density, global routing repairs slew, setup and hold, the
 clock tree buffers every 30 um, and the top's detailed routing reads
 the tile's full abstract, which now blocks the tile's whole outline
 (R16a). The clock spread after routing, about 10,000 hold buffers on the
-top's scan links, and the ECO stage's DRT-1231 stop (R17) are still open.
+top's scan links, and a routed result of the ECO stage are still open.
+The ECO's DRT-1231 stop (R17) came from wires that R16's routing had cut
+on pins at gcell edges, and the stage now routes those nets again, but
+no run has finished its detailed routing yet (R17e).
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
@@ -101,7 +104,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top global routing (the flow's own aim, not a limit of the specification) | no overflow | 0 overflow after 12 extra iterations (met); setup -104.5 ps (SS) and hold -66.1 ps (FF) on a trial's routes, one corner a session (open) | 1d6643c, R15 and R15a (runs/top-route.rst) |
 | Top global routing with the new grid and the repair at global routing | no overflow | 0 overflow after 24 extra iterations (met); the stage's setup repair started at -309.6 ps on a scan input of tile 1 and was stopped at -291.2 ps (open) | 34aa270, R18 (runs/top-route.rst) |
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -294.8 ps (SS), hold -202.7 ps (FF), -186.5 ps at SS (miss) | 840945c, R16, `signoff run signoff/mtp.toml` (runs/top-route.rst) |
-| Top setup and hold after the post-route repair (`make top-eco`) | closed | setup -49.7 ps (SS), hold -25.1 ps (FF) on the repair's own estimates; no routed result, detailed routing stops with DRT-1231 (open) | 60eb8cd, R17 (runs/top-route.rst) |
+| Top setup and hold after the post-route repair (`make top-eco`) | closed | setup -49.8 ps (SS), hold -25.1 ps (FF) on the repair's own estimates; no routed result, since detailed routing stopped with DRT-1231 (R17) and, with that cause mended, was stopped for memory at 10% of its first iteration (R17e) (open) | 60eb8cd, R17; ac2aaf1, R17e (runs/top-route.rst) |
 | Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 2a842a8, `signoff run signoff/mtp.toml --only gatesim` (runs/top-route.rst) |
 | Top, whole sign-off run with its record | SIGNOFF PASS | recorded in runs/signoff.csv; open: slack, clocks, electrical, routing, lvs, ir, macros, gatesim (gatesim since met) | f976c3b, R16r (runs/top-route.rst) |
 | Flat setup and hold through the eight tiles | closed | setup -294.8 ps (SS, boundary -251.8 ps), hold -202.7 ps (FF, boundary -47.8 ps) (miss) | 840945c, R16, `make flat-timing` |
@@ -139,7 +142,7 @@ The project needs these installed tools; CI checks that they are on the path:
     make test               # what CI runs (.ci/run): bench, coverage, mutants, checks, tile to global placement, early sign-off
     make tile-final         # tile to GDS; make tile-views writes its LEF and one Liberty model per corner
     make top-final          # top to GDS (needs the tile's views)
-    make top-eco            # post-route timing repair of the top, in the flow variant eco (stops in detailed routing, R17)
+    make top-eco            # post-route timing repair of the top, in the flow variant eco (its detailed routing needs about 30 GB, R17e)
     make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
     make check-final        # floorplan, M6, layer and Vt checks on the routed databases

@@ -394,8 +394,15 @@ module mtp_sched_command (
       issue_count <= issue_count + 32'(issued);
       mul_count <= mul_count + 32'(issued_multiply);
       fill_count <= fill_count + 32'(fill_done);
-      request_count <= request_count + 32'(req_taken);
-      response_count <= response_count + 32'(rsp_taken);
+      // The network handshakes come from input ports late in the cycle,
+      // so they select the incremented count instead of entering the
+      // adder's carry chain.
+      if (req_taken) begin
+        request_count <= request_count + 32'd1;
+      end
+      if (rsp_taken) begin
+        response_count <= response_count + 32'd1;
+      end
     end
   end
 

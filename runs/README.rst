@@ -435,6 +435,32 @@ detailed routing.
      -
      - 7,932 placed (cells only)
      - top-route.rst
+   * - R20
+     - ecec141
+     - mtp
+     - synthesis to global routing with the chains stitched on the built
+       tree (2,728 hold buffers after the tree); the repair at global
+       routing closed setup and stalled in hold; stopped by the session's
+       end, no global-routing database written
+     - +0.132 (stage's repair, SS)
+     - 0
+     - -130.7 (stage's repair, FF, when stopped)
+     - 0 after 22 extra iterations
+     -
+     - 63.5% placed
+     - top-route.rst
+   * - R20t
+     - ff1aca2
+     - mtp_tile
+     - R18t's flow with the shared chain stitcher, from the floorplan to
+       full sign-off with --record: SIGNOFF PASS (421 hold buffers)
+     - +50.9 (SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - not measured
+     - tile-route.rst
    * - R18t
      - ffeaa66, 1510794, 1e16e33
      - mtp_tile

@@ -372,3 +372,22 @@ What was not checked
   took 107 min at 5 threads against 94 min at 8, and its first iteration
   left 10,579 violations against 10,167. How much of that is the scan wire
   was not measured.
+
+The shared chain stitcher on the tile (R20t)
+--------------------------------------------
+
+R20t rebuilt the tile from its floorplan at ff1aca2, where the tile's
+clock-tree stitcher became the script that both levels share
+(``flow/scripts/cts_scan.tcl``), at 10 threads. It gave the same four
+chains of 1,317 flops, 421 hold buffers after the tree (162 HB3, 154 HB4,
+92 HB1 and 13 HB2, against 435 in R18t) and no violation after detailed
+routing. The whole sign-off run with ``--record`` gave SIGNOFF PASS with
+the setup and hold figures of R18t (+50.9 ps at SS, +3.8 ps at FF); the
+record changed only in the bench's response rate (0.647 against 0.645)
+and the tile's power (4.248 mW), both in ``runs/signoff.csv``.
+
+The databases of R20t were lost with the machine that held them. A
+rebuild from synthesis at ecec141 with the same thread count (R21t) had
+passed global routing and was in detailed routing when this record was
+written. It was not carried to sign-off, so that R20t's identity with
+its rebuild is not shown.

@@ -21,8 +21,10 @@ spine, and the grid's M5 to M9 straps (orange).
 The design is **not signed off**. The tile `mtp_tile` is routed to GDS with
 its scan chains stitched after the clock tree, its full sign-off run gives
 SIGNOFF PASS, and it meets the project's own checks, its utilization after
-routing included (run R18t at ffeaa66, 1510794 and 1e16e33, runs/tile-route.rst).
-The top has not yet been rebuilt on this tile's views.
+routing included (run R18t at ffeaa66, 1510794 and 1e16e33, runs/tile-route.rst),
+and again with the top's shared chain stitcher (R20t at ff1aca2, SIGNOFF PASS,
+runs/tile-route.rst). The top rebuilt on R20t's views (R20 at ecec141) has
+reached global routing only (see below).
 The routed top of record is R16 (840945c, runs/top-route.rst), built
 before the RTL and flow changes below: it has 41 router violations left and has been
 through one whole recorded run of the sign-off command (R16r at f976c3b:
@@ -51,8 +53,13 @@ the global routes by a fifth. The channels under the tiles' port edges are
 placed at half density, global routing repairs slew, setup and hold, the
 clock tree buffers every 30 um, and the top's detailed routing reads
 the tile's full abstract, which now blocks the tile's whole outline
-(R16a). The clock spread after routing, about 10,000 hold buffers on the
-top's scan links, and a routed result of the ECO stage are still open.
+(R16a). The top's scan chains are now stitched on the built tree, which took
+the hold buffers of the tree's repair from 10,046 to 2,728 (R20). R20
+reached zero overflow in global routing and that stage's repair closed
+setup (+0.1 ps at SS on the global routes), but its hold repair stalled
+at -130.7 ps (FF) on a path that reads +8.3 ps on placement parasitics:
+the clock spread after routing is the main open item, with a routed
+result of the ECO stage (runs/top-route.rst).
 The ECO's DRT-1231 stop (R17) came from wires that R16's routing had cut
 on pins at gcell edges, and the stage now routes those nets again, but
 no run has finished its detailed routing yet (R17e).
@@ -100,9 +107,11 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top's own cells | about 44,000 (first estimate 15,000) | 43,855 synthesized, 60,041 after routing | be9320e, top synthesis of R14 (runs/top-route.rst); 840945c, R16, `make check-final-top` |
 | Top's own cells, at this commit's RTL | about 44,000 | 44,022 synthesized | d6e8674, top synthesis of R18 (runs/top-setup.rst) |
 | Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +50.9 ps (SS), hold +3.8 ps (FF) | 1510794, R18t, `signoff run signoff/mtp_tile.toml` |
+| Tile, whole sign-off run with its record, chains from the shared stitcher | SIGNOFF PASS | SIGNOFF PASS (27 passed); setup +50.9 ps (SS), hold +3.8 ps (FF); 421 hold buffers | ff1aca2, R20t, `signoff run signoff/mtp_tile.toml --record` |
 | Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS (met); hold -24.1 ps after the flow's repair at both corners (miss: 9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
 | Top global routing (the flow's own aim, not a limit of the specification) | no overflow | 0 overflow after 12 extra iterations (met); setup -104.5 ps (SS) and hold -66.1 ps (FF) on a trial's routes, one corner a session (open) | 1d6643c, R15 and R15a (runs/top-route.rst) |
 | Top global routing with the new grid and the repair at global routing | no overflow | 0 overflow after 24 extra iterations (met); the stage's setup repair started at -309.6 ps on a scan input of tile 1 and was stopped at -291.2 ps (open) | 34aa270, R18 (runs/top-route.rst) |
+| Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -294.8 ps (SS), hold -202.7 ps (FF), -186.5 ps at SS (miss) | 840945c, R16, `signoff run signoff/mtp.toml` (runs/top-route.rst) |
 | Top setup and hold after the post-route repair (`make top-eco`) | closed | setup -49.8 ps (SS), hold -25.1 ps (FF) on the repair's own estimates; no routed result, since detailed routing stopped with DRT-1231 (R17) and, with that cause mended, was stopped for memory at 10% of its first iteration (R17e) (open) | 60eb8cd, R17; ac2aaf1, R17e (runs/top-route.rst) |
 | Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 2a842a8, `signoff run signoff/mtp.toml --only gatesim` (runs/top-route.rst) |

@@ -78,6 +78,12 @@ netlists came out of synthesis unchanged. Two later changes answer the
 routed top's setup misses of R16 and change only the top's netlist: each
 cache data macro has its own copy of the line writer's word select, and the
 issue register has one copy for each half of the spine (runs/top-setup.rst).
+A fourth change (ecec141), for the scheduler's request counter that
+missed setup after the top's clock tree, selects the incremented request
+and response counts with the network handshake instead of adding the
+handshake as a carry. It has the same function and the bench passes, but
+synthesis folded the handshake back into the carry chain, so the mapped
+path is unchanged (runs/top-route.rst, R20).
 
 | Level | Die (um) | Core (um, lower left to upper right) |
 |---|---|---|

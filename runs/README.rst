@@ -435,6 +435,20 @@ detailed routing.
      -
      - 7,932 placed (cells only)
      - top-route.rst
+   * - R21t
+     - 8a13837 (tile RTL and flow as ff1aca2)
+     - mtp_tile
+     - R20t rebuilt from synthesis at 10 threads on a new machine; global
+       routing repaired 14 hold endpoints and found no setup miss;
+       stopped by the session's end in detailed routing (iteration 0
+       left 10,579 violations, as R18t's)
+     - no setup miss (stage's repair, SS)
+     -
+     - 14 endpoints repaired (stage's repair)
+     - 0
+     - 1,073 in iteration 2, when stopped
+     - not measured
+     - tile-route.rst
    * - R20
      - ecec141
      - mtp
@@ -447,7 +461,7 @@ detailed routing.
      - -130.7 (stage's repair, FF, when stopped)
      - 0 after 22 extra iterations
      -
-     - 63.5% placed
+     - not measured (63.5% utilization placed)
      - top-route.rst
    * - R20t
      - ff1aca2

@@ -388,6 +388,8 @@ and the tile's power (4.248 mW), both in ``runs/signoff.csv``.
 
 The databases of R20t were lost with the machine that held them. A
 rebuild from synthesis at ecec141 with the same thread count (R21t) had
-passed global routing and was in detailed routing when this record was
-written. It was not carried to sign-off, so that R20t's identity with
-its rebuild is not shown.
+passed global routing (zero overflow, 212,610 um of wire, no setup miss
+and 14 hold endpoints repaired) and was in iteration 2 of detailed
+routing (1,073 violations) when the session ended. Its iteration 0 left
+10,579 violations, the figure of R18t. It was not carried to sign-off,
+so that R20t's identity with its rebuild is not shown.

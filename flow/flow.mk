@@ -147,7 +147,7 @@ VIEW = $(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl MTP_
   VIEW_DIR=$(TILE_VIEWS)
 
 $(TILE_BUILD)/views.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/scripts/abstract.tcl
+	@$(STAMP) $@ $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/model_slew_limit.tcl
 
 $(TILE_BUILD)/abstract.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/views.sha256
 	$(VIEW) RUN_LOG_NAME_STEM=3_8_abstract CORNER=WC ABSTRACT_ODB=$(TILE_PLACED_DB) \
@@ -380,7 +380,8 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW = $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl MTP_ABSTRACT_VIEW=1 CORNERS= \
   VIEW_ODB=$(TOP_FINAL_DB) VIEW_DIR=$(TOP_VIEWS)
 
-$(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl \
+  $(FLOW_DIR)/scripts/model_slew_limit.tcl
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_1_view_slow CORNER=WC TILE_LIB=$(TILE_LIB) VIEW_NAME=slow
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_2_view_fast CORNER=BC TILE_LIB=$(TILE_FAST_LIB) VIEW_NAME=fast
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_3_view_typical CORNER=TC TILE_LIB=$(TILE_VIEWS)/mtp_tile_typical.lib \

@@ -25,6 +25,8 @@ if {$::env(VIEW_CLOCK) eq "propagated"} {
 set name mtp_tile_$::env(VIEW_NAME)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
+source $::env(MTP_ROOT)/flow/scripts/model_slew_limit.tcl
+limit_model_input_slew $::env(VIEW_DIR)/$name.lib 320
 puts "Model: $::env(VIEW_DIR)/$name.lib"
 
 # Every used layer is blocked over the whole die, then the M6 obstruction is

@@ -15,6 +15,8 @@ set_propagated_clock [all_clocks]
 set name mtp_$::env(VIEW_NAME)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
+source $::env(MTP_ROOT)/flow/scripts/model_slew_limit.tcl
+limit_model_input_slew $::env(VIEW_DIR)/$name.lib 320
 puts "Model: $::env(VIEW_DIR)/$name.lib"
 
 if {$::env(VIEW_NAME) eq "slow"} {

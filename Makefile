@@ -70,7 +70,7 @@ xcheck:
 
 # scan shift through every chain of the final netlists at both levels
 SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_SIGNED_RESULTS)/6_final.v
 
 scan-shift:
 	scripts/scan_shift.py --tile $(SCAN_TILE_NETLIST) --top $(SCAN_TOP_NETLIST)
@@ -96,7 +96,7 @@ signoff:
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/mtp_tile.toml -j $(THREADS) --out $(OUT)/mtp_tile.full
 
-signoff-top: top-final signoff-tile
+signoff-top: top-eco signoff-tile
 	tail -n +2 signoff/mtp_bumps.toml | cmp - $(BUMP_SOURCES)
 	$(SIGNOFF) run signoff/mtp.toml -j $(THREADS) --out $(OUT)/mtp.full
 
@@ -173,16 +173,16 @@ handoff-tile: tile-views
 	$(call handoff_sdc,mtp_tile,$(TILE_FINAL_DB),$(TILE_SIGNOFF),flow/sdc/mtp_tile.sdc,)
 
 handoff-top: top-views
-	scripts/signoff_current.py $(TOP_SIGNOFF) $(TOP_FINAL_DB) $(TOP_RESULTS)/6_final.gds flow/sdc/mtp.sdc \
+	scripts/signoff_current.py $(TOP_SIGNOFF) $(TOP_SIGNED_DB) $(TOP_SIGNED_RESULTS)/6_final.gds flow/sdc/mtp.sdc \
 	  $(TILE_RESULTS)/6_final.gds $(TILE_LEF) $(TILE_VIEWS)/mtp_tile_slow.lib $(TILE_VIEWS)/mtp_tile_typical.lib \
 	  $(TILE_VIEWS)/mtp_tile_fast.lib $(TILE_SIGNOFF)/report.json
 	rm -rf $(HANDOFF)/mtp
 	mkdir -p $(HANDOFF)/mtp
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mtp/mtp.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mtp/mtp.v
+	cp $(TOP_SIGNED_RESULTS)/6_final.gds $(HANDOFF)/mtp/mtp.gds
+	cp $(TOP_SIGNED_RESULTS)/6_final.v $(HANDOFF)/mtp/mtp.v
 	cp $(TOP_VIEWS)/mtp.lef $(TOP_VIEWS)/mtp_slow.lib $(TOP_VIEWS)/mtp_typical.lib $(TOP_VIEWS)/mtp_fast.lib $(HANDOFF)/mtp/
 	$(call signoff_views,mtp,$(TOP_SIGNOFF),Static IR drop of mtp at virus power and SS (0.63 V)$(comma) an estimate since the SRAMs' power rests on their typical-only models)
-	$(call handoff_sdc,mtp,$(TOP_FINAL_DB),$(TOP_SIGNOFF),flow/sdc/mtp.sdc,$(SRAM_LIBS) $(TILE_VIEWS)/mtp_tile_$$view.lib)
+	$(call handoff_sdc,mtp,$(TOP_SIGNED_DB),$(TOP_SIGNOFF),flow/sdc/mtp.sdc,$(SRAM_LIBS) $(TILE_VIEWS)/mtp_tile_$$view.lib)
 
 clean:
 	rm -rf build/flow build/signoff-runs build/bench build/xcheck build/scan build/handoff

@@ -313,7 +313,12 @@ a 5.4 um pitch outside the bands (``flow/tile/grid.tcl``). It obstructs M1 to
 M5 over the whole tile and M6 except for three bands across the full width,
 each centred in one third of the tile's height, which are left open for the
 top's routing. Timing comes as a Liberty model of the routed tile for each
-corner. The top places the tile in R0 in its south row and mirrored (MX) in
+corner. Its setup and hold values at each input are single numbers, taken
+with an ideal input edge, and each input pin carries the kit's slew limit
+of 320 ps, so a wire that the level above leaves slower than that fails
+its slew check rather than passing at no cost. Within the limit a slow
+edge can still cost more than the model says, and only flat timing
+measures that. The top places the tile in R0 in its south row and mirrored (MX) in
 its north row.
 
 .. list-table:: M6 bands of the tile, in its own coordinates (R0)
@@ -415,8 +420,9 @@ Before it copies anything, ``scripts/signoff_current.py`` compares the
 run's record of its inputs with the build, and the hand-off stops when the
 run read a database, tile view or SDC other than the one the build holds
 now. The top's run must also have read the report of the tile's run, so
-both runs are of the tile that the hand-off carries. The post-route repair of the top (R17) has no routed result, and the hand-off
-does not read it.
+both runs are of the tile that the hand-off carries. The top's final
+database is the one of its post-route repair (``make top-eco``, flow
+variant ``eco``).
 
 .. list-table:: Views that make handoff builds, in build/handoff/LEVEL
    :header-rows: 1

@@ -327,12 +327,15 @@ top-clock-report: $(TOP_BUILD)/grt.done
 # the tile's port edge, so the cap stands in for a floorplan fix there.
 # What is left stands as a miss in the sign-off run. The stage first puts
 # the tile's full abstract back in place of global routing's copy.
+# Detailed routing's result depends on its thread count, so the count is
+# fixed at the one that R24 ran with (30 GB, 46 minutes).
+TOP_DRT_THREADS := 14
 TOP_DRT_SETTINGS := DETAILED_ROUTE_END_ITERATION=8 PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/top/drt_start.tcl
 $(TOP_BUILD)/drt.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/drt_start.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_DRT_SETTINGS)
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done $(TOP_BUILD)/drt.sha256
-	$(TOP_ROUTE_ORFS) $(TOP_DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) NUM_CORES=$(TOP_DRT_THREADS) $(TOP_DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The GDS takes the routed tile's layout. The SRAMs are abstracts alone,
@@ -352,14 +355,16 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 # then the final report and GDS again in the flow variant eco. Its
 # detailed routing keeps the wires of every net that the repair left
 # alone, but for nets with a wire cut on a pin at a gcell edge, and its
-# result depends on the thread count (R17 ran at FLOW_THREADS=14). It held
-# 18.6 GB at 4 threads and 20.3 GB at 14 early in its first iteration, so
-# it needs about 30 GB free at any thread count (R17e). The
-# sign-off configuration reads this database with -D layout=eco; the
-# default stays the flow's final database until the ECO has been through
-# sign-off (runs/top-route.rst, R17).
+# result depends on the thread count, which is fixed. Its detailed routing
+# peaked at 37 GB on R24 and was killed for memory with another 12 GB run
+# beside it (R24e), so it needs the machine to itself. Its database is the
+# top's signed layout: the views, checks, pictures, sign-off and hand-off
+# read it.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/mtp/eco
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRT_ITERATIONS=8
+TOP_ECO_THREADS := 14
+TOP_SIGNED_RESULTS := $(TOP_ECO_RESULTS)
+TOP_SIGNED_DB := $(TOP_SIGNED_RESULTS)/6_final.odb
 $(TOP_BUILD)/eco.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_ECO_SETTINGS)
 
@@ -367,7 +372,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.sha256
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TOP_FINAL_DB) ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	  $(TOP_ECO_SETTINGS)
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
@@ -378,9 +383,9 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.sha256
 # models; the SDC is read without the driving cell, as for the tile
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW = $(TOP_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl MTP_ABSTRACT_VIEW=1 CORNERS= \
-  VIEW_ODB=$(TOP_FINAL_DB) VIEW_DIR=$(TOP_VIEWS)
+  VIEW_ODB=$(TOP_SIGNED_DB) VIEW_DIR=$(TOP_VIEWS)
 
-$(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl \
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/eco.done $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/top_views.tcl \
   $(FLOW_DIR)/scripts/model_slew_limit.tcl
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_1_view_slow CORNER=WC TILE_LIB=$(TILE_LIB) VIEW_NAME=slow
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_2_view_fast CORNER=BC TILE_LIB=$(TILE_FAST_LIB) VIEW_NAME=fast
@@ -420,9 +425,9 @@ check-final-tile: $(TILE_BUILD)/final.done
 	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_final \
 	  CHECK_LEVEL=mtp_tile CHECK_STAGE=final CHECK_ODB=$(TILE_FINAL_DB)
 
-check-final-top: $(TOP_BUILD)/final.done
+check-final-top: $(TOP_BUILD)/eco.done
 	$(TOP_ROUTE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(MTP_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_final \
-	  CHECK_LEVEL=mtp CHECK_STAGE=final CHECK_ODB=$(TOP_FINAL_DB)
+	  CHECK_LEVEL=mtp CHECK_STAGE=final CHECK_ODB=$(TOP_SIGNED_DB)
 
 # Layout pictures of the routed levels
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -442,6 +447,6 @@ placed-images: $(TILE_BUILD)/place.done $(TOP_BUILD)/cts.done
 	$(call layout_image,$(TILE_PLACED_DB),mtp_tile_placed,640,420,)
 	$(call layout_image,$(TOP_RESULTS)/4_cts.odb,mtp_placed,800,450,)
 
-flow-images: $(TILE_BUILD)/final.done $(TOP_BUILD)/final.done
+flow-images: $(TILE_BUILD)/final.done $(TOP_BUILD)/eco.done
 	$(call layout_image,$(TILE_FINAL_DB),mtp_tile_routed,640,420,M4$(comma)M5$(comma)M6)
-	$(call layout_image,$(TOP_FINAL_DB),mtp_routed,800,450,M5$(comma)M6$(comma)M7)
+	$(call layout_image,$(TOP_SIGNED_DB),mtp_routed,800,450,M5$(comma)M6$(comma)M7)

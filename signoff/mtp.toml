@@ -2,10 +2,10 @@ include = ["signoff/mtp.limits.toml", "signoff/mtp_bumps.toml"]
 design = "design.json"
 patience = 4
 
-# The layout is the flow's final database (base) unless -D layout=eco
-# names the one that the routed top's timing repair wrote
+# The layout is the database of the routed top's timing repair (eco);
+# -D layout=base reads the flow's own final database before it
 [vars]
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "build/flow/top/results/asap7/mtp/base/1_2_yosys.v"

@@ -184,7 +184,7 @@ The project needs these installed tools; CI checks that they are on the path:
     make test               # what CI runs (.ci/run): bench, coverage, mutants, checks, tile to global placement, early sign-off
     make tile-final         # tile to GDS; make tile-views writes its LEF and one Liberty model per corner
     make top-final          # top to GDS (needs the tile's views)
-    make top-eco            # post-route timing repair of the top, in the flow variant eco, the top's signed layout (its detailed routing needs about 40 GB, R24e)
+    make top-eco            # post-route timing repair of the top, in the flow variant eco, the top's signed layout (its detailed routing peaked at 42.6 GB, R24e)
     make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
     make handoff            # after make signoff: both levels' GDS, LEF, Liberty, netlist, SPEF, SDC per mode, activity, IR maps
     make check-final        # floorplan, M6, layer and Vt checks on the routed databases

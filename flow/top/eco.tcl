@@ -203,9 +203,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Parasitics of the repaired top
+# The database is written before extraction, which drops the router's
+# min-area patches (R24e lost them: 30,354 Min_Area markers on M2 in
+# sign-off's routing check).
+write_db $::env(ECO_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_db $::env(ECO_OUT)
 write_spef [file rootname $::env(ECO_OUT)].spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file rootname $::env(ECO_OUT)].spef

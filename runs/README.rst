@@ -571,3 +571,57 @@ detailed routing.
      - 7 recheck markers (router); 0 in sign-off's routing check
      - not measured
      - top-route.rst, ir-hotspots.rst
+   * - R24 drc
+     - d50497e (RTL as 219b852)
+     - mtp
+     - ``signoff run signoff/mtp.toml --only drc -j 3`` on R24's GDS: passes
+       (275 of 1,372 windows, 90 minutes)
+     -
+     -
+     -
+     -
+     - 0 judged
+     - not measured
+     - top-route.rst
+   * - R24e (first try)
+     - 815ac48 (tile models with the input slew limit), ECO recipe run by
+       hand on R24's final database
+     - mtp
+     - post-route repair; killed for memory in detailed routing's
+       iteration 5 (89 violations after iteration 4) with a 12 GB flow run
+       beside it
+     - +5.2 (repair's estimate)
+     -
+     - +5.2 (repair's estimate)
+     -
+     - 
+     - not measured
+     - top-route.rst
+   * - R24e (no patches)
+     - a0a5244 and 8bed488
+     - mtp
+     - post-route repair alone (38 min of detailed routing, 42.6 GB), then a
+       whole sign-off run with ``--record``: routing and drc fail on the
+       min-area patches that extraction dropped before the database was
+       written; lvs passes once 905 end stubs are left out of the DEF
+     - -72.0 (sign-off, SS)
+     - -444
+     - -3.9 (sign-off, FF)
+     - 0
+     - 0 (router); 30,354 Min_Area in sign-off's routing check
+     - not measured
+     - top-route.rst
+   * - R24e
+     - dcabe74
+     - mtp
+     - the same repair with the database written before extraction (34 min
+       of detailed routing, 41.9 GB), then a whole sign-off run with
+       ``--record`` and flat timing (-72.0 ps setup, -3.8 ps hold, skew
+       205.9 ps)
+     - -72.0 (sign-off, SS)
+     - -444
+     - -3.9 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing check); DRC passes
+     - 9,369.5 (sign-off's cell area, top cells)
+     - top-route.rst

@@ -423,3 +423,52 @@ repair (the R23 fault above); and its stop on more than
 ``BALANCE_MAX_BUFFERS`` buffers in a pass was seen to fire once, on the
 tile's global routes in a trial whose plan gave every subtree without
 sinks a chain (1.5e12 buffers, mended by skipping such subtrees).
+
+Clock slew on the routed top (R24)
+----------------------------------
+
+Sign-off's clock slew check fails on R24 at TT (160.7 ps against 60 ps,
+229 of 11,815 clock pins). A session of our own on sign-off's netlist and
+SS parasitics of R24 listed the drivers of clock nets with more than
+100 ps at a buffer's or gate's input. The leaf nets are short (the worst,
+behind ``u_fetch.g_fill[0].g_word[2]``'s gate, spans 28 x 8 um for 11
+registers and has about 1 kohm of wire), so their slew comes from above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver BUFx12f)
+     - Loads
+     - Span (um)
+     - Slew at SS (ps)
+   * - ``clknet_2_0_0_clk``
+     - 3
+     - 106 x 30
+     - 396.0
+   * - ``clknet_1_0_0_u_issue.g_half[0].clock``
+     - 10
+     - 38 x 63
+     - 323.9
+   * - ``clknet_1_0_0_u_issue.g_half[1].clock``
+     - 8
+     - 82 x 28
+     - 296.3
+   * - ``clknet_4_10_0_clk_regs``
+     - 7
+     - 58 x 34
+     - 184.2
+   * - ``clknet_1_1_0_u_issue.g_half[0].clock``
+     - 9
+     - 79 x 80
+     - 183.6
+   * - ``delaynet_54_clk``
+     - 2
+     - 81 x 9
+     - 144.8
+
+These are the upper nets of the register tree and of the issue stage's
+gated trees, the same nets that set the spread above: one BUFx12f drives
+80 to 110 um of routed wire, which the router took round the spine's
+macros. The post-route repair leaves clock nets alone, so the ECO does
+not change this. It is one more reason for the restructured tree named
+above and stays open under ``mtp:clocks``.

@@ -5,21 +5,21 @@ mtp,bench_issue_rate,1
 mtp,bench_mul_duty,0.977
 mtp,bench_port_req_duty,1
 mtp,bench_port_rsp_duty,1
-mtp,bench_rsp_rate,0.645
+mtp,bench_rsp_rate,0.647
 mtp,bench_virus_cycles,23554
-mtp,cell_area_um2,9297.02
+mtp,cell_area_um2,9369.55
 mtp,core_area_um2,131643
 mtp,die_area_um2,133292
-mtp,excepted_endpoints,3342
+mtp,excepted_endpoints,3372
 mtp,exceptions,6
-mtp,hold_slack_ns,-0.202696
+mtp,hold_slack_ns,-0.003915
 mtp,max_delays_ns,13.75
 mtp,period_ns,1.25
-mtp,power_mw,101.914
-mtp,setup_slack_ns,-0.294819
-mtp,synth_cells,43855
-mtp,timed_endpoints,55378
-mtp,wire_length_um,1.22423e+06
+mtp,power_mw,98.0435
+mtp,setup_slack_ns,-0.071955
+mtp,synth_cells,44264
+mtp,timed_endpoints,56264
+mtp,wire_length_um,1.36169e+06
 mtp_tile,bench_cycles,29214
 mtp_tile,bench_irregular_issue_rate,1
 mtp_tile,bench_issue_rate,1

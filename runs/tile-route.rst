@@ -444,3 +444,14 @@ clock balance), is 232.9 ps at SS and 134.2 ps at FF.
 (GDS, netlist, LEF, Liberty per corner, SPEF per corner, the virus
 activity, the IR maps, and an SDC for each mode and corner, six sessions)
 and passed its check that the sign-off run read the build's databases.
+
+R22t's record and release runs
+------------------------------
+
+Two more whole runs of sign-off on R22t's tile, at 3 threads each:
+``signoff run signoff/mtp_tile.toml --record`` (SIGNOFF PASS, 27 passed,
+its 20 figures equal to those in ``runs/signoff.csv``, which did not
+change) and ``--release`` at 815ac48 (SIGNOFF PASS, 28 passed, ``record``
+among them). The tile's timing models were written again at 815ac48
+with the input slew limit (``flow/scripts/model_slew_limit.tcl``); its
+layout, netlist and sign-off figures are unchanged by that.

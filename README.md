@@ -11,82 +11,58 @@ instruction cache, the eight register banks, the network ports, the AXI4-Lite
 slave and all 15 SRAM macros. The target is sign-off of static IR drop under a
 power virus.
 
-![Top level routed](runs/img/mtp_routed_r24.png)
+![Top level routed](runs/img/mtp_routed_r24e.png)
 
-The picture is the routed top of run R24 at commit d50497e
+The picture is the routed top of run R24e at commit dcabe74
 (`flow/scripts/layout_image.py` on its `6_final.def`): M7 in red, M6 and
 the M9 straps in orange, M5 in blue. The eight tiles lie in two rows,
 with the top's vertical M7 wires crossing them, and the spine between
 them carries most of the top's M5 and M6. `runs/img/mtp_placed.png`
 shows the placed top of R19.
 
-The design is **not signed off**. The tile `mtp_tile` is routed to GDS with
-its scan chains stitched after the clock tree, its full sign-off run gives
-SIGNOFF PASS, and it meets the project's own checks, its utilization after
-routing included (run R18t at ffeaa66, 1510794 and 1e16e33, runs/tile-route.rst),
-and again with the top's shared chain stitcher (R20t at ff1aca2, SIGNOFF PASS,
-runs/tile-route.rst). Rebuilt from synthesis on the present machine, the
-tile gives the same SIGNOFF PASS with every figure equal to R20t's (R22t,
-runs/tile-route.rst). The top rebuilt on R22t's views, with its clock tree balanced on its
-global routes, is routed to GDS (R24 at d50497e, runs/top-route.rst).
-Partial sign-off runs on it (slack, clocks, electrical, routing and LVS;
-IR alone; macros, placement, size and grid) pass routing, LVS, macros and
-the top's static drop (1.22% on VDD, 1.58% on VSS); the summed drop of
-both levels at 1.25 times (1.98% and 2.35%) and the project's
-final-database check pass too. Open on R24: setup -83.1 ps at SS and hold -20.6 ps
-at FF at the top, -533.0 ps of setup in flat timing on the operand
-broadcast into a tile, the clock's spread (194.0 ps through the
-hierarchy), port skew (101.3 ps) and slew (160.7 ps), and 376 pins over
-the slew limit. No whole sign-off run and no ECO stage have been run on
-R24. The static drop's hot spots, before and after, are in
-runs/ir-hotspots.rst.
-The earlier routed top of record is R16 (840945c, runs/top-route.rst), built
-before the RTL and flow changes below: it has 41 router violations left and has been
-through one whole recorded run of the sign-off command (R16r at f976c3b:
-`drc` passes, eight checks are open) and the project's own checks. It
-misses setup by 294.8 ps at SS, on long spine paths that had no repair
-after routing, and hold by 202.7 ps at FF, mostly because its clock tree
-came out of routing with 260 ps of spread where the tree had been built
-to 82 ps; its static drop is 4.46% (VDD) and 5.08% (VSS) at virus power
-against the top's 1.95%, worst at the spine's cache tags.
+The design is **not signed off**. The tile `mtp_tile` is routed to GDS,
+its whole sign-off run gives SIGNOFF PASS, and so does its release run
+(`signoff run signoff/mtp_tile.toml --release`, 28 checks passed, at
+815ac48 on R22t, the tile rebuilt from synthesis on the present machine
+with every figure equal to R20t's; runs/tile-route.rst).
 
-The flow at this commit answers most of those causes, and R24 is the
-first top built with it that was routed in detail (above). Before it, R18
-reached zero overflow in global routing and was stopped in that stage's
-repair, and R19, which
-also moved the issue registers between their tiles after global
-placement, ended global routing with one overflowing gcell and a fifth
-more wire (runs/top-route.rst), so the flow at this commit places as R18
-did. A denser grid (M8 and M9 at eight strap
-pairs a bump pitch, M5 and M6 at 2.7 um over the spine, dense M5 over
-the SRAMs) took the worst drop on R16's placement from 32.0 to 10.1 mV
-(1.61%) on VSS and 7.9 mV (1.26%) on VDD in trials of the sign-off
-solver (R18g, not a sign-off figure). Each cache data macro now has its
-own write-select register and each half of the spine its own issue
-register (runs/top-setup.rst); where to place the copies is open, since
-moving them between their tiles after global placement (R19) lengthened
-the global routes by a fifth. The channels under the tiles' port edges are
-placed at half density, global routing repairs slew, setup and hold, the
-clock tree buffers every 30 um, and the top's detailed routing reads
-the tile's full abstract, which now blocks the tile's whole outline
-(R16a). The top's scan chains are now stitched on the built tree, which took
-the hold buffers of the tree's repair from 10,046 to 2,728 (R20). R20
-reached zero overflow in global routing and that stage's repair closed
-setup (+0.1 ps at SS on the global routes), but its hold repair stalled
-at -130.7 ps (FF) on a path that reads +8.3 ps on placement parasitics:
-the clock spread after routing is the main open item, with a routed
-result of the ECO stage (runs/top-route.rst). The global routing stage
-now measures the tree on its routes and delays its early branches before
-the repair (`flow/top/grt_balance.tcl`). In R24 that took the spread from
-224.5 to 190.8 ps at SS (198.6 to 163.1 ps at FF), still over the 100 ps
-limit, and let the repair end at -41.5 ps of setup and -22.8 ps of hold.
-The spread left is set by the structure of the issue stage's gated
-branches (runs/clock-tree.rst). This is the third attempt at the spread
-that misses, so it stays open with that figure.
-The ECO's DRT-1231 stop (R17) came from wires that R16's routing had cut
-on pins at gcell edges, and the stage now routes those nets again, but
-no run has finished its detailed routing yet (R17e).
-Every open item stands in `signoff/pending` with its figure and cause.
+The top `mtp` is routed to GDS and repaired after routing (R24e: R24 at
+d50497e, rebuilt on R22t's views with its clock tree balanced on its
+global routes, then the post-route repair stage of dcabe74;
+runs/top-route.rst). Its whole sign-off run with `--record`
+(dcabe74, SIGNOFF OPEN, 28 minutes at 14 threads) passes 26 of the command's checks, among them
+routing, LVS, DRC, IR (the top's drop of 1.22% on VDD and 1.58% on VSS at virus power), gate-level simulation,
+equivalence, crossings and the mutants, and fails none outside the pending list. Open:
+setup -72.0 ps at SS and hold -3.9 ps at FF; 444 pins over the slew limit, 238 of them tile inputs; the clock's port skew (104.6 ps against 62.5 ps) and clock slew (166.9 ps at TT against 60 ps).
+The summed drop of both levels at 1.25 times virus power passes
+(1.98% on VDD and 2.35% on VSS against 3%). Flat timing through the eight tiles gives setup -72.0 ps and hold -3.8 ps, with 205.9 ps of clock spread against 100 ps.
+The clock's spread through the hierarchy is the item that three attempts
+have missed (R18c, R18 to R20, R22 to R24; runs/clock-tree.rst): the
+upper nets of the register tree and of the issue stage's gated trees
+span 80 to 110 um from one buffer, which also sets the clock slew at
+the registers.
+
+R24's flat timing had shown setup -533 ps on the operand broadcast: the
+tile's timing model gave its input pins no slew limit, so the top drove
+them with 2.3 ns edges that neither repair nor sign-off saw. The models
+now carry the kit's 320 ps limit (815ac48). The post-route repair then
+buffered those nets on placement estimates, and after routing 238 tile
+pins still see up to 1.2 ns, which is most of the electrical misses left.
+The earlier routed top of record, R16 (840945c), missed setup by 294.8 ps
+and hold by 202.7 ps, with a static drop of 4.46% and 5.08% against the
+top's 1.95%. Every open item stands in `signoff/pending` with its figure
+and cause.
+
+## Release
+
+Release 1.0 has not been made, because the top is not signed off. The
+tile's release run passes (`signoff run signoff/mtp_tile.toml --release`
+at 815ac48: SIGNOFF PASS, 28 checks passed). No release run of the top
+has finished: one on R24e's first database was stopped when its routing
+faults were found, and the next was stopped to give the repeated repair
+the machine's memory. `make signoff` has not been run from a clean
+checkout at this commit; the figures above come from the runs named
+beside them.
 
 ## RTL freeze
 
@@ -143,17 +119,17 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from synthesis on the present machine, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (28 passed), every figure equal to R20t's | 219b852's tile RTL and flow (as ff1aca2), R22t, `make signoff-tile` |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
-| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -83.1 ps (SS, 107 endpoints), hold -20.6 ps (FF), -9.2 ps at SS and TT (miss); R16 had -294.8 and -202.7 ps | d50497e, R24, `signoff run signoff/mtp.toml --only slack,clocks,electrical,routing,lvs` (runs/top-route.rst) |
-| Top setup and hold after the post-route repair (`make top-eco`) | closed | setup -49.8 ps (SS), hold -25.1 ps (FF) on the repair's own estimates; no routed result, since detailed routing stopped with DRT-1231 (R17) and, with that cause mended, was stopped for memory at 10% of its first iteration (R17e) (open) | 60eb8cd, R17; ac2aaf1, R17e (runs/top-route.rst) |
-| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | d50497e, R24, `signoff run signoff/mtp.toml --only gatesim` (runs/top-route.rst); 2a842a8 before |
-| Top, whole sign-off run with its record | SIGNOFF PASS | recorded in runs/signoff.csv; open: slack, clocks, electrical, routing, lvs, ir, macros, gatesim (gatesim since met) | f976c3b, R16r (runs/top-route.rst) |
-| Top, every check of the sign-off command on R24 in partial runs | SIGNOFF PASS | every check run but drc, record and goals; open only slack, clocks and electrical (the rows of `signoff/pending`); not a sign-off, since each run was partial | d50497e, R24 (runs/top-route.rst) |
-| Flat setup and hold through the eight tiles | closed | setup -533.0 ps (SS) and -131.5 ps (FF) on the operand broadcast into a tile's input hold cell, hold -20.6 ps (FF) (miss); R16 had -294.8 and -202.7 ps | d50497e, R24, `scripts/flat_timing.sh` on R24's partial run (runs/top-route.rst) |
+| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -72.0 ps (SS, 36 endpoints), hold -3.9 ps (FF, 5 endpoints) after the post-route repair (miss); R24 before it -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | dcabe74, R24e, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
+| Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations, 34 min, 41.9 GB (met); 1,691 cells new or resized, 2,684 nets routed again | dcabe74, R24e (runs/top-route.rst) |
+| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | dcabe74, R24e, recorded run (runs/top-route.rst) |
+| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv | dcabe74, R24e, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
+| Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
+| Flat setup and hold through the eight tiles | closed | setup -72.0 ps (SS, a top path; -61.6 ps on the operand broadcast into a tile), hold -3.8 ps (FF) (miss); R24 had -533.0 and -20.6 ps | dcabe74, R24e, `make flat-timing` on the recorded runs (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | VDD 0.361%, VSS 0.300% | 1510794, R18t |
 | Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.22% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); R16 had 4.46% and 5.08% | d50497e, R24, `signoff run signoff/mtp.toml --only ir` (runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24, `scripts/ir_total.py` (runs/ir-hotspots.rst) |
-| Skew per domain through the hierarchy | 100 ps | clk 194.0 ps at SS, 163.6 ps at FF (miss, after three attempts); aclk 4.7 ps; tile alone 33 ps; R16 had 260.2 ps | d50497e, R24, `scripts/flat_timing.sh`; R22t |
+| Skew per domain through the hierarchy | 100 ps | clk 205.9 ps at SS, 173.9 ps at FF (miss, after three attempts); aclk 4.7 ps; tile alone 33 ps; R24 had 194.0 ps, R16 260.2 ps | dcabe74, R24e, `make flat-timing`; R22t |
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | 1510794, R18t, `make check-final-tile` |
 | Tile utilization | about 54% | 53.7% at placement, 56.8% after routing (met, within 3 points) | 1510794, R18t, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | 1510794, R18t, `make check-final-tile` |
@@ -164,8 +140,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 30 and 19 | bff1c69, CI of a clean clone (survivors in runs/bench.rst) |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing, machine shared with a top run | 9ef6e57 |
 | Tile DRC, LVS, routing | clean | 0 DRC violations, LVS passed (metal traced to cell pins), 0 router violations | 1510794, R18t |
-| Top LVS, routing | clean | LVS passed (metal traced to the pins), 0 violations in sign-off's routing check, 7 recheck markers on one net in the router's own report (met by sign-off) | d50497e, R24, partial sign-off run (runs/top-route.rst) |
-| Top DRC | clean | DRC passed on R16 (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break); not run on R24 | 840945c, R16, `signoff run signoff/mtp.toml --only drc` |
+| Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | dcabe74, R24e, recorded run (runs/top-route.rst) |
+| Top DRC | clean | DRC passed on R24e (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) and on R24 | dcabe74, R24e, recorded run; d50497e, R24, `signoff run signoff/mtp.toml --only drc` |
 
 ## Tools
 

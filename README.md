@@ -133,9 +133,9 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | 1510794, R18t, `make check-final-tile` |
 | Tile utilization | about 54% | 53.7% at placement, 56.8% after routing (met, within 3 points) | 1510794, R18t, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | 1510794, R18t, `make check-final-tile` |
-| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, `scripts/check_floorplan.py` (runs/top-route.rst) |
-| SLVT share | at most 28% a level | tile 9.2%, top 7.4%, routed | 1510794, R18t, `make check-final-tile`; d50497e, R24, `scripts/check_floorplan.py` |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R18t's tile in R16's top) | ffeaa66 (R18t) and 840945c (R16), `make scan-shift` |
+| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, and dcabe74, R24e, `scripts/check_floorplan.py` (runs/top-route.rst) |
+| SLVT share | at most 28% a level | tile 9.2%, top 7.3%, routed | 1510794, R18t, `make check-final-tile`; dcabe74, R24e, `scripts/check_floorplan.py` |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24e's top) | dcabe74, R24e, `scripts/scan_shift.py` with `make scan-shift`'s netlists, run by hand |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 30 and 19 | bff1c69, CI of a clean clone (survivors in runs/bench.rst) |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing, machine shared with a top run | 9ef6e57 |

@@ -28,14 +28,19 @@ with every figure equal to R20t's; runs/tile-route.rst).
 
 The top `mtp` is routed to GDS and repaired after routing (R24e: R24 at
 d50497e, rebuilt on R22t's views with its clock tree balanced on its
-global routes, then the post-route repair stage of dcabe74;
-runs/top-route.rst). Its whole sign-off run with `--record`
-(dcabe74, SIGNOFF OPEN, 28 minutes at 14 threads) passes 26 of the command's checks, among them
-routing, LVS, DRC, IR (the top's drop of 1.22% on VDD and 1.58% on VSS at virus power), gate-level simulation,
-equivalence, crossings and the mutants, and fails none outside the pending list. Open:
-setup -72.0 ps at SS and hold -3.9 ps at FF; 444 pins over the slew limit, 238 of them tile inputs; the clock's port skew (104.6 ps against 62.5 ps) and clock slew (166.9 ps at TT against 60 ps).
-The summed drop of both levels at 1.25 times virus power passes
-(1.98% on VDD and 2.35% on VSS against 3%). Flat timing through the eight tiles gives setup -72.0 ps and hold -3.8 ps, with 205.9 ps of clock spread against 100 ps.
+global routes, then the post-route repair stage of dcabe74, whose commands
+were run by hand; runs/top-route.rst). Its whole sign-off run with
+`--record` (dcabe74, SIGNOFF OPEN, 28 minutes at 14 threads) passes 26 of
+the command's checks, among them routing, LVS, DRC, IR (the top's drop of
+1.22% on VDD and 1.58% on VSS at virus power), gate-level simulation,
+equivalence, crossings and the mutants, and fails none outside the
+pending list. Open are setup (-72.0 ps at SS) and hold (-3.9 ps at FF),
+444 pins over the slew limit (238 of them tile inputs), and the clock's
+port skew (104.6 ps against 62.5 ps) and clock slew (166.9 ps at TT
+against 60 ps). The summed drop of both levels at 1.25 times virus power
+passes (1.98% on VDD and 2.35% on VSS against 3%). Flat timing through
+the eight tiles gives setup -72.0 ps and hold -3.8 ps, with 205.9 ps of
+clock spread against 100 ps.
 The clock's spread through the hierarchy is the item that three attempts
 have missed (R18c, R18 to R20, R22 to R24; runs/clock-tree.rst): the
 upper nets of the register tree and of the issue stage's gated trees
@@ -47,7 +52,7 @@ tile's timing model gave its input pins no slew limit, so the top drove
 them with 2.3 ns edges that neither repair nor sign-off saw. The models
 now carry the kit's 320 ps limit (815ac48). The post-route repair then
 buffered those nets on placement estimates, and after routing 238 tile
-pins still see up to 1.2 ns, which is most of the electrical misses left.
+pins still see up to 1.2 ns, about half of the electrical misses left.
 The earlier routed top of record, R16 (840945c), missed setup by 294.8 ps
 and hold by 202.7 ps, with a static drop of 4.46% and 5.08% against the
 top's 1.95%. Every open item stands in `signoff/pending` with its figure

@@ -352,23 +352,20 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 
 # Timing repair of the routed top, as an ECO on its final database: slew,
 # setup at SS and hold at FF in one session on the extracted parasitics,
-# then the final report and GDS again in the flow variant eco. The GDS is
-# streamed from a DEF without the few-nm end stubs that KLayout's reader
-# would mangle (flow/scripts/def_stubs.py, R24e). Its
+# then the final report and GDS again in the flow variant eco. Its
 # detailed routing keeps the wires of every net that the repair left
-# alone, but for nets with a wire cut on a pin at a gcell edge, and its
-# result depends on the thread count, which is fixed. Its detailed routing
-# peaked at 42.6 GB on R24 (R24e), and a first try was killed for memory
-# with a 12 GB run beside it, so it needs the machine to itself. Its
-# database is the top's signed layout: the views, checks, pictures,
-# sign-off and hand-off read it.
+# alone, but for nets with a wire cut on a pin at a gcell edge. Its result
+# depends on the thread count, which is fixed, and it peaked at 42.6 GB on
+# R24 (R24e); a first try was killed for memory with a 12 GB run beside
+# it, so it needs the machine to itself. Its database is the top's signed
+# layout: the views, checks, pictures, sign-off and hand-off read it.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/mtp/eco
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRT_ITERATIONS=8
 TOP_ECO_THREADS := 14
 TOP_SIGNED_RESULTS := $(TOP_ECO_RESULTS)
 TOP_SIGNED_DB := $(TOP_SIGNED_RESULTS)/6_final.odb
 $(TOP_BUILD)/eco.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(FLOW_DIR)/scripts/def_stubs.py $(TOP_ECO_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_ECO_SETTINGS)
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.sha256
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -378,7 +375,6 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.sha256
 	  ECO_ODB=$(TOP_FINAL_DB) ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	  $(TOP_ECO_SETTINGS)
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
-	$(FLOW_PYTHON) $(FLOW_DIR)/scripts/def_stubs.py $(TOP_ECO_RESULTS)/6_final.def
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco $(TOP_GDS_SETTINGS) do-gds
 	touch $@
 

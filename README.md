@@ -127,13 +127,13 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -72.0 ps (SS, 36 endpoints), hold -3.9 ps (FF, 5 endpoints) after the post-route repair (miss); R24 before it -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | dcabe74, R24e, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
 | Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations, 34 min, 41.9 GB (met); 1,691 cells new or resized, 2,684 nets routed again | dcabe74, R24e (runs/top-route.rst) |
 | Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | dcabe74, R24e, recorded run (runs/top-route.rst) |
-| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv | dcabe74, R24e, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
+| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv (open) | dcabe74, R24e, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Flat setup and hold through the eight tiles | closed | setup -72.0 ps (SS, a top path; -61.6 ps on the operand broadcast into a tile), hold -3.8 ps (FF) (miss); R24 had -533.0 and -20.6 ps | dcabe74, R24e, `make flat-timing` on the recorded runs (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | VDD 0.361%, VSS 0.300% | 1510794, R18t |
-| Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.22% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); R16 had 4.46% and 5.08% | d50497e, R24, `signoff run signoff/mtp.toml --only ir` (runs/ir-hotspots.rst) |
+| Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.22% (7.71 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); the same on R24; R16 had 4.46% and 5.08% | dcabe74, R24e, recorded run (runs/top-route.rst, runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
-| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24, `scripts/ir_total.py` (runs/ir-hotspots.rst) |
+| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.81 mV) (met); R16 had 5.98% and 6.76% | R22t and R24e (dcabe74), `scripts/ir_total.py` on the recorded runs (runs/top-route.rst) |
 | Skew per domain through the hierarchy | 100 ps | clk 205.9 ps at SS, 173.9 ps at FF (miss, after three attempts); aclk 4.7 ps; tile alone 33 ps; R24 had 194.0 ps, R16 260.2 ps | dcabe74, R24e, `make flat-timing`; R22t |
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | 1510794, R18t, `make check-final-tile` |
 | Tile utilization | about 54% | 53.7% at placement, 56.8% after routing (met, within 3 points) | 1510794, R18t, `make check-final-tile` |

@@ -625,3 +625,17 @@ detailed routing.
      - 0 (router, sign-off routing check); DRC passes
      - 9,369.5 (sign-off's cell area, top cells)
      - top-route.rst
+   * - R25 (stopped)
+     - 815ac48
+     - mtp and mtp_tile
+     - ``make top-grt`` into a build folder of its own with a copy of the
+       tile's build: the copy rebuilt from its floorplan, since the build
+       stamps hold absolute paths; stopped in the tile's detailed routing
+       to free memory for R24e
+     -
+     -
+     -
+     -
+     -
+     - not measured
+     - top-route.rst

@@ -705,15 +705,30 @@ detailed routing.
      - 0 (router); DRC passes
      - 9,587.0
      - top-route.rst
-   * - R24i (stopped)
+   * - R24i (crashed)
      - 4cd02e8 with a fourth round (not committed)
      - mtp
      - fourth repair round on R24h: 28 slew misses found, no buffer
-       inserted at a wire scale of 3; stopped in its setup repair
+       inserted at a wire scale of 3; crashed in its setup repair
+       (signal 11 in the unbuffer move)
      -
      -
      -
      -
      -
+     - not measured
+     - top-route.rst
+   * - R24j
+     - this commit's ``flow/top/eco_reroute.tcl``
+     - mtp
+     - 40 detoured nets of R24h routed again on their own guides (9,725 to
+       4,502 um of wire); detailed routing clean (28.6 min, 32.7 GB);
+       sign-off's slack and electrical checks alone: 9 slew misses, one
+       new hold miss on a scan link
+     - -5.3 (sign-off, SS)
+     - -5
+     - -12.8 (sign-off, FF)
+     - 0
+     - 0 (router)
      - not measured
      - top-route.rst

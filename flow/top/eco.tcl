@@ -103,7 +103,15 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # Setup at SS, then hold at FF
 # The kit's HB delay cells mend a hold miss with one cell, as in the repair
 # after the tree (flow/scripts/cts_repair.tcl).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 10 -verbose
+# The last round keeps every buffer in its setup repair: on R24h a fourth
+# round crashed in the buffer-removal move (signal 11 in
+# rsz::UnbufferMove, R24i, runs/top-route.rst).
+set setup_options {}
+if {$::env(ECO_SKIP_BUFFER_REMOVAL)} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 10 \
+  {*}$setup_options -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # A hold buffer may keep ECO_HOLD_SETUP_MARGIN of setup slack at SS on
 # the estimates. In R24g a delay cell on a net that its routing then

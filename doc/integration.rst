@@ -422,7 +422,11 @@ run read a database, tile view or SDC other than the one the build holds
 now. The top's run must also have read the report of the tile's run, so
 both runs are of the tile that the hand-off carries. The top's final
 database is the one of the last round of its post-route repair
-(``make top-eco``, flow variant ``eco3``).
+(``make top-eco``, flow variant ``eco4``, after the detoured nets were
+routed again in variant ``reroute``). The hand-off in the build was
+written from R24h (variant ``eco3``); none has been written from
+``eco4``, and ``make handoff`` stops until a whole sign-off run of it
+exists.
 
 .. list-table:: Views that make handoff builds, in build/handoff/LEVEL
    :header-rows: 1

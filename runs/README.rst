@@ -719,7 +719,7 @@ detailed routing.
      - not measured
      - top-route.rst
    * - R24j
-     - this commit's ``flow/top/eco_reroute.tcl``
+     - 5fa7367
      - mtp
      - 40 detoured nets of R24h routed again on their own guides (9,725 to
        4,502 um of wire); detailed routing clean (28.6 min, 32.7 GB);
@@ -728,6 +728,19 @@ detailed routing.
      - -5.3 (sign-off, SS)
      - -5
      - -12.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - top-route.rst
+   * - R24k
+     - 5fa7367 with the fourth round (this commit)
+     - mtp
+     - fourth repair round on R24j (55 nets routed again, detailed routing
+       clean, 23.4 min, 31.1 GB); sign-off's slack and electrical checks
+       alone: 6 slew misses, all clock leaf buffer inputs
+     - -6.6 (sign-off, SS)
+     - -7
+     - -0.5 (sign-off, FF)
      - 0
      - 0 (router)
      - not measured

@@ -733,7 +733,7 @@ detailed routing.
      - not measured
      - top-route.rst
    * - R24k
-     - 5fa7367 with the fourth round (this commit)
+     - f4a8b1d
      - mtp
      - fourth repair round on R24j (55 nets routed again, detailed routing
        clean, 23.4 min, 31.1 GB); sign-off's slack and electrical checks

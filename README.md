@@ -157,9 +157,9 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from synthesis on the present machine, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (28 passed), every figure equal to R20t's | 219b852's tile RTL and flow (as ff1aca2), R22t, `make signoff-tile` |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
-| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -59.3 ps (SS, 10 endpoints) (miss), hold +2.2 ps (FF) (met) after three rounds of post-route repair; R24e after one round -72.0 and -3.9 ps, R24 before it -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 40e2710, R24h, `signoff run signoff/mtp.toml --record` (runs/top-route.rst); R24k (this commit, `--only slack,electrical`): setup -6.6 ps (2 endpoints), hold -0.5 ps, both misses |
+| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -59.3 ps (SS, 10 endpoints) (miss), hold +2.2 ps (FF) (met) after three rounds of post-route repair; R24e after one round -72.0 and -3.9 ps, R24 before it -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 40e2710, R24h, `signoff run signoff/mtp.toml --record` (runs/top-route.rst); R24k (f4a8b1d, `--only slack,electrical`): setup -6.6 ps (2 endpoints), hold -0.5 ps, both misses |
 | Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations in each of the three rounds (met); 2,684, 1,331 and 153 nets routed again, 41.9, 36.0 and 31.1 GB | dcabe74, R24e; 40e2710, R24g (trial) and R24h (runs/top-route.rst) |
-| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 40e2710, R24h, recorded run (runs/top-route.rst); R24k (this commit, `--only slack,electrical`): 6 pins, all clock leaf buffer inputs (miss) |
+| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 40e2710, R24h, recorded run (runs/top-route.rst); R24k (f4a8b1d, `--only slack,electrical`): 6 pins, all clock leaf buffer inputs (miss) |
 | Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv (open) | 40e2710, R24h, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
 | Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 33 pins over the slew limit at SS, worst 933 ps at a broadcast buffer's input, none at a tile pin (miss); capacitance passes; R24e had 444 pins (238 tile pins) | 40e2710, R24h, recorded run (runs/top-route.rst) |
 | Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 105.9 ps at SS, 79.4 ps at TT, 64.6 ps at FF; clock slew 167.8 ps at TT, 222 of 11,815 pins (miss) | 40e2710, R24h, recorded run (runs/top-route.rst; the cause in runs/clock-tree.rst) |

@@ -398,9 +398,9 @@ $(eval $(call eco_round,eco2,$(TOP_BUILD)/results/asap7/mtp/eco,$(TOP_BUILD)/eco
 $(eval $(call eco_round,eco3,$(TOP_BUILD)/results/asap7/mtp/eco2,$(TOP_BUILD)/eco2.done,3))
 
 # Routing again: the nets that the rounds left routed far round their
-# pins and that still miss the slew limit or a setup path get their pins'
-# box as a guide and are routed again on the third round's database; no
-# cell moves (flow/top/eco_reroute.tcl, runs/top-route.rst, R24j).
+# pins and that still miss the slew limit or a setup path are routed
+# globally on their own and then in detail on the third round's database;
+# no cell moves (flow/top/eco_reroute.tcl, runs/top-route.rst, R24j).
 TOP_REROUTE_SETTINGS := ECO_REROUTE_RATIO=2 ECO_REROUTE_EXCESS=20 ECO_REROUTE_SLEW=300 \
   ECO_REROUTE_SLACK=20 ECO_REROUTE_HOLD=20 ECO_DRT_ITERATIONS=8
 $(TOP_BUILD)/reroute.sha256: FORCE

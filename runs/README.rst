@@ -745,3 +745,16 @@ detailed routing.
      - 0 (router)
      - not measured
      - top-route.rst
+   * - R24k whole
+     - 1de98d7
+     - mtp
+     - ``signoff run signoff/mtp.toml --record`` on R24k (27 min): SIGNOFF
+       OPEN, 26 passed; slack, electrical (6 clock leaf inputs) and clocks
+       open; IR 1.23% VDD, 1.58% VSS
+     - -6.6 (sign-off, SS)
+     - -7
+     - -0.5 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing check); DRC passes
+     - 9,588.5 (sign-off's cell area, top cells)
+     - top-route.rst

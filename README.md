@@ -30,11 +30,13 @@ Since the last whole run, the flow routes again the nets that the rounds left
 several times their pins' span (40 nets, 9,725 to 4,502 um, R24j,
 `flow/top/eco_reroute.tcl`) and repairs once more (R24k, flow variant
 `eco4`, which `signoff/mtp.toml` now reads). Sign-off's slack and electrical
-checks alone on R24k read setup -6.6 ps at SS (2 endpoints), hold -0.5 ps at
+checks on R24k read setup -6.6 ps at SS (2 endpoints), hold -0.5 ps at
 FF and 6 slew misses, all at clock leaf buffer inputs (runs/top-route.rst).
-No whole sign-off run, flat timing, IR, DRC or LVS has been run on R24k;
-the figures below and in `runs/signoff.csv` are R24h's unless a row says
-otherwise, and the views, hand-off and picture are R24h's.
+Its whole sign-off run with `--record` (1de98d7, SIGNOFF OPEN, 27 minutes)
+passes the same 26 checks as R24h's, with the same static drop (1.23% on
+VDD, 1.58% on VSS), and its figures are in `runs/signoff.csv`. Flat timing,
+the views, the hand-off and the picture have not been made on R24k: the
+figures below are R24h's unless a row says otherwise.
 
 The top `mtp` is routed to GDS and repaired after routing in three rounds
 (R24h: R24 at d50497e, rebuilt on R22t's views with its clock tree

@@ -369,13 +369,14 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 # inserts a hold buffer (runs/top-route.rst, R24f to R24h). The last
 # round's database is the top's signed layout: the views, checks,
 # pictures, sign-off and hand-off read it.
-TOP_ECO_WIRE_SCALES := 1 3 3 3
-TOP_ECO_HOLD_SETUP_MARGINS := 0 0 100 100
-TOP_ECO_SKIP_BUFFER_REMOVAL := 0 0 0 1
+TOP_ECO_WIRE_SCALES := 1 3 3 3 3
+TOP_ECO_HOLD_SETUP_MARGINS := 0 0 100 100 100
+TOP_ECO_SKIP_BUFFER_REMOVAL := 0 0 0 1 1
+TOP_ECO_GLOBAL_ROUTE_FIRST := 0 0 0 0 1
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRT_ITERATIONS=8
 TOP_ECO_THREADS := 14
 $(TOP_BUILD)/eco.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_ECO_SETTINGS) $(TOP_ECO_WIRE_SCALES) $(TOP_ECO_HOLD_SETUP_MARGINS) $(TOP_ECO_SKIP_BUFFER_REMOVAL)
+	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_ECO_SETTINGS) $(TOP_ECO_WIRE_SCALES) $(TOP_ECO_HOLD_SETUP_MARGINS) $(TOP_ECO_SKIP_BUFFER_REMOVAL) $(TOP_ECO_GLOBAL_ROUTE_FIRST)
 
 # eco_round: variant, results folder that it repairs, prerequisite, round
 define eco_round
@@ -387,7 +388,8 @@ $(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/eco.sha256
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
 	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.odb ECO_WIRE_SCALE=$(word $(4),$(TOP_ECO_WIRE_SCALES)) \
 	  ECO_HOLD_SETUP_MARGIN=$(word $(4),$(TOP_ECO_HOLD_SETUP_MARGINS)) \
-	  ECO_SKIP_BUFFER_REMOVAL=$(word $(4),$(TOP_ECO_SKIP_BUFFER_REMOVAL)) $(TOP_ECO_SETTINGS)
+	  ECO_SKIP_BUFFER_REMOVAL=$(word $(4),$(TOP_ECO_SKIP_BUFFER_REMOVAL)) \
+	  ECO_GLOBAL_ROUTE_FIRST=$(word $(4),$(TOP_ECO_GLOBAL_ROUTE_FIRST)) $(TOP_ECO_SETTINGS)
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_GDS_SETTINGS) do-gds
 	touch $$@
@@ -401,30 +403,53 @@ $(eval $(call eco_round,eco3,$(TOP_BUILD)/results/asap7/mtp/eco2,$(TOP_BUILD)/ec
 # pins and that still miss the slew limit or a setup path are routed
 # globally on their own and then in detail on the third round's database;
 # no cell moves (flow/top/eco_reroute.tcl, runs/top-route.rst, R24j).
+# The second time, on the fourth round's database, the clock nets longer
+# than 1.5 times their pins' span plus 20 um are routed again too (R24l).
 TOP_REROUTE_SETTINGS := ECO_REROUTE_RATIO=2 ECO_REROUTE_EXCESS=20 ECO_REROUTE_SLEW=300 \
   ECO_REROUTE_SLACK=20 ECO_REROUTE_HOLD=20 ECO_DRT_ITERATIONS=8
+TOP_REROUTE_CLOCKS := 0 1 0
+TOP_REROUTE_CLOCK_RATIO := 1.5
 $(TOP_BUILD)/reroute.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/eco_reroute.tcl $(TOP_REROUTE_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/top/eco_reroute.tcl $(TOP_REROUTE_SETTINGS) $(TOP_REROUTE_CLOCKS) $(TOP_REROUTE_CLOCK_RATIO)
 
-$(TOP_BUILD)/reroute.done: $(TOP_BUILD)/eco3.done $(TOP_BUILD)/reroute.sha256
-	mkdir -p $(TOP_BUILD)/results/asap7/mtp/reroute
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/reroute/5_route.sdc
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/reroute/6_1_fill.sdc
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=reroute NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco_reroute.tcl \
-	  RUN_LOG_NAME_STEM=6_0_reroute ECO_ODB=$(TOP_BUILD)/results/asap7/mtp/eco3/6_final.odb \
-	  ECO_SPEF=$(TOP_BUILD)/results/asap7/mtp/eco3/6_final.spef \
-	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/reroute/6_1_fill.odb $(TOP_REROUTE_SETTINGS)
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=reroute $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=reroute $(TOP_GDS_SETTINGS) do-gds
-	touch $@
+# reroute_round: variant, results folder that it routes again,
+# prerequisite, round
+define reroute_round
+$(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/reroute.sha256
+	mkdir -p $(TOP_BUILD)/results/asap7/mtp/$(1)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.sdc
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco_reroute.tcl \
+	  RUN_LOG_NAME_STEM=6_0_reroute ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
+	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.odb \
+	  ECO_REROUTE_CLOCKS=$(word $(4),$(TOP_REROUTE_CLOCKS)) \
+	  ECO_REROUTE_CLOCK_RATIO=$(TOP_REROUTE_CLOCK_RATIO) $(TOP_REROUTE_SETTINGS)
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_GDS_SETTINGS) do-gds
+	touch $$@
+endef
 
-# A last repair round on the routed-again database mends what the new
-# wires left: the hold of a scan link whose wire detailed routing moved,
-# a setup miss of 5 ps and three slew misses (R24j, runs/top-route.rst).
+$(eval $(call reroute_round,reroute,$(TOP_BUILD)/results/asap7/mtp/eco3,$(TOP_BUILD)/eco3.done,1))
+
+# A repair round on the routed-again database mends what the new wires
+# left: the hold of a scan link whose wire detailed routing moved, a
+# setup miss of 5 ps and three slew misses (R24j, runs/top-route.rst).
 $(eval $(call eco_round,eco4,$(TOP_BUILD)/results/asap7/mtp/reroute,$(TOP_BUILD)/reroute.done,4))
 
-TOP_SIGNED_DONE := $(TOP_BUILD)/eco4.done
-TOP_SIGNED_RESULTS := $(TOP_BUILD)/results/asap7/mtp/eco4
+# The detoured clock nets and any signal net left over the rule are
+# routed again on the fourth round's database, and a fifth round repairs
+# the hold and setup that their new latency moves (R24l, R24m).
+$(eval $(call reroute_round,reroute2,$(TOP_BUILD)/results/asap7/mtp/eco4,$(TOP_BUILD)/eco4.done,2))
+$(eval $(call eco_round,eco5,$(TOP_BUILD)/results/asap7/mtp/reroute2,$(TOP_BUILD)/reroute2.done,5))
+
+# The fifth round's global routes from scratch took some of the nets it
+# routed again far round (R24m: setup -132.4 ps, 13 slew misses), so its
+# detoured signal nets are routed again on their own once more, clock
+# nets kept (R24n).
+$(eval $(call reroute_round,reroute3,$(TOP_BUILD)/results/asap7/mtp/eco5,$(TOP_BUILD)/eco5.done,3))
+
+TOP_SIGNED_DONE := $(TOP_BUILD)/reroute3.done
+TOP_SIGNED_RESULTS := $(TOP_BUILD)/results/asap7/mtp/reroute3
 TOP_SIGNED_DB := $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # Block views for the chip, one corner a session, on the routed tile's

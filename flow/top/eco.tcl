@@ -106,6 +106,23 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # The last round keeps every buffer in its setup repair: on R24h a fourth
 # round crashed in the buffer-removal move (signal 11 in
 # rsz::UnbufferMove, R24i, runs/top-route.rst).
+# A session whose slew repair changes nothing reaches the setup repair
+# with no global routes, and its first resize then crashed (signal 11 in
+# grt::GlobalRouter::addDirtyNet, from odb::dbInst::swapMaster, on R24l
+# twice at the same move); R24i's crash in the buffer-removal move came
+# after a slew repair that changed nothing too. With ECO_GLOBAL_ROUTE_FIRST
+# at 1 every net is routed globally first; the repair still reads the
+# extracted parasitics and placement estimates for the nets it changes
+# (runs/top-route.rst, R24m).
+if {$::env(ECO_GLOBAL_ROUTE_FIRST)} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  source $::env(MTP_ROOT)/flow/top/grt_start.tcl
+  source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
+  tile_abstract::for_global_routing
+  global_route -allow_congestion
+  tile_abstract::for_detailed_routing
+  ::est::set_parasitics_src placement
+}
 set setup_options {}
 if {$::env(ECO_SKIP_BUFFER_REMOVAL)} {
   lappend setup_options -skip_buffer_removal

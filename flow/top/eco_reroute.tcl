@@ -13,15 +13,27 @@
 # free tracks along their new guides. Other wires stay where detailed
 # routing does not need to move them to make room.
 #
-# A net is routed again when all of these hold:
-# - it is a signal net with a wire (clock nets keep theirs: their delay
-#   sets the skew and hold of every register behind them);
+# A signal net is routed again when all of these hold:
+# - it has a wire;
 # - its wire is longer than ECO_REROUTE_RATIO times its pins'
 #   half-perimeter plus ECO_REROUTE_EXCESS um;
 # - a pin on it has a slew above ECO_REROUTE_SLEW ps, or setup slack
 #   below ECO_REROUTE_SLACK ps;
 # - no pin on it has hold slack below ECO_REROUTE_HOLD ps, since the
 #   shorter wire makes its paths faster.
+#
+# With ECO_REROUTE_CLOCKS at 1, a clock net is routed again when its wire
+# is longer than ECO_REROUTE_CLOCK_RATIO times its pins' half-perimeter
+# plus ECO_REROUTE_EXCESS um, whatever its slew: a clock wire routed
+# round adds slew and latency to every register behind it. On R24k the
+# last slew misses at the slow corner were the inputs of leaf buffers
+# driven by two such nets of 100 and 136 um of pins routed 259 and 283 um
+# (the second under the signal nets' rule of twice the span plus 20 um),
+# and the worst clock slew at the typical corner was at the sinks of a
+# gated leaf net of 35 um of pins routed 124 um (runs/top-route.rst,
+# R24l). The shorter wires move the latency of the registers behind them,
+# so a repair round with hold at FF follows this stage. At 0, clock nets
+# keep their wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -94,8 +106,15 @@ set excess [expr {round($::env(ECO_REROUTE_EXCESS) * $dbu)}]
 set selected {}
 set detoured 0
 set held 0
+set clocks 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  if {[$net isSpecial]} continue
+  set type [$net getSigType]
+  if {$type eq "CLOCK"} {
+    if {!$::env(ECO_REROUTE_CLOCKS)} continue
+  } elseif {$type ne "SIGNAL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set boxes [pin_boxes $net]
@@ -109,7 +128,9 @@ foreach net [$block getNets] {
   }
   set hpwl [expr {$x1 - $x0 + $y1 - $y0}]
   set length [wire_length $wire]
-  if {$length <= $ratio * $hpwl + $excess} continue
+  if {$type eq "CLOCK"} {
+    if {$length <= $::env(ECO_REROUTE_CLOCK_RATIO) * $hpwl + $excess} continue
+  } elseif {$length <= $ratio * $hpwl + $excess} continue
   incr detoured
   set slew 0.0
   set setup 1e9
@@ -119,8 +140,16 @@ foreach net [$block getNets] {
       error "ECO reroute: no timing pin for a pin of [$net getName]"
     }
     set slew [expr {max($slew, [get_property $pin slew_max])}]
+    if {$type eq "CLOCK"} continue
     set setup [expr {min($setup, [get_property $pin slack_max])}]
     set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  if {$type eq "CLOCK"} {
+    puts [format "ECO reroute: clock net %s: wire %.1f um for %.1f um of pins, slew %.1f ps" \
+      [$net getName] [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}] $slew]
+    incr clocks
+    lappend selected [list $net $boxes $x0 $y0 $x1 $y1]
+    continue
   }
   if {$slew <= $::env(ECO_REROUTE_SLEW) && $setup >= $::env(ECO_REROUTE_SLACK)} continue
   set line [format "%s: wire %.1f um for %.1f um of pins, slew %.1f ps, setup %.1f ps, hold %.1f ps" \
@@ -133,7 +162,7 @@ foreach net [$block getNets] {
   puts "ECO reroute: $line"
   lappend selected [list $net $boxes $x0 $y0 $x1 $y1]
 }
-puts "ECO reroute: $detoured signal nets over the length rule, [llength $selected] of them to route again, $held kept for hold"
+puts "ECO reroute: $detoured nets over the length rule, [llength $selected] of them to route again ($clocks clock nets), $held kept for hold"
 if {[llength $selected] == 0} {
   error "ECO reroute: no net to route again"
 }

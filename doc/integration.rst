@@ -423,10 +423,11 @@ now. The top's run must also have read the report of the tile's run, so
 both runs are of the tile that the hand-off carries. The top's final
 database is the one of the last round of its post-route repair
 (``make top-eco``, flow variant ``eco4``, after the detoured nets were
-routed again in variant ``reroute``). The hand-off in the build was
-written from R24h (variant ``eco3``); none has been written from
-``eco4``, and ``make handoff`` stops until a whole sign-off run of it
-exists.
+routed again in variant ``reroute``). The top's hand-off was last
+written from R24k (variant ``eco4``) and its whole sign-off run, with the
+recipe's commands run by hand, and the tile's from R22t. A trial that
+routes the detoured clock nets again (``make top-clock-trial``, R24l to
+R24n) is not handed off.
 
 .. list-table:: Views that make handoff builds, in build/handoff/LEVEL
    :header-rows: 1

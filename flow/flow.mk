@@ -36,7 +36,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl
 TOP_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-views check-floorplan placed-images flow-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-clock-trial top-views check-floorplan placed-images flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
@@ -448,8 +448,8 @@ $(eval $(call eco_round,eco5,$(TOP_BUILD)/results/asap7/mtp/reroute2,$(TOP_BUILD
 # nets kept (R24n).
 $(eval $(call reroute_round,reroute3,$(TOP_BUILD)/results/asap7/mtp/eco5,$(TOP_BUILD)/eco5.done,3))
 
-TOP_SIGNED_DONE := $(TOP_BUILD)/reroute3.done
-TOP_SIGNED_RESULTS := $(TOP_BUILD)/results/asap7/mtp/reroute3
+TOP_SIGNED_DONE := $(TOP_BUILD)/eco4.done
+TOP_SIGNED_RESULTS := $(TOP_BUILD)/results/asap7/mtp/eco4
 TOP_SIGNED_DB := $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # Block views for the chip, one corner a session, on the routed tile's
@@ -472,6 +472,12 @@ top-cts: $(TOP_BUILD)/cts.done
 top-grt: $(TOP_BUILD)/grt.done
 top-final: $(TOP_BUILD)/final.done
 top-eco: $(TOP_SIGNED_DONE)
+
+# The trial of the detoured clock nets routed again, with a repair round
+# and a signal-net reroute after it (R24l to R24n); its last database is
+# not the signed layout, since it trades setup and slew for the clock
+# figures (runs/top-route.rst)
+top-clock-trial: $(TOP_BUILD)/reroute3.done
 top-views: $(TOP_BUILD)/views.done
 
 top-place: $(TOP_BUILD)/place.done

@@ -750,11 +750,52 @@ detailed routing.
      - mtp
      - ``signoff run signoff/mtp.toml --record`` on R24k (27 min): SIGNOFF
        OPEN, 26 passed; slack, electrical (6 clock leaf inputs) and clocks
-       open; IR 1.23% VDD, 1.58% VSS
+       open; IR 1.23% VDD, 1.58% VSS; flat timing +6.0 ps setup, -1.0 ps
+       hold (SS), skew 206.1 ps; views and hand-off written
      - -6.6 (sign-off, SS)
      - -7
      - -0.5 (sign-off, FF)
      - 0
      - 0 (router, sign-off routing check); DRC passes
      - 9,588.5 (sign-off's cell area, top cells)
+     - top-route.rst
+   * - R24l
+     - da1b21a
+     - mtp
+     - 36 detoured clock nets and 4 signal nets of R24k routed again (clock
+       wire 4,422 to 2,876 um), detailed routing clean (30.2 min, 32.8 GB);
+       sign-off's slack, electrical and clocks checks: no slew miss, port
+       skew 85.1 ps at SS (TT, FF met), clock slew 128.2 ps
+     - -106.9 (sign-off, SS)
+     - -1,392
+     - -25.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - top-route.rst
+   * - R24m
+     - da1b21a
+     - mtp
+     - fifth repair round on R24l; first two starts crashed in the setup
+       repair (signal 11, grt::GlobalRouter::addDirtyNet), the third with
+       global routes first ran: 420 delay cells, 920 nets routed again
+       (29.4 min, 31.3 GB); 13 slew misses, 1 capacitance miss
+     - -132.4 (sign-off, SS)
+     - -246
+     - -10.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - top-route.rst
+   * - R24n
+     - da1b21a
+     - mtp
+     - 7 detoured signal nets of R24m routed again (31.3 min, 32.9 GB);
+       18 slew misses; clocks as R24l; not the signed layout
+     - -22.2 (sign-off, SS)
+     - -75
+     - -10.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not measured
      - top-route.rst

@@ -472,3 +472,23 @@ gated trees, the same nets that set the spread above: one BUFx12f drives
 macros. The post-route repair leaves clock nets alone, so the ECO does
 not change this. It is one more reason for the restructured tree named
 above and stays open under ``mtp:clocks``.
+
+A fourth attempt: the detoured clock nets routed again (R24l to R24n)
+---------------------------------------------------------------------
+
+On R24k the reroute stage (``flow/top/eco_reroute.tcl`` with
+``ECO_REROUTE_CLOCKS=1``) took the wires off the 36 clock nets longer than
+1.5 times their pins' span plus 20 um and routed them globally on their
+own and then in detail: 4,422 um of clock wire became 2,876 um
+(``clknet_2_0_0_clk`` 283 to 179 um, the issue stage's half-tree nets 259
+to 154 um and 240 to 142 um, the fetch stage's gated leaves 90-124 um to
+34-78 um). Port skew of ``clk`` fell from 106.1 to 85.1 ps at SS and met
+the 62.5 ps limit at TT and FF, and clock slew at TT fell from 167.8 to
+128.2 ps (222 to 96 pins over 60 ps). The shorter nets clock the issue
+stage earlier, which cost -106.9 ps of setup and 225 hold endpoints; a
+repair round and a signal-net reroute after it came back to setup
+-22.2 ps, hold -10.6 ps and 18 slew misses (R24n), so the signed layout
+stays R24k and ``mtp:clocks`` stays open. The figures and the stages are
+in runs/top-route.rst (sections R24l to R24n). The spread through the
+hierarchy was not measured on R24n, since no whole sign-off run was made
+on it.

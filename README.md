@@ -11,9 +11,9 @@ instruction cache, the eight register banks, the network ports, the AXI4-Lite
 slave and all 15 SRAM macros. The target is sign-off of static IR drop under a
 power virus.
 
-![Top level routed](runs/img/mtp_routed_r24h.png)
+![Top level routed](runs/img/mtp_routed_r24k.png)
 
-The picture is the routed top of run R24h at commit 40e2710
+The picture is the routed top of run R24k (the layout of commit f4a8b1d)
 (`flow/scripts/layout_image.py` on its `6_final.def`): M7 in red, M6 and
 the M9 straps in orange, M5 in blue. The eight tiles lie in two rows,
 with the top's vertical M7 wires crossing them, and the spine between
@@ -26,40 +26,38 @@ its whole sign-off run gives SIGNOFF PASS, and so does its release run
 815ac48 on R22t, the tile rebuilt from synthesis on the present machine
 with every figure equal to R20t's; runs/tile-route.rst).
 
-Since the last whole run, the flow routes again the nets that the rounds left
-several times their pins' span (40 nets, 9,725 to 4,502 um, R24j,
-`flow/top/eco_reroute.tcl`) and repairs once more (R24k, flow variant
-`eco4`, which `signoff/mtp.toml` now reads). Sign-off's slack and electrical
-checks on R24k read setup -6.6 ps at SS (2 endpoints), hold -0.5 ps at
-FF and 6 slew misses, all at clock leaf buffer inputs (runs/top-route.rst).
-Its whole sign-off run with `--record` (1de98d7, SIGNOFF OPEN, 27 minutes)
-passes the same 26 checks as R24h's, with the same static drop (1.23% on
-VDD, 1.58% on VSS), and its figures are in `runs/signoff.csv`. Flat timing,
-the views, the hand-off and the picture have not been made on R24k: the
-figures below are R24h's unless a row says otherwise.
+The top `mtp` is routed to GDS and repaired after routing: three repair
+rounds (R24h: R24 at d50497e rebuilt on R22t's views with its clock tree
+balanced on its global routes, the rounds as of dcabe74 and 40e2710), then
+the nets that the rounds left several times their pins' span routed again
+on their own (40 nets, 9,725 to 4,502 um, R24j, `flow/top/eco_reroute.tcl`)
+and a fourth round (R24k, flow variant `eco4`, which `signoff/mtp.toml`
+reads); the commands of the rounds were run by hand (runs/top-route.rst).
+Its whole sign-off run with `--record` (at 1de98d7, SIGNOFF OPEN, 27
+minutes at 14 threads) passes 26 of the command's checks, among them
+routing, LVS, DRC, IR (the top's drop of 1.23% on VDD and 1.58% on VSS at
+virus power), gate-level simulation, equivalence, crossings and the
+mutants, and fails none outside the pending list. Open are setup (-6.6 ps
+at SS, 2 endpoints on the `req_ready` input path), hold (-0.5 ps at FF, one
+endpoint), 6 pins over the slew limit (all inputs of clock leaf buffers),
+and the clock's port skew (106.1 ps at SS against 62.5 ps) and clock slew
+(167.8 ps at TT against 60 ps). The summed drop of both levels at 1.25
+times virus power passes (1.98% on VDD and 2.35% on VSS against 3%). Flat
+timing through the eight tiles gives setup +6.0 ps and hold -1.0 ps, with
+206.1 ps of clock spread against 100 ps.
 
-The top `mtp` is routed to GDS and repaired after routing in three rounds
-(R24h: R24 at d50497e, rebuilt on R22t's views with its clock tree
-balanced on its global routes, then the post-route repair's first round
-as of dcabe74 and its second and third as of 40e2710, whose commands were
-run by hand; runs/top-route.rst).
-Its whole sign-off run with `--record` (40e2710, SIGNOFF OPEN, 27 minutes
-at 14 threads) passes 26 of the command's checks, among them routing,
-LVS, DRC, IR (the top's drop of 1.22% on VDD and 1.58% on VSS at virus
-power), gate-level simulation, equivalence, crossings and the mutants,
-and fails none outside the pending list. Hold passes at every corner
-(+2.2 ps at FF). Open are setup (-59.3 ps at SS, 10 endpoints), 33 pins
-over the slew limit (none of them a tile pin), and the clock's port skew
-(105.9 ps against 62.5 ps) and clock slew (167.8 ps at TT against 60 ps).
-The summed drop of both levels at 1.25 times virus power passes (1.98% on
-VDD and 2.35% on VSS against 3%). Flat timing through the eight tiles
-gives setup -59.3 ps and hold -0.9 ps, with 205.9 ps of clock spread
-against 100 ps.
-The clock's spread through the hierarchy is the item that three attempts
-have missed (R18c, R18 to R20, R22 to R24; runs/clock-tree.rst): the
-upper nets of the register tree and of the issue stage's gated trees
-span 80 to 110 um from one buffer, which also sets the clock slew at
-the registers.
+The clock's spread through the hierarchy and its port skew and slew are
+the items that three attempts missed (R18c, R18 to R20, R22 to R24;
+runs/clock-tree.rst). A fourth, `make top-clock-trial` (R24l to R24n),
+routes the detoured clock nets again on their own: port skew falls to
+85.9 ps at SS and meets the limit at TT and FF, and clock slew falls to
+128.2 ps, but the repair round that mends the new latencies routes its
+nets globally from scratch and makes new detours, which left setup
+-22.2 ps, hold -10.6 ps and 18 slew misses. The signed layout stays R24k.
+The cause of the detours is in the flow, not yet fixed: the supply's via
+arrays and straps leave the channels' global-routing cells little
+capacity (47,407 blockages), and each repair round routes all nets
+globally without seeing the wires that detailed routing holds.
 
 R24's flat timing had shown setup -533 ps on the operand broadcast: the
 tile's timing model gave its input pins no slew limit, so the top drove
@@ -68,10 +66,8 @@ now carry the kit's 320 ps limit (815ac48). The first repair round then
 buffered those nets on placement estimates, and after routing 238 tile
 pins still saw up to 1.2 ns (R24e). The later rounds buffer with the wire
 estimate scaled by 3, the measured ratio of routed to estimated wire on
-the nets that missed, which took the misses to 33. Those left are new
-broadcast pieces that routing took far round the full channels; routing
-the broadcast in the tiles' open M6 bands needs the top routed again from
-its global routes, which has not been run.
+the nets that missed, which took the misses to 33, and routing the
+detoured nets again took them to 6.
 The earlier routed top of record, R16 (840945c), missed setup by 294.8 ps
 and hold by 202.7 ps, with a static drop of 4.46% and 5.08% against the
 top's 1.95%. Every open item stands in `signoff/pending` with its figure
@@ -85,11 +81,11 @@ at 815ac48: SIGNOFF PASS, 28 checks passed). The top's release run on
 R24h (`signoff run signoff/mtp.toml --release` at 8623fda, 41 minutes at
 12 threads) gives SIGNOFF FAIL: 27 checks pass, among them the record
 (every main figure within 2% of runs/signoff.csv), and slack, clocks and
-electrical fail, since a release allows nothing open. `make signoff` has
-not been run from a clean checkout at this commit; the figures above come
-from the runs named beside them, and R24h's repair rounds, views and
-hand-off were run with their make targets' commands by hand on R24's
-database.
+electrical fail, since a release allows nothing open; no release run has
+been made on R24k. `make signoff` has not been run from a clean checkout
+at this commit; the figures above come from the runs named beside them,
+and the top's repair rounds, reroutes, views and hand-off were run with
+their make targets' commands by hand on R24's database.
 
 ## Hand-off views
 
@@ -100,7 +96,7 @@ own), the netlist, SPEF per corner, SDC for each mode and corner, the
 virus activity that the power and IR checks read, and the per-rail IR
 maps with the worst drop located. The integration notes list each view
 with its source. Both levels' views were last written from R22t and
-R24h (the top's with its make target's commands, by hand). Figures and
+R24k (the top's with its make target's commands, by hand). Figures and
 views that rest on the SRAMs' typical-only models are estimates. Nothing
 in `build/` is committed.
 
@@ -159,32 +155,32 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from synthesis on the present machine, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (28 passed), every figure equal to R20t's | 219b852's tile RTL and flow (as ff1aca2), R22t, `make signoff-tile` |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
-| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -59.3 ps (SS, 10 endpoints) (miss), hold +2.2 ps (FF) (met) after three rounds of post-route repair; R24e after one round -72.0 and -3.9 ps, R24 before it -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 40e2710, R24h, `signoff run signoff/mtp.toml --record` (runs/top-route.rst); R24k (f4a8b1d, `--only slack,electrical`): setup -6.6 ps (2 endpoints), hold -0.5 ps, both misses |
-| Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations in each of the three rounds (met); 2,684, 1,331 and 153 nets routed again, 41.9, 36.0 and 31.1 GB | dcabe74, R24e; 40e2710, R24g (trial) and R24h (runs/top-route.rst) |
-| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 40e2710, R24h, recorded run (runs/top-route.rst); R24k (f4a8b1d, `--only slack,electrical`): 6 pins, all clock leaf buffer inputs (miss) |
-| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv (open) | 40e2710, R24h, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
-| Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 33 pins over the slew limit at SS, worst 933 ps at a broadcast buffer's input, none at a tile pin (miss); capacitance passes; R24e had 444 pins (238 tile pins) | 40e2710, R24h, recorded run (runs/top-route.rst) |
-| Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 105.9 ps at SS, 79.4 ps at TT, 64.6 ps at FF; clock slew 167.8 ps at TT, 222 of 11,815 pins (miss) | 40e2710, R24h, recorded run (runs/top-route.rst; the cause in runs/clock-tree.rst) |
+| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -6.6 ps (SS, 2 endpoints) and hold -0.5 ps (FF, 1 endpoint) (miss) after four rounds of post-route repair and the detoured nets routed again; R24h -59.3 and +2.2 ps, R24e -72.0 and -3.9 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
+| Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations in each stage (met): three rounds with 2,684, 1,331 and 153 nets routed again (41.9, 36.0, 31.1 GB), 40 detoured nets routed again (32.7 GB), a fourth round with 55 (31.1 GB) | dcabe74, R24e; 40e2710, R24h; 5fa7367, R24j; f4a8b1d, R24k (runs/top-route.rst) |
+| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |
+| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv (open) | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
+| Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 6 pins over the slew limit, all clock leaf buffer inputs, worst 409.6 ps at `clkbuf_leaf_26_clk/A` (SS) (miss); capacitance passes; R24h had 33 pins, R24e 444; the clock trial R24l none, R24n 18 | 1de98d7 on R24k, recorded run; da1b21a, R24l and R24n, `--only slack,electrical,clocks` (runs/top-route.rst) |
+| Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 106.1 ps at SS, 79.6 ps at TT, 64.8 ps at FF; clock slew 167.8 ps at TT, 222 of 11,815 pins (miss); the clock trial R24n: 85.9 ps at SS, TT and FF met, clock slew 128.2 ps (miss) | 1de98d7 on R24k, recorded run; da1b21a, R24n (runs/top-route.rst; the cause in runs/clock-tree.rst) |
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, record within 2%; slack, clocks and electrical fail) (miss) | 8623fda on R24h, `signoff run signoff/mtp.toml --release` (runs/top-route.rst) |
-| Flat setup and hold through the eight tiles | closed | setup -59.3 ps (SS, a top path; +89.5 ps across the tile boundary), hold -0.9 ps (SS) and -0.4 ps (FF) (miss); R24e had -72.0 and -3.8 ps, R24 -533.0 and -20.6 ps | 40e2710, R24h, `make flat-timing` on the recorded runs (runs/top-route.rst) |
+| Flat setup and hold through the eight tiles | closed | setup +6.0 ps (SS) (met), hold -1.0 ps (SS) and -0.5 ps (FF) (miss); R24h had -59.3 and -0.9 ps, R24 -533.0 and -20.6 ps | R24k, `make flat-timing` on its recorded run and R22t's (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | VDD 0.361%, VSS 0.300% | 1510794, R18t |
-| Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.22% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); the same on R24 and R24e; R16 had 4.46% and 5.08% | 40e2710, R24h, recorded run (runs/top-route.rst, runs/ir-hotspots.rst) |
+| Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); the same on R24, R24e and R24h; R16 had 4.46% and 5.08% | 1de98d7 on R24k, recorded run (runs/top-route.rst, runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
-| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24h (40e2710), `scripts/ir_total.py` on the recorded runs (runs/top-route.rst) |
-| Skew per domain through the hierarchy | 100 ps | clk 205.9 ps at SS, 173.8 ps at FF (miss, after three attempts); aclk 4.7 ps; tile alone 33 ps; R24 had 194.0 ps, R16 260.2 ps | 40e2710, R24h, `make flat-timing`; R22t |
+| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24k, `scripts/ir_total.py` on the recorded runs (runs/top-route.rst) |
+| Skew per domain through the hierarchy | 100 ps | clk 206.1 ps at SS, 173.8 ps at FF (miss, after three attempts; the fourth not signed, see the clock rows); aclk 4.7 ps; tile alone 33 ps; R24h had 205.9 ps, R16 260.2 ps | R24k, `make flat-timing`; R22t |
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | 1510794, R18t, `make check-final-tile` |
 | Tile utilization | about 54% | 53.7% at placement, 56.8% after routing (met, within 3 points) | 1510794, R18t, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | 1510794, R18t, `make check-final-tile` |
-| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, and 40e2710, R24h, `scripts/check_floorplan.py` (runs/top-route.rst) |
-| SLVT share | at most 28% a level | tile 9.2%, top 7.3%, routed | 1510794, R18t, `make check-final-tile`; 40e2710, R24h, `scripts/check_floorplan.py` |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24h's top) | 40e2710, R24h, `make scan-shift` |
+| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, and R24k, `scripts/check_floorplan.py` (`make check-final-top`, runs/top-route.rst) |
+| SLVT share | at most 28% a level | tile 9.2%, top 7.3%, routed | 1510794, R18t, `make check-final-tile`; R24k, `make check-final-top` |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24k's top) | R24k, `make scan-shift` |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 30 and 19 | bff1c69, CI of a clean clone (survivors in runs/bench.rst) |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 12 min 20 s on a clean clone with an empty HOME, every job passing, machine shared with the top's release run | 8623fda |
 | Tile DRC, LVS, routing | clean | 0 DRC violations, LVS passed (metal traced to cell pins), 0 router violations | 1510794, R18t |
-| Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | 40e2710, R24h, recorded run (runs/top-route.rst) |
-| Top DRC | clean | DRC passed on R24h and R24e (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) and on R24 | 40e2710, R24h, and dcabe74, R24e, recorded runs; d50497e, R24, `signoff run signoff/mtp.toml --only drc` |
+| Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |
+| Top DRC | clean | DRC passed on R24k, R24h and R24e (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) and on R24 | 1de98d7 on R24k, 40e2710 on R24h and dcabe74 on R24e, recorded runs; d50497e, R24, `signoff run signoff/mtp.toml --only drc` |
 
 ## Tools
 
@@ -204,6 +200,7 @@ The project needs these installed tools; CI checks that they are on the path:
     make tile-final         # tile to GDS; make tile-views writes its LEF and one Liberty model per corner
     make top-final          # top to GDS (needs the tile's views)
     make top-eco            # post-route timing repair of the top: three rounds (flow variants eco, eco2, eco3), the detoured nets routed again (reroute), a fourth round (eco4); eco4 is the layout that signoff/mtp.toml reads (each round's detailed routing needs the machine alone, up to 42.6 GB)
+    make top-clock-trial    # the detoured clock nets of eco4 routed again (reroute2), a fifth round (eco5) and its detoured signal nets routed again (reroute3); a trial, not the signed layout
     make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
     make handoff            # after make signoff: both levels' GDS, LEF, Liberty, netlist, SPEF, SDC per mode, activity, IR maps
     make check-final        # floorplan, M6, layer and Vt checks on the routed databases

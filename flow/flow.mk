@@ -366,9 +366,10 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 # the tiles and along the north channel), which left up to 1.2 ns of slew
 # at tile pins. The later rounds buffer with the wire estimate scaled by
 # 3, and the third keeps 100 ps of setup slack on the estimates where it
-# inserts a hold buffer (runs/top-route.rst, R24f to R24h). The last
-# round's database is the top's signed layout: the views, checks,
-# pictures, sign-off and hand-off read it.
+# inserts a hold buffer (runs/top-route.rst, R24f to R24h). The fourth
+# round's database (eco4, TOP_SIGNED_DONE below) is the top's signed
+# layout: the views, checks, pictures, sign-off and hand-off read it. The
+# fifth round belongs to the clock trial (top-clock-trial, R24l to R24n).
 TOP_ECO_WIRE_SCALES := 1 3 3 3 3
 TOP_ECO_HOLD_SETUP_MARGINS := 0 0 100 100 100
 TOP_ECO_SKIP_BUFFER_REMOVAL := 0 0 0 1 1

@@ -109,8 +109,9 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # A session whose slew repair changes nothing reaches the setup repair
 # with no global routes, and its first resize then crashed (signal 11 in
 # grt::GlobalRouter::addDirtyNet, from odb::dbInst::swapMaster, on R24l
-# twice at the same move); R24i's crash in the buffer-removal move came
-# after a slew repair that changed nothing too. With ECO_GLOBAL_ROUTE_FIRST
+# twice at the same move); R24i's crash in the buffer-removal move, also
+# inside the global router (GlobalRouter::getPinGridPositions), came after
+# a slew repair that inserted no buffer. With ECO_GLOBAL_ROUTE_FIRST
 # at 1 every net is routed globally first; the repair still reads the
 # extracted parasitics and placement estimates for the nets it changes
 # (runs/top-route.rst, R24m).

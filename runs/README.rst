@@ -759,6 +759,19 @@ detailed routing.
      - 0 (router, sign-off routing check); DRC passes
      - 9,588.5 (sign-off's cell area, top cells)
      - top-route.rst
+   * - R24k release
+     - 0809c57
+     - mtp
+     - ``signoff run signoff/mtp.toml --release`` on R24k (38 min, 10
+       threads): SIGNOFF FAIL, 27 passed (record 23 of 23), slack, clocks
+       and electrical fail
+     - -6.6 (sign-off, SS)
+     - -7
+     - -0.5 (sign-off, FF)
+     - 0
+     - 0 (router); DRC passes
+     - 9,588.5
+     - top-route.rst
    * - R24l
      - da1b21a
      - mtp

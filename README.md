@@ -81,8 +81,11 @@ at 815ac48: SIGNOFF PASS, 28 checks passed). The top's release run on
 R24h (`signoff run signoff/mtp.toml --release` at 8623fda, 41 minutes at
 12 threads) gives SIGNOFF FAIL: 27 checks pass, among them the record
 (every main figure within 2% of runs/signoff.csv), and slack, clocks and
-electrical fail, since a release allows nothing open; no release run has
-been made on R24k. `make signoff` has not been run from a clean checkout
+electrical fail, since a release allows nothing open. The same run on
+R24k (at 0809c57, 38 minutes at 10 threads) gives the same verdict:
+SIGNOFF FAIL with 27 checks passed, the record among them (23 of 23
+figures within their margin of runs/signoff.csv), and slack, clocks and
+electrical failing with the figures of the table below. `make signoff` has not been run from a clean checkout
 at this commit; the figures above come from the runs named beside them,
 and the top's repair rounds, reroutes, views and hand-off were run with
 their make targets' commands by hand on R24's database.
@@ -162,7 +165,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 6 pins over the slew limit, all clock leaf buffer inputs, worst 409.6 ps at `clkbuf_leaf_26_clk/A` (SS) (miss); capacitance passes; R24h had 33 pins, R24e 444; the clock trial R24l none, R24n 18 | 1de98d7 on R24k, recorded run; da1b21a, R24l and R24n, `--only slack,electrical,clocks` (runs/top-route.rst) |
 | Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 106.1 ps at SS, 79.6 ps at TT, 64.8 ps at FF; clock slew 167.8 ps at TT, 222 of 11,815 pins (miss); the clock trial R24n: 85.9 ps at SS, TT and FF met, clock slew 128.2 ps (miss) | 1de98d7 on R24k, recorded run; da1b21a, R24n (runs/top-route.rst; the cause in runs/clock-tree.rst) |
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
-| Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, record within 2%; slack, clocks and electrical fail) (miss) | 8623fda on R24h, `signoff run signoff/mtp.toml --release` (runs/top-route.rst) |
+| Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, the record 23 of 23; slack, clocks and electrical fail) (miss) | 0809c57 on R24k, `signoff run signoff/mtp.toml --release` (runs/top-route.rst); R24h the same at 8623fda |
 | Flat setup and hold through the eight tiles | closed | setup +6.0 ps (SS) (met), hold -1.0 ps (SS) and -0.5 ps (FF) (miss); R24h had -59.3 and -0.9 ps, R24 -533.0 and -20.6 ps | R24k, `make flat-timing` on its recorded run and R22t's (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | VDD 0.361%, VSS 0.300% | 1510794, R18t |
 | Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); the same on R24, R24e and R24h; R16 had 4.46% and 5.08% | 1de98d7 on R24k, recorded run (runs/top-route.rst, runs/ir-hotspots.rst) |

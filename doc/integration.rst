@@ -344,8 +344,8 @@ The bands hold 363 of the 1,088 M6 tracks over the tile's 69.66 um, a third
 buses (the operand broadcast and the network bus) on M6 in the bands, its
 signals on M7, including the network bus that crosses the north row to the
 north channel, its M7 straps onto the tile's M6 supply pins, and its M8 and
-M9 straps. The routed top of R24h has 1,714 M6 shapes over the tiles, all in
-the bands, and no top wire on M1 to M5 over a tile away from its pins (8,402
+M9 straps. The routed top of R24k has 1,720 M6 shapes over the tiles, all in
+the bands, and no top wire on M1 to M5 over a tile away from its pins (8,405
 shapes lie on a tile pin of their own net) (``make check-final-top``).
 
 OpenROAD's global router, given this abstract, counts no M7 track over the

@@ -204,3 +204,13 @@ the summed drop at 1.25 times the virus power stays at 1.98% and 2.35%.
 The hand-off's maps (``make handoff``'s recipe, run by hand on R24h) have
 the same worst points. Its timing is setup -59.3 ps at SS and hold
 +2.2 ps at FF in both modes.
+
+The signed layout is now R24k, R24h's database with its detoured nets
+routed again and a fourth repair round; no supply shape moved. Its
+recorded sign-off run (at 1de98d7) reads the same drop to the hundredth
+of a percent (7.72 mV, 1.225% on VDD and 9.96 mV, 1.582% on VSS at
+``g_tag[0]``), the summed drop at 1.25 times the virus power is again
+1.98% and 2.35% (``scripts/ir_total.py`` on R24k's and R22t's runs), and
+the hand-off's maps, written from R24k by ``make handoff``'s recipe run by
+hand, have the same worst points. Its timing is setup -6.6 ps at SS and
+hold -0.5 ps at FF in both modes.

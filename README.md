@@ -85,8 +85,9 @@ electrical fail, since a release allows nothing open. The same run on
 R24k (at 0809c57, 38 minutes at 10 threads) gives the same verdict:
 SIGNOFF FAIL with 27 checks passed, the record among them (23 of 23
 figures within their margin of runs/signoff.csv), and slack, clocks and
-electrical failing with the figures of the table below. `make signoff` has not been run from a clean checkout
-at this commit; the figures above come from the runs named beside them,
+electrical failing with the figures of the table below. `make signoff`
+has not been run from a clean checkout at this commit; the figures above
+come from the runs named beside them,
 and the top's repair rounds, reroutes, views and hand-off were run with
 their make targets' commands by hand on R24's database.
 

@@ -379,20 +379,28 @@ TOP_ECO_THREADS := 14
 $(TOP_BUILD)/eco.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_ECO_SETTINGS) $(TOP_ECO_WIRE_SCALES) $(TOP_ECO_HOLD_SETUP_MARGINS) $(TOP_ECO_SKIP_BUFFER_REMOVAL) $(TOP_ECO_GLOBAL_ROUTE_FIRST)
 
-# eco_round: variant, results folder that it repairs, prerequisite, round
-define eco_round
-$(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/eco.sha256
+# post_route_stage: variant, script, log stem, results folder that it
+# reads, the script's own settings. A stage on the routed database: the
+# script writes 6_1_fill.odb in the variant's folder, then the final
+# report and the GDS are made there.
+define post_route_stage
 	mkdir -p $(TOP_BUILD)/results/asap7/mtp/$(1)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.sdc
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
-	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.odb ECO_WIRE_SCALE=$(word $(4),$(TOP_ECO_WIRE_SCALES)) \
-	  ECO_HOLD_SETUP_MARGIN=$(word $(4),$(TOP_ECO_HOLD_SETUP_MARGINS)) \
-	  ECO_SKIP_BUFFER_REMOVAL=$(word $(4),$(TOP_ECO_SKIP_BUFFER_REMOVAL)) \
-	  ECO_GLOBAL_ROUTE_FIRST=$(word $(4),$(TOP_ECO_GLOBAL_ROUTE_FIRST)) $(TOP_ECO_SETTINGS)
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(2) \
+	  RUN_LOG_NAME_STEM=$(3) ECO_ODB=$(4)/6_final.odb ECO_SPEF=$(4)/6_final.spef \
+	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.odb $(5)
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
 	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_GDS_SETTINGS) do-gds
+endef
+
+# eco_round: variant, results folder that it repairs, prerequisite, round
+define eco_round
+$(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/eco.sha256
+$(call post_route_stage,$(1),$(FLOW_DIR)/top/eco.tcl,6_0_eco,$(2),ECO_WIRE_SCALE=$(word $(4),$(TOP_ECO_WIRE_SCALES)) \
+	  ECO_HOLD_SETUP_MARGIN=$(word $(4),$(TOP_ECO_HOLD_SETUP_MARGINS)) \
+	  ECO_SKIP_BUFFER_REMOVAL=$(word $(4),$(TOP_ECO_SKIP_BUFFER_REMOVAL)) \
+	  ECO_GLOBAL_ROUTE_FIRST=$(word $(4),$(TOP_ECO_GLOBAL_ROUTE_FIRST)) $(TOP_ECO_SETTINGS))
 	touch $$@
 endef
 
@@ -417,16 +425,8 @@ $(TOP_BUILD)/reroute.sha256: FORCE
 # prerequisite, round
 define reroute_round
 $(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/reroute.sha256
-	mkdir -p $(TOP_BUILD)/results/asap7/mtp/$(1)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/5_route.sdc
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.sdc
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco_reroute.tcl \
-	  RUN_LOG_NAME_STEM=6_0_reroute ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
-	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.odb \
-	  ECO_REROUTE_CLOCKS=$(word $(4),$(TOP_REROUTE_CLOCKS)) \
-	  ECO_REROUTE_CLOCK_RATIO=$(TOP_REROUTE_CLOCK_RATIO) $(TOP_REROUTE_SETTINGS)
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_GDS_SETTINGS) do-gds
+$(call post_route_stage,$(1),$(FLOW_DIR)/top/eco_reroute.tcl,6_0_reroute,$(2),ECO_REROUTE_CLOCKS=$(word $(4),$(TOP_REROUTE_CLOCKS)) \
+	  ECO_REROUTE_CLOCK_RATIO=$(TOP_REROUTE_CLOCK_RATIO) $(TOP_REROUTE_SETTINGS))
 	touch $$@
 endef
 

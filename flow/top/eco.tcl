@@ -12,6 +12,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
+# Global routes for every net, with the top's layer set-up and the tiles'
+# abstract for global routing; the full abstract is back for detailed
+# routing when it returns
+proc route_all_globally {args} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  source $::env(MTP_ROOT)/flow/top/grt_start.tcl
+  source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
+  tile_abstract::for_global_routing
+  global_route -allow_congestion {*}$args
+  tile_abstract::for_detailed_routing
+}
+
 # Constraints on the built tree
 # Port budgets follow the tree only with ::clock_tree_built set, as in the
 # repair after the tree; without it the input budgets read 400 ps short.
@@ -116,12 +128,7 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # extracted parasitics and placement estimates for the nets it changes
 # (runs/top-route.rst, R24m).
 if {$::env(ECO_GLOBAL_ROUTE_FIRST)} {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-  source $::env(MTP_ROOT)/flow/top/grt_start.tcl
-  source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
-  tile_abstract::for_global_routing
-  global_route -allow_congestion
-  tile_abstract::for_detailed_routing
+  route_all_globally
   ::est::set_parasitics_src placement
 }
 set setup_options {}
@@ -200,12 +207,7 @@ write_db [file rootname $::env(ECO_OUT)]_placed.odb
 # fresh routes, so every net is routed globally once the repair is done.
 # Detailed routing then routes the nets without wires and leaves the
 # others' wires as they are.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-source $::env(MTP_ROOT)/flow/top/grt_start.tcl
-source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
-tile_abstract::for_global_routing
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-tile_abstract::for_detailed_routing
+route_all_globally -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Nets with a wire end on a pin at a gcell edge
 # Detailed routing cuts wires where a worker's box ends, and the routed

@@ -230,10 +230,11 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sha256
 	$(TOP_ORFS) TILE_LEF= TILE_LIB= do-yosys-canonicalize do-yosys
 	touch $@
 
+# The floorplan's hooks and what they source
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/top/,bumps.tcl floorplan.tcl macros.tcl pdn.tcl pdn_finish.tcl \
+  pins.tcl plan.tcl size.tcl synth_blackbox.tcl tile_abstract.tcl)
 $(TOP_BUILD)/floorplan.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk \
-	  $(filter-out $(FLOW_DIR)/top/place_%.tcl $(FLOW_DIR)/top/cts_%.tcl $(FLOW_DIR)/top/grt_%.tcl $(FLOW_DIR)/top/drt_%.tcl $(FLOW_DIR)/top/final_%.tcl $(FLOW_DIR)/top/eco.tcl,$(wildcard $(FLOW_DIR)/top/*.tcl)) \
-	  $(FLOORPLAN_SCRIPTS)
+	@$(STAMP) $@ $(FLOW_DIR)/top/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(FLOORPLAN_SCRIPTS)
 
 # The top's flow reads the tile's abstract without its M6 obstruction up to
 # global routing, and its floorplan blocks M6 over each tile from the full
@@ -282,6 +283,20 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 	$(TOP_ROUTE_ORFS) do-cts
 	touch $@
 
+# The tree's ruled nets routed in detail on their own, before any signal
+# net (flow/top/clock_route.tcl): the stage reads the tree's 4_1_cts.odb
+# and writes 4_cts.odb in place of the stock copy. Detailed routing's
+# result depends on its thread count, so the count is fixed at 8.
+TOP_CLOCK_ROUTE_THREADS := 8
+$(TOP_BUILD)/clock_route.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/top/clock_route.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(FLOW_DIR)/scripts/lengths.tcl \
+	  THREADS=$(TOP_CLOCK_ROUTE_THREADS)
+
+$(TOP_BUILD)/clock_route.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/clock_route.sha256
+	$(TOP_ROUTE_ORFS) NUM_CORES=$(TOP_CLOCK_ROUTE_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/clock_route.tcl \
+	  RUN_LOG_NAME_STEM=4_2_clock_route
+	touch $@
+
 # Global routing's own settings (flow/top/grt_start.tcl) move only the
 # steps from global routing on. The stage repairs slew, capacitance, setup
 # at SS and hold at FF on the global routes, in its session of both
@@ -304,9 +319,9 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 # specification's 100 ps (runs/clock-tree.rst, R22 to R24).
 TOP_GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_balance.tcl
 $(TOP_BUILD)/grt.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl $(FLOW_DIR)/top/grt_balance.tcl $(TOP_GRT_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl $(FLOW_DIR)/top/grt_balance.tcl $(FLOW_DIR)/top/wired_nets.tcl $(FLOW_DIR)/scripts/clock_wires.tcl $(TOP_GRT_SETTINGS)
 
-$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.sha256 $(TILE_INSERTION)
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/clock_route.done $(TOP_BUILD)/grt.sha256 $(TILE_INSERTION)
 	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS) \
 	  TILE_INSERTION_SLOW=$$(cat $(TILE_VIEWS)/insertion_slow.txt) TILE_INSERTION_FAST=$$(cat $(TILE_VIEWS)/insertion_fast.txt) \
 	  do-5_1_grt
@@ -470,6 +485,7 @@ $(TOP_BUILD)/views.done: $(TOP_SIGNED_DONE) $(TILE_BUILD)/views.done $(FLOW_DIR)
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-cts: $(TOP_BUILD)/cts.done
+top-clock-route: $(TOP_BUILD)/clock_route.done
 top-grt: $(TOP_BUILD)/grt.done
 top-final: $(TOP_BUILD)/final.done
 top-eco: $(TOP_SIGNED_DONE)

@@ -1,7 +1,8 @@
 # Top clock report: where the clk tree's arrivals spread
 #
 # Reads REPORT_ODB in a session of the one corner whose Liberty is loaded,
-# with global-routing parasitics where the database has global routes and
+# with global-routing parasitics where the database has global routes
+# (placement estimates on the nets routed in detail before them) and
 # placement estimates otherwise, and writes REPORT_FILE:
 #  - the spread of clk at the top's register clock pins, the SRAMs' clock
 #    pins and the tiles' clk pins (latency midway between early and late,
@@ -25,7 +26,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(MTP_ROOT)/flow/scripts/clock_wires.tcl
 set routed [grt::have_routes]
 if {$routed} {
-  estimate_parasitics -global_routing
+  source $::env(MTP_ROOT)/flow/top/wired_nets.tcl
+  wired_nets::estimate
 } else {
   estimate_parasitics -placement
 }

@@ -36,6 +36,9 @@
 # inside a procedure, so what the procedures below share is global.
 
 orfs_write_db $::env(RESULTS_DIR)/5_0_grt_routes.odb
+source $::env(MTP_ROOT)/flow/top/wired_nets.tcl
+source $::env(MTP_ROOT)/flow/scripts/clock_wires.tcl
+wired_nets::hold
 set ::block [ord::get_db_block]
 set ::dbu [expr {double([$::block getDbUnitsPerMicron])}]
 set ::delay_master BUFx4_ASAP7_75t_L
@@ -48,7 +51,7 @@ proc constraints {} {
   set ::clock_tree_built 1
   source $::env(MTP_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+  wired_nets::estimate
 }
 constraints
 
@@ -246,8 +249,9 @@ namespace eval balance {
       lappend shifts [list $inst $count "[$chain getName]/A"]
     }
     detailed_placement
+    wired_nets::unwire_changed
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    wired_nets::estimate
     measure
     # Delay per buffer as routed: across each chain, from its first
     # buffer's input to the subtree's clock input (a subtree's own input
@@ -310,8 +314,9 @@ proc aclk_delay {} {
       incr added
     }
     detailed_placement
+    wired_nets::unwire_changed
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    wired_nets::estimate
     set previous $axi_arrival
     set axi_arrival [mean_arrival aclk]
     set per_buffer [expr {($axi_arrival - $previous) / $count}]
@@ -333,15 +338,17 @@ set_placement_padding -global \
 repair_design_helper
 global_route -start_incremental
 detailed_placement
+wired_nets::unwire_changed
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-estimate_parasitics -global_routing
+wired_nets::estimate
 # Hold padding with the kit's HB delay cells, as in the tree's repair
 # (flow/scripts/cts_repair.tcl)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
+wired_nets::unwire_changed
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Slew and setup again after the hold padding: in R23 a hold cell
@@ -349,15 +356,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # 743 ps of slew, 412 ps of delay, and left setup at -341.2 ps on a path
 # that the setup repair had met, since the stock order repairs setup
 # before hold and never looks back
-estimate_parasitics -global_routing
+wired_nets::estimate
 repair_design_helper
 global_route -start_incremental
 detailed_placement
+wired_nets::unwire_changed
 global_route -end_incremental
-estimate_parasitics -global_routing
+wired_nets::estimate
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
+wired_nets::unwire_changed
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 set antenna_iterations 5
@@ -365,15 +374,22 @@ if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
   set antenna_iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 }
 repair_antennas -iterations $antenna_iterations
+# Antenna repair routes its own changes, so it must leave the wired nets
+# alone
+if {[wired_nets::unwire_changed]} {
+  error "grt_balance.tcl: antenna repair changed nets that hold a wire"
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-estimate_parasitics -global_routing
+wired_nets::estimate
 balance::measure
 balance::report "after the repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+wired_nets::release
 
 # The stock stage writes its guides before this hook and the database
 # after it

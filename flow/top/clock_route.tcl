@@ -1,0 +1,123 @@
+# Top clock routing ahead of the signal nets
+#
+# Routed among the signal nets, the tree's upper nets went round the
+# spine's macros (R25b: 11,918 um of route for 7,472 um of pins' span, and
+# clk sinks spread over 437.5 ps at SS). Routed first and on their own,
+# rule kept, they took 8,600 um with no violation. The tree's other upper
+# nets detoured as well (R26a: 104 ps on one 75 um net of the issue
+# stage's tree). The global router leaves a wired net alone, so we route
+# every tree net in detail here and the signal nets and the leaf nets are
+# routed round them in the next stage.
+#
+# Reads 4_1_cts.odb and writes 4_cts.odb in place of the stock copy.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+source $::env(MTP_ROOT)/flow/scripts/lengths.tcl
+source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tree nets: every clock net that drives a buffer or a clock gate, from
+# the clk and aclk ports down. The leaf nets, which drive only registers
+# and macros, are routed with the signal nets.
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+  if {[string match BUF* $master] || [string match HB* $master]} { return [$inst findITerm A] }
+  return ""
+}
+
+proc clock_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm GCLK] }
+  return [$inst findITerm Y]
+}
+
+set queue {}
+foreach port {clk aclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "clock_route.tcl: no port $port" }
+  lappend queue [$bterm getNet]
+}
+set nets {}
+set seen {}
+set ruled 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set input [clock_input $inst]
+    if {$input eq "" || $input eq "NULL" || [$input getId] != [$iterm getId]} continue
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    incr cells
+    lappend queue [$output getNet]
+  }
+  if {!$cells} continue
+  lappend nets $net
+  grt::add_net_to_route $net
+  if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $seen [$net getName]]} {
+    error "clock_route.tcl: ruled net [$net getName] is not reached from the clock ports"
+  }
+}
+puts "Clock routing: [llength $nets] tree nets, $ruled of them with the tree's rule"
+
+# Global routes of the tree nets alone
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_global_routing_layer_adjustment M2-M7 0.15
+tile_abstract::for_global_routing
+global_route -verbose
+
+proc lengths_of {nets what} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set span 0.0
+  set length 0.0
+  set over 0
+  foreach net $nets {
+    set h [expr {[lengths::hpwl $net] / double($dbu)}]
+    if {$what eq "guides"} {
+      set l [expr {[lengths::guides $net] / double($dbu)}]
+    } else {
+      set l [expr {[lengths::wire [$net getWire]] / double($dbu)}]
+    }
+    set span [expr {$span + $h}]
+    set length [expr {$length + $l}]
+    if {$l > 1.5 * $h + 20} { incr over }
+  }
+  return [list $span $length $over]
+}
+lassign [lengths_of $nets guides] span length over
+puts [format "Clock routing: global routes %.0f um for %.0f um of span, %d nets over 1.5 times plus 20 um" \
+  $length $span $over]
+
+# Detailed routes
+tile_abstract::for_detailed_routing
+set start [clock seconds]
+detailed_route -droute_end_iter 8 -output_drc $::env(REPORTS_DIR)/4_2_clock_route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/4_2_clock_route_drc.rpt]} {
+  set channel [open $::env(REPORTS_DIR)/4_2_clock_route_drc.rpt r]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set unwired {}
+foreach net $nets {
+  if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
+}
+if {[llength $unwired]} {
+  error "clock_route.tcl: [llength $unwired] ruled nets without a wire: [lrange $unwired 0 9]"
+}
+lassign [lengths_of $nets wire] span length over
+puts [format "Clock routing: detailed routes %.0f um for %.0f um of span, %d nets over 1.5 times plus 20 um, %d violations left, %d s" \
+  $length $span $over $violations [expr {[clock seconds] - $start}]]
+
+# Global routing's copy of the abstract for the next stage
+tile_abstract::for_global_routing
+write_db $::env(RESULTS_DIR)/4_cts.odb

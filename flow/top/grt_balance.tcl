@@ -389,9 +389,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-wired_nets::release
-
 # The stock stage writes its guides before this hook and the database
 # after it
 write_guides $::env(RESULTS_DIR)/route.guide
+wired_nets::check_routed $::env(RESULTS_DIR)/route.guide
 source $::env(MTP_ROOT)/flow/scripts/connect_supplies.tcl

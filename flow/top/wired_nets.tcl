@@ -6,13 +6,14 @@
 # 0 fF against 6.5 fF on placement estimates). Reading an extraction with
 # read_spef does not help, because it drops the estimates of every other
 # net. So each wired net takes its placement estimate, with the clock's
-# wire setting, on top of the global-routing estimates. Their cells are
-# locked while the stage legalizes, and a wired net whose pins the stage
-# changes loses its wire and rule before the incremental global routing.
+# wire setting, on top of the global-routing estimates. A wired net whose
+# pins the stage changes or moves loses its wire and rule before the
+# incremental global routing, which then routes it with the rest. Locking
+# the wired nets' cells instead stopped the slew repair (DPL-0036 on a
+# repair buffer, R26).
 
 namespace eval wired_nets {
   variable pins {}
-  variable locked {}
 
   proc wired {} {
     set nets {}
@@ -33,32 +34,14 @@ namespace eval wired_nets {
     return [lsort $list]
   }
 
-  # The pins of every wired net as they stand, and its cells locked
+  # The pins of every wired net as they stand
   proc hold {} {
     variable pins
-    variable locked
     set pins {}
-    set seen {}
     foreach net [wired] {
       dict set pins [$net getName] [pin_list $net]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] 1
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus LOCKED
-          lappend locked $inst
-        }
-      }
     }
-    puts "Wired nets: [dict size $pins] nets held, [llength $locked] cells locked"
-  }
-
-  proc release {} {
-    variable locked
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    puts "Wired nets: [llength $locked] cells placed again"
-    set locked {}
+    puts "Wired nets: [dict size $pins] nets held"
   }
 
   # Before each incremental global routing: a wired net whose pins changed
@@ -78,6 +61,10 @@ namespace eval wired_nets {
       if {[pin_list $net] eq $list} continue
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       $net setNonDefaultRule NULL
+      # a pin taken off and put back marks the net for the incremental router
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
       dict unset pins $name
       incr unwired
     }
@@ -101,5 +88,27 @@ namespace eval wired_nets {
     est::set_parasitics_src global_routing
     puts "Wired nets: $count take placement estimates"
     return $count
+  }
+
+  # Every signal net with two pins or more holds a wire or a guide
+  proc check_routed {guide_file} {
+    set channel [open $guide_file r]
+    set guided {}
+    set previous ""
+    foreach line [split [read $channel] "\n"] {
+      if {$line eq "("} { dict set guided $previous 1 }
+      set previous $line
+    }
+    close $channel
+    set missing {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+      if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+      if {![dict exists $guided [$net getName]]} { lappend missing [$net getName] }
+    }
+    if {[llength $missing]} {
+      error "wired_nets: [llength $missing] nets with neither a wire nor a guide: [lrange $missing 0 9]"
+    }
+    puts "Wired nets: every net with two pins or more holds a wire or a guide"
   }
 }

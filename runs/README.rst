@@ -854,3 +854,48 @@ detailed routing.
      -
      - not measured
      - top-route.rst
+   * - R25c
+     - 4e057db's first form (303 ruled clock nets routed first)
+     - mtp
+     - R25's tree database routed globally at 0.15 with the ruled clock
+       nets wired first; stopped at its 18th extra iteration on R25's
+       course (8,309, 5,335 and 778 overflowed gcells after iterations 5
+       to 15)
+     - not measured
+     -
+     - not measured
+     - 778 after 15 extra iterations (stopped)
+     -
+     - not measured
+     - top-route.rst
+   * - R26a
+     - trial (4e057db's first form, 303 ruled clock nets routed first)
+     - mtp
+     - global routing at 0.10: 0 overflow after 20 extra iterations;
+       clk sinks 598.7 to 952.7 ps at SS on the routes (p1 611.9, p99
+       858.2); the stage's balance and repair (85 min): 2,983 slew
+       buffers, 1,819 hold buffers; detailed routing stopped in its
+       first pass
+     - -324.5 (stage's repair, global routes)
+     - -320,547
+     - -42.7 (stage's report)
+     - 0 after 20 extra iterations
+     -
+     - not measured
+     - top-route.rst
+   * - R26
+     - 4e057db
+     - mtp
+     - all 895 tree nets routed first (24,185 um, 0 violations, 28 min),
+       global routing at 0.10: 0 overflow after 20 extra iterations;
+       clk sinks 538.2 to 885.7 ps at SS on the routes (p1 555.4, p99
+       638.5); hold misses on the routes at FF 61 endpoints (R26a
+       1,967); the stage stopped in its slew repair (DPL-0036, the
+       wired nets' cells locked)
+     - -1,153.1 (routes as built, before repair)
+     - -1,016,092
+     - -190.3 (FF, routes as built)
+     - 0 after 20 extra iterations
+     -
+     - not measured
+     - top-route.rst

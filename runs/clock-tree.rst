@@ -510,3 +510,45 @@ global router then routed the other 57,987 nets around their wires. The
 measured gain backs the remedy that the fourth attempt pointed to, the
 clock nets routed before the signal nets; it has not yet been built into
 the flow (runs/top-route.rst, R25).
+
+The tree routed before the signal nets (R26a, R26)
+--------------------------------------------------
+
+The tree stage now ends by routing the tree's nets on their own, first
+globally and then in detail (``make top-clock-route``), and global routing
+takes the signal nets round those wires (runs/top-route.rst). On R25's
+tree, with the global routing at a layer adjustment of 0.10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk at SS on the global routes as built
+     - R25b (none first)
+     - R26a (303 ruled nets first)
+     - R26 (895 tree nets first)
+   * - every clk sink, min to max (the stage's balance report)
+     - 582.5 to 1020.0 ps
+     - 598.7 to 952.7 ps
+     - 538.2 to 885.7 ps
+   * - every clk sink, p1 to p99 (the same)
+     - 595.6 to 985.4 ps
+     - 611.9 to 858.2 ps
+     - 555.4 to 638.5 ps
+   * - leaf nets by mean, min to max (``make top-clock-report``'s script)
+     - not read
+     - 582.0 to 891.5 ps
+     - 548.0 to 669.9 ps
+
+R26a's balance report read its wired nets with the platform's clock
+wire setting, since the stage did not yet set the clock's M5 wires; R26's
+stage (4e057db) and the report script set them.
+
+R26a's latest branch, the west issue half, lost 104.5 ps on one unruled
+75 um net at the end of a delay chain, which is why R26 routes every tree
+net first. R26's late registers (five after 680 ps) are at the far ends
+of long leaf nets, ``clknet_4_5_0_u_rsp_buffer.release_clk`` (a 106.4 um
+box, two registers at 885 ps) and a 79.3 um leaf net of the response
+buffer's entry 7 (795 ps), which are still routed with the signal nets.
+The tiles' clk pins came at 305.3 to 342.7 ps, to which each tile adds its
+own insertion. A trial that routes the leaf nets first as well (R26c) is
+recorded in runs/top-route.rst.

@@ -68,19 +68,33 @@ each round routed every net from scratch without the wires, was wrong
 
 The machine that held the top's routed databases was replaced, so the
 figures of R24k below come from its recorded runs, and its layout has not
-been rebuilt. The top built again from synthesis with the committed flow
-(R25, runs/top-route.rst) stops in global routing: 29 overflow left after
-the router's 30 extra iterations, where R24 had none after 22. R25 is
-the first build whose placement and tree saw the tile models with the
-input slew limit; the cause in the netlist was not traced. A trial of the
-same stage with the layer adjustment at 0.10 (R25b) routed without
-overflow but clocked its sinks over 437.5 ps at SS on its routes, and
-the tree's upper nets went far round among the signal nets: routed first
-on their own, the 303 nets with the tree's rule take 8,538 um, against
-11,918 um in R25b's routes (runs/clock-tree.rst). From an
-empty build folder, the whole chain (tile about 1 h, the top to routing
-about 4 h, five post-route stages about 4 h, sign-off 30 minutes) is
-longer than a working session on this machine.
+been rebuilt. The top built again from synthesis with the flow of
+00619d4 (R25, runs/top-route.rst) stopped in global routing: 29 overflow
+left after the router's 30 extra iterations, where R24 had none after 22.
+R25 is the first build whose placement and tree saw the tile models with
+the input slew limit. The flow now routes the clock tree before the
+signal nets (`make top-clock-route`, `flow/top/clock_route.tcl`): every
+net of the tree that drives a buffer or a clock gate (895 nets) is routed
+globally and then in detail with nothing else routed (24,185 um for
+22,257 um of pins' span, no violation), and global routing, now at a
+layer adjustment of 0.10 since 0.15 still failed on R25's placement,
+routes the signal nets round those wires without overflow (R26). On its
+routes the top's leaf clock nets spread from 548.0 to 669.9 ps at SS
+(p1 to p99 of the registers 555.4 to 638.5 ps), against 582.5 to
+1020.0 ps when the tree was routed among the signal nets (R25b), and the
+hold misses on the routes at FF fall from 1,967 endpoints to 61. The few
+late registers sit on long leaf nets that are still routed with the
+signal nets. R26's stage then stopped in its slew repair (DPL-0036, a
+repair buffer that legalization could not place among the wired nets'
+locked cells); the cells are no longer locked (0b0dec7), and that stage
+has not been run again. So the top has no routed database from the
+present flow, and `make signoff` from a clean checkout does not reach
+the top's sign-off today. The global routes at 0.10 are long (1.92
+million um against 1.49 million before the extra iterations), and the
+stage's slew repair needs about 3,000 buffers and 40 minutes on them.
+From an empty build folder, the whole chain (tile about 1 h, the top to
+routing about 5 h, five post-route stages about 4 h, sign-off 30
+minutes) is longer than a working session on this machine.
 
 R24's flat timing had shown setup -533 ps on the operand broadcast: the
 tile's timing model gave its input pins no slew limit, so the top drove
@@ -113,7 +127,7 @@ has not been run from a clean checkout at this commit; the figures above
 come from the runs named beside them,
 and the top's repair rounds, reroutes, views and hand-off were run with
 their make targets' commands by hand on R24's database. A clean build of
-the top at this commit stops in global routing (R25).
+the top at this commit has not been taken past global routing (R26).
 
 ## Hand-off views
 
@@ -183,6 +197,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from synthesis on the present machine, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (28 passed), every figure equal to R20t's | 219b852's tile RTL and flow (as ff1aca2), R22t, `make signoff-tile` |
 | Tile, rebuilt from an empty build folder on a replaced machine | SIGNOFF PASS | SIGNOFF PASS (28 passed, the record 22 of 22), every figure equal to R22t's | 00619d4 (tile as ff1aca2), R25t, `make signoff-tile THREADS=4` (runs/tile-route.rst) |
 | Top global routing, clean build at this commit's flow on the tile models with the slew limit | no overflow | total overflow 29 after 30 extra iterations, GRT-0116 (miss); a trial at a layer adjustment of 0.10 (R25b): 0 after 20, clk sinks 582.5 to 1020.0 ps at SS on its routes | 00619d4, R25 and R25b, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
+| Top global routing with the clock tree routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 20 extra iterations (met); clk leaf nets 548.0 to 669.9 ps at SS on the routes as built, registers 547.4 to 885.7 ps (p1 555.4, p99 638.5) (miss); hold misses on the routes at FF 61 endpoints (R26a with the 303 ruled nets first: 1,967); the stage's repair stopped (DPL-0036) | 4e057db, R26 and R26a, `make top-clock-route`, `make top-grt FLOW_THREADS=7` (runs/top-route.rst) |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -6.6 ps (SS, 2 endpoints) and hold -0.5 ps (FF, 1 endpoint) (miss) after four rounds of post-route repair and the detoured nets routed again; R24h -59.3 and +2.2 ps, R24e -72.0 and -3.9 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |

@@ -283,10 +283,11 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 	$(TOP_ROUTE_ORFS) do-cts
 	touch $@
 
-# The tree's ruled nets routed in detail on their own, before any signal
+# Every clock net routed in detail on its own, before any signal net
 # net (flow/top/clock_route.tcl): the stage reads the tree's 4_1_cts.odb
 # and writes 4_cts.odb in place of the stock copy. Detailed routing's
-# result depends on its thread count, so the count is fixed at 8.
+# result depends on its thread count, so the count is fixed at 8 (every
+# clock net, 40 minutes in R26c).
 TOP_CLOCK_ROUTE_THREADS := 8
 $(TOP_BUILD)/clock_route.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/clock_route.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(FLOW_DIR)/scripts/lengths.tcl \

@@ -2,12 +2,11 @@
 #
 # Routed among the signal nets, the tree's upper nets went round the
 # spine's macros (R25b: 11,918 um of route for 7,472 um of pins' span, and
-# clk sinks spread over 437.5 ps at SS). Routed first and on their own,
-# rule kept, they took 8,600 um with no violation. The tree's other upper
-# nets detoured as well (R26a: 104 ps on one 75 um net of the issue
-# stage's tree). The global router leaves a wired net alone, so we route
-# every tree net in detail here and the signal nets and the leaf nets are
-# routed round them in the next stage.
+# clk sinks spread over 437.5 ps at SS). The unruled upper nets and the
+# long leaf nets detoured as well (R26a, R26). The global router leaves a
+# wired net alone, so we route every clock net in detail here, leaves
+# included, and the signal nets are routed round them in the next stage:
+# the sinks then spread over 105.7 ps at SS on the routes (R26c).
 #
 # Reads 4_1_cts.odb and writes 4_cts.odb in place of the stock copy.
 
@@ -18,9 +17,8 @@ source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Tree nets: every clock net that drives a buffer or a clock gate, from
-# the clk and aclk ports down. The leaf nets, which drive only registers
-# and macros, are routed with the signal nets.
+# Clock nets: every net from the clk and aclk ports down through the
+# buffers and clock gates, the leaf nets included
 proc clock_input {inst} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} { return [$inst findITerm CLK] }
@@ -46,7 +44,6 @@ while {[llength $queue]} {
   set queue [lassign $queue net]
   if {[dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
-  set cells 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -54,10 +51,8 @@ while {[llength $queue]} {
     if {$input eq "" || $input eq "NULL" || [$input getId] != [$iterm getId]} continue
     set output [clock_output $inst]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    incr cells
     lappend queue [$output getNet]
   }
-  if {!$cells} continue
   lappend nets $net
   grt::add_net_to_route $net
   if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
@@ -67,9 +62,9 @@ foreach net [$block getNets] {
     error "clock_route.tcl: ruled net [$net getName] is not reached from the clock ports"
   }
 }
-puts "Clock routing: [llength $nets] tree nets, $ruled of them with the tree's rule"
+puts "Clock routing: [llength $nets] clock nets, $ruled of them with the tree's rule"
 
-# Global routes of the tree nets alone
+# Global routes of the clock nets alone
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set_global_routing_layer_adjustment M2-M7 0.15
 tile_abstract::for_global_routing

@@ -284,7 +284,7 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 	touch $@
 
 # Every clock net routed in detail on its own, before any signal net
-# net (flow/top/clock_route.tcl): the stage reads the tree's 4_1_cts.odb
+# (flow/top/clock_route.tcl): the stage reads the tree's 4_1_cts.odb
 # and writes 4_cts.odb in place of the stock copy. Detailed routing's
 # result depends on its thread count, so the count is fixed at 8 (every
 # clock net, 40 minutes in R26c).

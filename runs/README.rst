@@ -899,3 +899,18 @@ detailed routing.
      -
      - not measured
      - top-route.rst
+   * - R26c
+     - trial (68309e0's clock routing, 0b0dec7's stage)
+     - mtp
+     - every clock net routed first (2,166 nets, 69,164 um, 0 violations,
+       40 min), global routing at 0.10: 0 overflow after 21 extra
+       iterations (58 min, 1,866,843 um); clk sinks 538.2 to 643.8 ps at
+       SS (105.7 ps) and 323.3 to 402.7 ps at FF (79.4 ps) on the routes
+       as built; the stage's repair not finished
+     - not measured
+     -
+     - not measured
+     - 0 after 21 extra iterations
+     -
+     - not measured
+     - top-route.rst

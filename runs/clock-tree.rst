@@ -526,18 +526,22 @@ tree, with the global routing at a layer adjustment of 0.10:
      - R25b (none first)
      - R26a (303 ruled nets first)
      - R26 (895 tree nets first)
+     - R26c (every clock net first)
    * - every clk sink, min to max (the stage's balance report)
      - 582.5 to 1020.0 ps
      - 598.7 to 952.7 ps
      - 538.2 to 885.7 ps
+     - 538.2 to 643.8 ps (105.7 ps; 79.4 ps at FF)
    * - every clk sink, p1 to p99 (the same)
      - 595.6 to 985.4 ps
      - 611.9 to 858.2 ps
      - 555.4 to 638.5 ps
+     - 554.5 to 637.2 ps
    * - leaf nets by mean, min to max (``make top-clock-report``'s script)
      - not read
      - 582.0 to 891.5 ps
      - 548.0 to 669.9 ps
+     - not read
 
 R26a's balance report read its wired nets with the platform's clock
 wire setting, since the stage did not yet set the clock's M5 wires; R26's
@@ -550,5 +554,9 @@ of long leaf nets, ``clknet_4_5_0_u_rsp_buffer.release_clk`` (a 106.4 um
 box, two registers at 885 ps) and a 79.3 um leaf net of the response
 buffer's entry 7 (795 ps), which are still routed with the signal nets.
 The tiles' clk pins came at 305.3 to 342.7 ps, to which each tile adds its
-own insertion. A trial that routes the leaf nets first as well (R26c) is
-recorded in runs/top-route.rst.
+own insertion. R26c routes the leaf nets first as well, and its sinks
+come within 105.7 ps at SS and 79.4 ps at FF on the routes as built; the
+flow's clock routing now does the same (68309e0). The specification's
+100 ps is a limit through the hierarchy, which flat timing measures on
+the routed top, so these figures only say that the routes no longer
+spread the tree.

@@ -72,22 +72,23 @@ been rebuilt. The top built again from synthesis with the flow of
 00619d4 (R25, runs/top-route.rst) stopped in global routing: 29 overflow
 left after the router's 30 extra iterations, where R24 had none after 22.
 R25 is the first build whose placement and tree saw the tile models with
-the input slew limit. The flow now routes the clock tree before the
+the input slew limit. The flow now routes the clock before the
 signal nets (`make top-clock-route`, `flow/top/clock_route.tcl`): every
-net of the tree that drives a buffer or a clock gate (895 nets) is routed
-globally and then in detail with nothing else routed (24,185 um for
-22,257 um of pins' span, no violation), and global routing, now at a
+clock net, from the ports through the tree to the leaves (2,166 nets), is
+routed globally and then in detail with nothing else routed (69,164 um
+for 57,429 um of pins' span, no violation), and global routing, now at a
 layer adjustment of 0.10 since 0.15 still failed on R25's placement,
-routes the signal nets round those wires without overflow (R26). On its
-routes the top's leaf clock nets spread from 548.0 to 669.9 ps at SS
-(p1 to p99 of the registers 555.4 to 638.5 ps), against 582.5 to
-1020.0 ps when the tree was routed among the signal nets (R25b), and the
-hold misses on the routes at FF fall from 1,967 endpoints to 61. The few
-late registers sit on long leaf nets that are still routed with the
-signal nets. R26's stage then stopped in its slew repair (DPL-0036, a
-repair buffer that legalization could not place among the wired nets'
-locked cells); the cells are no longer locked (0b0dec7), and that stage
-has not been run again. So the top has no routed database from the
+routes the signal nets round those wires without overflow. On those
+routes the clk sinks spread over 105.7 ps at SS and 79.4 ps at FF
+(R26c), against 437.5 ps at SS when the tree was routed among the signal
+nets (R25b), and before any repair hold misses only at FF, by 4.7 ps on
+4 endpoints (R25b's successor R26a, with only the 303 ruled nets routed
+first: 1,967 endpoints). With the upper 895 nets alone routed first (R26)
+the stage stopped in its slew repair (DPL-0036, a repair buffer that
+legalization could not place among the wired nets' locked cells); the
+cells are no longer locked (0b0dec7). R26c, the trial of the committed
+clock routing, was still in that stage's slew repair when this work was
+landed. So the top has no routed database from the
 present flow, and `make signoff` from a clean checkout does not reach
 the top's sign-off today. The global routes at 0.10 are long (1.92
 million um against 1.49 million before the extra iterations), and the
@@ -197,7 +198,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from synthesis on the present machine, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (28 passed), every figure equal to R20t's | 219b852's tile RTL and flow (as ff1aca2), R22t, `make signoff-tile` |
 | Tile, rebuilt from an empty build folder on a replaced machine | SIGNOFF PASS | SIGNOFF PASS (28 passed, the record 22 of 22), every figure equal to R22t's | 00619d4 (tile as ff1aca2), R25t, `make signoff-tile THREADS=4` (runs/tile-route.rst) |
 | Top global routing, clean build at this commit's flow on the tile models with the slew limit | no overflow | total overflow 29 after 30 extra iterations, GRT-0116 (miss); a trial at a layer adjustment of 0.10 (R25b): 0 after 20, clk sinks 582.5 to 1020.0 ps at SS on its routes | 00619d4, R25 and R25b, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
-| Top global routing with the clock tree routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 20 extra iterations (met); clk leaf nets 548.0 to 669.9 ps at SS on the routes as built, registers 547.4 to 885.7 ps (p1 555.4, p99 638.5) (miss); hold misses on the routes at FF 61 endpoints (R26a with the 303 ruled nets first: 1,967); the stage's repair stopped (DPL-0036) | 4e057db, R26 and R26a, `make top-clock-route`, `make top-grt FLOW_THREADS=7` (runs/top-route.rst) |
+| Top global routing with the clock routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 21 extra iterations (met); clk sinks 538.2 to 643.8 ps at SS (105.7 ps) and 323.3 to 402.7 ps at FF (79.4 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); hold before repair -4.7 ps at FF on 4 endpoints; with the 895 upper nets alone (R26) 347.5 ps and 61 hold misses, with the 303 ruled nets (R26a) 354.0 ps and 1,967; the stage's repair not finished | 68309e0's clock routing (trial R26c); 4e057db, R26 and R26a (runs/top-route.rst) |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -6.6 ps (SS, 2 endpoints) and hold -0.5 ps (FF, 1 endpoint) (miss) after four rounds of post-route repair and the detoured nets routed again; R24h -59.3 and +2.2 ps, R24e -72.0 and -3.9 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |

@@ -1116,13 +1116,14 @@ cells at its clock pin, sized at SS until its registers' mean arrival is
 within half a buffer of the ungated registers' mean. Gated branches that
 come out late are left as they are.
 
-The top's tree is routed before any signal net. Every net of the tree that
-drives a buffer or a clock gate is routed globally and then in detail on
-its own, and global routing then takes the signal nets round those wires.
-Routed among the signal nets, the upper nets went far round the spine's
-macros, and the registers' arrivals on the global routes spread over about
-440 ps, against about 100 ps on placement estimates (runs/top-route.rst,
-R25b and R26). The leaf nets are routed with the signal nets.
+The top's clock is routed before any signal net. Every clock net, from
+the ports through the tree to the leaves, is routed globally and then in
+detail on its own, and global routing then takes the signal nets round
+those wires. Routed among the signal nets, the tree's nets went far round
+the spine's macros, and the arrivals on the global routes spread over
+about 440 ps, against about 100 ps on placement estimates. Routed first,
+they spread over 106 ps at SS and 79 ps at FF (runs/top-route.rst, R25b
+and R26c).
 
 A clock gate sits at the top of its branch, so its clock arrives a few
 hundred picoseconds ahead of the registers, and its enable must settle

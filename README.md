@@ -82,8 +82,8 @@ routes the signal nets round those wires without overflow. On those
 routes the clk sinks spread over 105.7 ps at SS and 79.4 ps at FF
 (R26c), against 437.5 ps at SS when the tree was routed among the signal
 nets (R25b), and before any repair hold misses only at FF, by 4.7 ps on
-4 endpoints (R25b's successor R26a, with only the 303 ruled nets routed
-first: 1,967 endpoints). With the upper 895 nets alone routed first (R26)
+4 endpoints (1,967 endpoints in R26a, which routed only the 303 ruled
+nets first). With the upper 895 nets alone routed first (R26)
 the stage stopped in its slew repair (DPL-0036, a repair buffer that
 legalization could not place among the wired nets' locked cells); the
 cells are no longer locked (0b0dec7). R26c, the trial of the committed

@@ -28,6 +28,10 @@
 # budgets follow the mean arrival. Then the stage repairs slew, capacitance,
 # setup at SS and hold at FF as the stock stage would, and antennas.
 # Stops if a pass would insert more than BALANCE_MAX_BUFFERS buffers.
+# With the whole clock routed before the signal nets (clock_route.tcl) the
+# routes no longer spread the tree, and the balance took R26c's spread at
+# SS from 105.7 to 116.7 ps with 9 buffers; it stays until a whole stage
+# has been run that way.
 
 # Sourced by the stock stage after its routing (POST_GLOBAL_ROUTE_TCL),
 # in the session that holds the routes, since the incremental router

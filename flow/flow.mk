@@ -291,6 +291,7 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TILE_BUILD)/views.done $(TOP_BU
 TOP_CLOCK_ROUTE_THREADS := 8
 $(TOP_BUILD)/clock_route.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/clock_route.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(FLOW_DIR)/scripts/lengths.tcl \
+	  $(FLOW_DIR)/scripts/clock_cells.tcl \
 	  THREADS=$(TOP_CLOCK_ROUTE_THREADS)
 
 $(TOP_BUILD)/clock_route.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/clock_route.sha256
@@ -320,7 +321,8 @@ $(TOP_BUILD)/clock_route.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/clock_route.sh
 # specification's 100 ps (runs/clock-tree.rst, R22 to R24).
 TOP_GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_balance.tcl
 $(TOP_BUILD)/grt.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl $(FLOW_DIR)/top/grt_balance.tcl $(FLOW_DIR)/top/wired_nets.tcl $(FLOW_DIR)/scripts/clock_wires.tcl $(TOP_GRT_SETTINGS)
+	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl $(FLOW_DIR)/top/grt_balance.tcl $(FLOW_DIR)/top/wired_nets.tcl $(FLOW_DIR)/scripts/clock_wires.tcl \
+	  $(FLOW_DIR)/scripts/clock_cells.tcl $(TOP_GRT_SETTINGS)
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/clock_route.done $(TOP_BUILD)/grt.sha256 $(TILE_INSERTION)
 	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS) \

@@ -14,23 +14,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 source $::env(MTP_ROOT)/flow/scripts/lengths.tcl
 source $::env(MTP_ROOT)/flow/top/tile_abstract.tcl
+source $::env(MTP_ROOT)/flow/scripts/clock_cells.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Clock nets: every net from the clk and aclk ports down through the
 # buffers and clock gates, the leaf nets included
-proc clock_input {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} { return [$inst findITerm CLK] }
-  if {[string match BUF* $master] || [string match HB* $master]} { return [$inst findITerm A] }
-  return ""
-}
-
-proc clock_output {inst} {
-  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm GCLK] }
-  return [$inst findITerm Y]
-}
-
 set queue {}
 foreach port {clk aclk} {
   set bterm [$block findBTerm $port]
@@ -47,9 +35,9 @@ while {[llength $queue]} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set input [clock_input $inst]
+    set input [clock_cells::input $inst]
     if {$input eq "" || $input eq "NULL" || [$input getId] != [$iterm getId]} continue
-    set output [clock_output $inst]
+    set output [clock_cells::output $inst]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     lappend queue [$output getNet]
   }
@@ -107,7 +95,7 @@ foreach net $nets {
   if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
 }
 if {[llength $unwired]} {
-  error "clock_route.tcl: [llength $unwired] ruled nets without a wire: [lrange $unwired 0 9]"
+  error "clock_route.tcl: [llength $unwired] clock nets without a wire: [lrange $unwired 0 9]"
 }
 lassign [lengths_of $nets wire] span length over
 puts [format "Clock routing: detailed routes %.0f um for %.0f um of span, %d nets over 1.5 times plus 20 um, %d violations left, %d s" \

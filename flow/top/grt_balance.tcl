@@ -41,6 +41,7 @@
 
 orfs_write_db $::env(RESULTS_DIR)/5_0_grt_routes.odb
 source $::env(MTP_ROOT)/flow/top/wired_nets.tcl
+source $::env(MTP_ROOT)/flow/scripts/clock_cells.tcl
 source $::env(MTP_ROOT)/flow/scripts/clock_wires.tcl
 wired_nets::hold
 set ::block [ord::get_db_block]
@@ -69,20 +70,6 @@ namespace eval balance {
       if {[$iterm isOutputSignal]} { return $iterm }
     }
     return ""
-  }
-
-  # The clock input of a tree cell: A of a buffer, CLK of a clock gate
-  proc clock_input {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
-    if {[string match BUF* $master] || [string match HB* $master]} { return [$inst findITerm A] }
-    return ""
-  }
-
-  proc output {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return [$inst findITerm GCLK] }
-    return [$inst findITerm Y]
   }
 
   # {corner seconds} at a pin, midway between early and late, clk only
@@ -160,9 +147,9 @@ namespace eval balance {
         lappend direct $key
         continue
       }
-      set input [clock_input $inst]
+      set input [::clock_cells::input $inst]
       if {$input eq "" || $input eq "NULL" || [$input getId] != [$iterm getId]} continue
-      set out [output $inst]
+      set out [::clock_cells::output $inst]
       if {$out eq "" || $out eq "NULL" || [$out getNet] eq "NULL"} continue
       lappend children [list $inst [$out getNet]]
     }
@@ -234,7 +221,7 @@ namespace eval balance {
     set shifts {}
     foreach entry $plan {
       lassign $entry inst count
-      set input [clock_input $inst]
+      set input [::clock_cells::input $inst]
       set box [$input getBBox]
       set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
       for {set k 0} {$k < $count} {incr k} {
@@ -264,7 +251,7 @@ namespace eval balance {
     set buffers 0
     foreach entry $shifts {
       lassign $entry inst count chain_input
-      set input [clock_input $inst]
+      set input [::clock_cells::input $inst]
       set after [dict get [pin_corners "[$inst getName]/[[$input getMTerm] getName]"] slow]
       set start [dict get [pin_corners $chain_input] slow]
       set added [expr {$added + $after - $start}]

@@ -1,6 +1,6 @@
 # Nets that hold a wire at global routing
 #
-# The tree's ruled nets are routed in detail before global routing
+# The clock nets are routed in detail before global routing
 # (flow/top/clock_route.tcl), so they have no global route and
 # estimate_parasitics -global_routing gives them no wire (clknet_0_clk got
 # 0 fF against 6.5 fF on placement estimates). Reading an extraction with
@@ -59,7 +59,7 @@ namespace eval wired_nets {
         continue
       }
       if {[pin_list $net] eq $list} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      odb::dbWire_destroy [$net getWire]
       $net setNonDefaultRule NULL
       # a pin taken off and put back marks the net for the incremental router
       set iterm [lindex [$net getITerms] 0]

@@ -71,7 +71,7 @@
       "+test=irregular",
       "+test=virus",
       "+test=sync",
-      "+test=cache",
+      "+test=cache,fetch_livelock",
       "+test=burst",
       "+test=reqstall",
       "+test=axi",

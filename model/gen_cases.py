@@ -1138,10 +1138,55 @@ def build_order():
     return case
 
 
+# fetch_livelock: forty streams loop in one line of cache index 5 while
+# stream 0 runs code whose first line has the same index and another tag, so
+# every fill of either line replaces the other
+LIVELOCK_LOOP = 0x3028
+LIVELOCK_LOOPERS = tuple(range(1, 41))
+LIVELOCK_ITERATIONS = 150
+LIVELOCK_STREAM = 0
+LIVELOCK_CODE = 0x4028
+LIVELOCK_STORES = 8
+
+
+def build_fetch_livelock():
+    case = Case("fetch_livelock", f"Streams 1 to 40 run a four-instruction loop {LIVELOCK_ITERATIONS} "
+                f"times in the line at PC {LIVELOCK_LOOP:#x}. Stream 0 runs eight stores from PC "
+                f"{LIVELOCK_CODE:#x}, the same cache index with another tag, on into the next two lines.")
+    p = case.p
+    for stream in LIVELOCK_LOOPERS:
+        case.start(stream, LIVELOCK_LOOP)
+    case.start(LIVELOCK_STREAM, LIVELOCK_CODE)
+    case.random_words(block(LIVELOCK_STREAM), LIVELOCK_STORES)
+    case.results.update(block(LIVELOCK_STREAM) + k for k in range(LIVELOCK_STORES))
+
+    p.org(LIVELOCK_LOOP)
+    p.lui(ZERO, 0)
+    p.addi(1, ZERO, LIVELOCK_ITERATIONS)
+    p.addi(2, ZERO, 2)
+    p.label("livelock_loop")
+    p.add(3, 2, 2)
+    p.add(4, 3, 2)
+    p.addi(1, 1, -1)
+    p.bne(1, ZERO, "livelock_loop")
+    p.stop()
+    if p.here() != LIVELOCK_LOOP + 8:
+        raise ValueError("the loop does not fill exactly one line")
+
+    p.org(LIVELOCK_CODE)
+    p.lui(ZERO, 0)
+    for k in range(LIVELOCK_STORES):
+        p.addi(1, ZERO, k)
+        p.st(1, ZERO, (block(LIVELOCK_STREAM) + k) * 8)
+    p.stop()
+    return case
+
+
 BUILDERS = (
     build_sustain, build_irregular, build_virus, build_sync, build_cache, build_burst,
     build_reqstall, build_axi, lambda: build_reset("reset_core"),
     lambda: build_reset("reset_axi"), build_mixed, build_order,
+    build_fetch_livelock,
 )
 
 

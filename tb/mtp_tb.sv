@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Top-level testbench of mtp: twelve runs selected by +test=NAME
+// Top-level testbench of mtp: +test=NAME, or a list NAME,NAME,... run in turn
 
 module mtp_tb;
 
@@ -974,7 +974,7 @@ module mtp_tb;
     for (int s = FAIL_OWNER; s <= WAIT_STREAM; s++) races[s] = 1'b1;
     load_case("sync");
     if (start_mask != '1) fail("the sync case must start every stream");
-    cycle_limit = 300000;
+    cycle_limit = cycle + 300000;
     u_memory.latency_min = 10;
     u_memory.latency_max = 120;
     u_memory.ready_percent = 90;
@@ -1479,12 +1479,209 @@ module mtp_tb;
     reg_expect(REG_STALE, 32'h0);
   endtask
 
+  // network settings of a test, whatever the test before it left
+  task automatic plain_network(input int latency_min, input int latency_max);
+    u_memory.latency_min = latency_min;
+    u_memory.latency_max = latency_max;
+    u_memory.ready_percent = 100;
+    u_memory.ready_hold_low = 0;
+    u_memory.youngest_first = 0;
+    u_memory.burst_size = 0;
+    u_memory.burst_hold = 0;
+    u_memory.random_state = 32'h1234_5678;
+  endtask
+
+  function automatic int tag_stream(logic [11:0] tag);
+    return int'({tag[7:4], tag[10:8]});
+  endfunction
+
+  // fetch_livelock: streams 1 to 40 loop in one line of cache index 5, and
+  // stream 0, started later, runs code whose first line has that index too
+  localparam int LIVELOCK_STREAM = 0;
+  localparam int LIVELOCK_DELAY = 500;
+  localparam int LIVELOCK_STORES = 8;
+  localparam int LIVELOCK_STORE_WORD = 'h8000;
+  localparam int LIVELOCK_INSTRUCTIONS = 18;
+
+  // A store at the tile port in cycle t is on mreq_* in t + 3 and on
+  // req_valid two cycles later, after at most one turn of the fetch unit, so
+  // it reaches the network port well within this many cycles.
+  localparam int LIVELOCK_STORE_DELAY = 16;
+
+  // Cycles from one issue of stream 0 to its next, from the bound on fills.
+  // The stream is picked again (10 cycles and a pick wait), misses, and
+  // issues from the first or second fill of the index after its miss. Each
+  // of those fills collects its words (eight requests, each granted within
+  // nine transfers, one cycle of latency, two cycles to the fetch unit and
+  // two write slots), waits for the guard of the fill before it (16 picks of
+  // a group, one pick wait), and the stream it releases is picked within one
+  // more pick wait. A pick wait is 128 cycles plus one for each empty slot,
+  // and we allow 16 empty slots.
+  localparam int LIVELOCK_PICK = 128 + 16;
+  localparam int LIVELOCK_FILL = 8 * 9 + 1 + 2 + 2;
+  localparam int LIVELOCK_INSTRUCTION = 10 + LIVELOCK_PICK + 2 * (LIVELOCK_FILL + 2 * LIVELOCK_PICK);
+
+  bit     livelock_watch = 0;
+  longint livelock_line;
+  int     livelock_fills [3];
+  int     livelock_index_fills;
+  int     livelock_checked_fills;
+  int     livelock_stores;
+  longint livelock_start;
+  longint livelock_last_store;
+  longint livelock_deadline;
+  longint livelock_fill_edges [$];
+
+  always @(posedge clk) begin
+    if (livelock_watch) begin
+      // fills of the index and of stream 0's lines
+      if (req_valid && req_ready && req_tag[11] && req_addr[5:3] == 3'd0) begin
+        if (req_addr[12:6] == livelock_line[6:0]) livelock_index_fills++;
+        for (int k = 0; k < 3; k++) begin
+          if (longint'(req_addr[47:6]) == livelock_line + k) livelock_fills[k]++;
+        end
+        if (longint'(req_addr[47:6]) == livelock_line) livelock_fill_edges.push_back(cycle);
+      end
+
+      // stream 0's stores in program order
+      if (req_valid && req_ready && !req_tag[11] && tag_stream(req_tag) == LIVELOCK_STREAM) begin
+        if (livelock_stores >= LIVELOCK_STORES || req_op != NET_ST) begin
+          fail($sformatf("stream %0d sent op 0x%02x to 0x%012x after %0d stores", LIVELOCK_STREAM, req_op, req_addr, livelock_stores));
+        end
+        if (req_addr != 48'((LIVELOCK_STORE_WORD + livelock_stores) * 8) || req_data != 64'(livelock_stores)) begin
+          fail($sformatf("store %0d of stream %0d wrote 0x%016x to 0x%012x, expected %0d to 0x%012x", livelock_stores,
+                         LIVELOCK_STREAM, req_data, req_addr, livelock_stores, (LIVELOCK_STORE_WORD + livelock_stores) * 8));
+        end
+        livelock_stores++;
+        livelock_last_store = cycle;
+        livelock_deadline = livelock_stores == LIVELOCK_STORES ? NEVER : cycle + 2 * LIVELOCK_INSTRUCTION + LIVELOCK_STORE_DELAY;
+      end
+
+      // Only stream 0 misses on its own line, so each fill of that line
+      // follows a miss of stream 0, and the line is not replaced before the
+      // stream has fetched from it once. Before fill j starts, the stream has
+      // therefore issued j - 1 instructions. Only its stores show at the
+      // port, and with n stores seen it has issued at most 2 + 2n (two
+      // before the first store and one between stores).
+      while (livelock_fill_edges.size() != 0 && cycle >= livelock_fill_edges[0] + LIVELOCK_STORE_DELAY) begin
+        longint started;
+        started = livelock_fill_edges.pop_front();
+        livelock_checked_fills++;
+        if (livelock_checked_fills > 3 + 2 * livelock_stores) begin
+          fail($sformatf("fill %0d of stream %0d's line 0x%07x started at cycle %0d, but the stream had made %0d stores by %0d cycles later, so it issued at most %0d instructions from the %0d fills of its line before (%0d fills of cache index %0d since its start)",
+                         livelock_checked_fills, LIVELOCK_STREAM, livelock_line, started, livelock_stores, LIVELOCK_STORE_DELAY,
+                         2 + 2 * livelock_stores, livelock_checked_fills - 1, livelock_index_fills, livelock_line[6:0]));
+        end
+      end
+
+      if (cycle > livelock_deadline) begin
+        fail($sformatf("stream %0d made no store in the %0d cycles after %s (%0d fills of its first line, %0d of cache index %0d), %0d cycles allowed for each instruction",
+                       LIVELOCK_STREAM, cycle - livelock_last_store, livelock_stores == 0 ? "its start" : $sformatf("store %0d", livelock_stores - 1),
+                       livelock_fills[0], livelock_index_fills, livelock_line[6:0], LIVELOCK_INSTRUCTION));
+      end
+    end
+  end
+
+  task automatic run_fetch_livelock();
+    logic [127:0] loopers;
+    logic [31:0] data;
+    int first_line;
+    load_case("fetch_livelock");
+    plain_network(1, 1);
+    write_pcs();
+    loopers = start_mask & ~(128'(1) << LIVELOCK_STREAM);
+    start_streams(loopers);
+    clocks(LIVELOCK_DELAY);
+
+    // stream 0 under watch
+
+    livelock_line = longint'(start_words[LIVELOCK_STREAM][29:3]);
+    for (int k = 0; k < 3; k++) livelock_fills[k] = 0;
+    livelock_index_fills = 0;
+    livelock_checked_fills = 0;
+    livelock_stores = 0;
+    livelock_fill_edges.delete();
+    livelock_deadline = NEVER;
+    livelock_watch = 1;
+    reg_write(REG_RUN_SET + 12'(4 * (LIVELOCK_STREAM / 32)), 32'h1 << (LIVELOCK_STREAM % 32));
+    livelock_start = cycle;
+    livelock_last_store = cycle;
+    livelock_deadline = livelock_start + 3 * LIVELOCK_INSTRUCTION + LIVELOCK_STORE_DELAY;
+    wait_streams_stopped(128'(1) << LIVELOCK_STREAM, LIVELOCK_INSTRUCTIONS * LIVELOCK_INSTRUCTION);
+    livelock_watch = 0;
+    $display("fetch_livelock: stream %0d stopped %0d cycles after its start, %0d fills of its first line and %0d of cache index %0d",
+             LIVELOCK_STREAM, cycle - livelock_start, livelock_fills[0], livelock_index_fills, livelock_line[6:0]);
+    if (livelock_stores != LIVELOCK_STORES) begin
+      fail($sformatf("stream %0d stopped after %0d of its %0d stores", LIVELOCK_STREAM, livelock_stores, LIVELOCK_STORES));
+    end
+    first_line = 8 - int'(start_words[LIVELOCK_STREAM][2:0]);
+    if (livelock_fills[0] > first_line || livelock_fills[1] != 1 || livelock_fills[2] != 1) begin
+      fail($sformatf("stream %0d's three lines were filled %0d, %0d and %0d times, at most %0d, 1 and 1 expected",
+                     LIVELOCK_STREAM, livelock_fills[0], livelock_fills[1], livelock_fills[2], first_line));
+    end
+
+    // the loop streams must still have been running, or the line had no contender at the end
+    for (int k = 0; k < 4; k++) begin
+      if (mask_word(loopers, k) != 0) begin
+        reg_read(REG_RUN_SET + 12'(4 * k), data);
+        if ((data & mask_word(loopers, k)) != mask_word(loopers, k)) begin
+          fail($sformatf("loop streams %0d..%0d running 0x%08x when stream %0d stopped, started 0x%08x (loops too short)",
+                         32 * k, 32 * k + 31, data, LIVELOCK_STREAM, mask_word(loopers, k)));
+        end
+        reg_write(REG_RUN_CLEAR + 12'(4 * k), mask_word(loopers, k));
+      end
+    end
+    wait_stopped(20000);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+  endtask
+
+  // between two tests of a list: both domains reset while the network holds nothing of the block
+  task automatic reset_between_tests();
+    wait_network_idle();
+    to_aclk_edge();
+    core_assert_edge = cycle;
+    core_release_edge = NEVER;
+    axi_assert_edge = cycle;
+    axi_release_edge = NEVER;
+    axi_reset_window = 1'b1;
+    u_axi.ready_percent = 100;
+    u_axi.write_order = 0;
+    #(drive_delay);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    clocks(3);
+    hold_check_off = 1'b1;
+    clocks(13);
+    to_aclk_edge();
+    release_both();
+    first_access_after_reset();
+    check_reset_state(1);
+    wait_cache_ready();
+  endtask
+
   // sequence
+  string test_list;
+  string tests [$];
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       test_name = "none";
       fail("no +test=NAME given");
     end
+    split_tests(test_list);
     void'($value$plusargs("cases=%s", case_directory));
     if ($test$plusargs("verbose")) u_memory.verbose = 1;
     if ($test$plusargs("axi_verbose")) u_axi.verbose = 1;
@@ -1493,28 +1690,34 @@ module mtp_tb;
     first_access_after_reset();
     wait_cache_ready();
 
-    case (test_name)
-      "sustain": run_sustain();
-      "irregular": run_irregular();
-      "virus": run_virus();
-      "sync": run_sync();
-      "cache": run_cache();
-      "burst": run_burst();
-      "reqstall": run_reqstall();
-      "axi": run_axi();
-      "reset_core": run_reset_core();
-      "reset_axi": run_reset_axi();
-      "mixed": run_mixed();
-      "order": run_order();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      if (k > 0) reset_between_tests();
+      cycle_limit = cycle + 150000;
+      case (test_name)
+        "sustain": run_sustain();
+        "irregular": run_irregular();
+        "virus": run_virus();
+        "sync": run_sync();
+        "cache": run_cache();
+        "burst": run_burst();
+        "reqstall": run_reqstall();
+        "axi": run_axi();
+        "reset_core": run_reset_core();
+        "reset_axi": run_reset_axi();
+        "mixed": run_mixed();
+        "order": run_order();
+        "fetch_livelock": run_fetch_livelock();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    reg_expect(REG_STALE, 32'h0);
-    reg_expect(REG_STATUS, 32'h1, 32'h1);
-    clocks(4);
-    if (u_axi.writes_accepted != u_axi.writes_answered || u_axi.reads_accepted != u_axi.reads_answered) begin
-      fail($sformatf("AXI accesses without a response: writes %0d/%0d reads %0d/%0d", u_axi.writes_answered,
-                     u_axi.writes_accepted, u_axi.reads_answered, u_axi.reads_accepted));
+      reg_expect(REG_STALE, 32'h0);
+      reg_expect(REG_STATUS, 32'h1, 32'h1);
+      clocks(4);
+      if (u_axi.writes_accepted != u_axi.writes_answered || u_axi.reads_accepted != u_axi.reads_answered) begin
+        fail($sformatf("AXI accesses without a response: writes %0d/%0d reads %0d/%0d", u_axi.writes_answered,
+                       u_axi.writes_accepted, u_axi.reads_answered, u_axi.reads_accepted));
+      end
     end
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");

@@ -71,7 +71,7 @@
       "+test=irregular",
       "+test=virus",
       "+test=sync",
-      "+test=cache,fetch_livelock",
+      "+test=cache,fetch_livelock,fetch_livelock_128",
       "+test=burst",
       "+test=reqstall",
       "+test=axi",

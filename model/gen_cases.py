@@ -1182,11 +1182,63 @@ def build_fetch_livelock():
     return case
 
 
+# fetch_livelock_128: every stream enters at its own line, with streams s and
+# s + 64 on one cache index, and then runs shared code on indexes 0 to 3, so
+# indexes 0 and 2 hold three lines each
+LIVELOCK_ENTRY = 0x2000
+LIVELOCK_ENTRY_STEP = 16
+LIVELOCK_SHARED = 0x3002
+LIVELOCK_SHARED_LOOP = 0x3008
+LIVELOCK_SHARED_STORES = 32
+LIVELOCK_SHARED_XORS = 14
+
+
+def build_fetch_livelock_128():
+    case = Case("fetch_livelock_128", f"All 128 streams enter at PC {LIVELOCK_ENTRY:#x} + "
+                f"{LIVELOCK_ENTRY_STEP}s and jump to shared code at {LIVELOCK_SHARED:#x}, whose "
+                f"17-instruction loop stores its count {LIVELOCK_SHARED_STORES} times, then the count "
+                "and a checksum after DRAIN.")
+    p = case.p
+    for stream in range(128):
+        entry = LIVELOCK_ENTRY + LIVELOCK_ENTRY_STEP * stream
+        p.org(entry)
+        p.lui(ZERO, 0)
+        p.addi(21, ZERO, block(stream) * 8)
+        p.jal(LINK, "shared")
+        case.start(stream, entry)
+        case.results.update((block(stream), block(stream) + 1))
+
+    p.org(LIVELOCK_SHARED)
+    p.label("shared")
+    p.addi(20, ZERO, 0)
+    p.addi(22, ZERO, LIVELOCK_SHARED_STORES)
+    p.addi(2, 21, 0x5A5)
+    p.xori(3, 21, 0x3C3)
+    p.slli(4, 21, 5)
+    p.addi(5, ZERO, 0x777)
+    if p.here() != LIVELOCK_SHARED_LOOP:
+        raise ValueError("the shared loop does not start at its PC")
+    p.label("shared_loop")
+    p.st(20, 21, 0)
+    p.addi(20, 20, 1)
+    registers = (2, 3, 4, 5)
+    for k in range(LIVELOCK_SHARED_XORS):
+        p.xor(registers[k % 4], registers[k % 4], registers[(k + 1) % 4])
+    p.bne(20, 22, "shared_loop")
+
+    # the loop's stores may be reordered by the network, so the count goes once more after DRAIN
+    p.drain()
+    p.st(20, 21, 0, wait=True)
+    p.st(2, 21, 8, wait=True)
+    p.stop()
+    return case
+
+
 BUILDERS = (
     build_sustain, build_irregular, build_virus, build_sync, build_cache, build_burst,
     build_reqstall, build_axi, lambda: build_reset("reset_core"),
     lambda: build_reset("reset_axi"), build_mixed, build_order,
-    build_fetch_livelock,
+    build_fetch_livelock, build_fetch_livelock_128,
 )
 
 

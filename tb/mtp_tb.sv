@@ -1637,6 +1637,125 @@ module mtp_tb;
     check_memory();
   endtask
 
+  // fetch_livelock_128: every stream enters at its own line, streams s and
+  // s + 64 on one cache index, and jumps to shared code on indexes 0 to 3
+  localparam int LIVELOCK_128_BLOCK = 'h8000;
+
+  // The specification bounds a stream's wait on fills only while at most two
+  // lines of an index are in use and the stream finds a fill entry holding
+  // its index or a free one. Here indexes 0 and 2 hold three lines each, and
+  // with 128 streams missing both entries are mostly held by other indexes,
+  // so no stated bound applies. The limit on the second store is a generous
+  // one of our own, about three times what the last stream takes with the
+  // guard.
+  localparam longint LIVELOCK_128_LIMIT = 50000;
+
+  bit     livelock_128_watch = 0;
+  int     livelock_128_loop_stores;
+  int     livelock_128_counts [128];
+  longint livelock_128_second [128];
+
+  always @(posedge clk) begin
+    if (livelock_128_watch && req_valid && req_ready && !req_tag[11]) begin
+      int s;
+      logic [47:0] base;
+      s = tag_stream(req_tag);
+      base = 48'((LIVELOCK_128_BLOCK + 256 * s) * 8);
+      if (req_op != NET_ST) begin
+        fail($sformatf("stream %0d sent op 0x%02x to 0x%012x, only stores expected", s, req_op, req_addr));
+      end else if (req_addr != base || livelock_128_counts[s] >= livelock_128_loop_stores) begin
+        fail($sformatf("stream %0d stored 0x%016x to 0x%012x after %0d counts, only the %0d counts of its loop expected",
+                       s, req_data, req_addr, livelock_128_counts[s], livelock_128_loop_stores));
+      end else begin
+        if (req_data != 64'(livelock_128_counts[s])) begin
+          fail($sformatf("store %0d of stream %0d wrote %0d, expected %0d", livelock_128_counts[s], s, req_data, livelock_128_counts[s]));
+        end
+        livelock_128_counts[s]++;
+        if (livelock_128_counts[s] == 2) livelock_128_second[s] = cycle;
+      end
+    end
+  end
+
+  // One round from a cold cache, stopped once every stream has made its
+  // second store. Whether a stream starves depends on the latencies drawn, so
+  // the test runs three rounds on three sequences of them.
+  localparam int LIVELOCK_128_ROUNDS = 3;
+  localparam logic [31:0] LIVELOCK_128_SEEDS [LIVELOCK_128_ROUNDS] = '{32'h1234_5678, 32'h9E37_79B9, 32'hDEAD_BEEF};
+
+  task automatic livelock_128_round(input int round);
+    longint start;
+    longint last_second;
+    int short;
+    string streams;
+    logic [31:0] data;
+    load_case("fetch_livelock_128");
+    if (start_mask != '1) fail("the fetch_livelock_128 case must start every stream");
+    plain_network(20, 40);
+    u_memory.random_state = LIVELOCK_128_SEEDS[round];
+    write_pcs();
+
+    // the loop's store count is the final value of each stream's first word
+    livelock_128_loop_stores = int'(u_memory.expected_words[LIVELOCK_128_BLOCK]);
+    for (int s = 0; s < 128; s++) livelock_128_counts[s] = 0;
+    livelock_128_watch = 1;
+    cycle_limit = cycle + 2 * LIVELOCK_128_LIMIT;
+    start = cycle;
+    start_streams(start_mask);
+
+    // second stores
+    forever begin
+      short = 0;
+      for (int s = 0; s < 128; s++) short += int'(livelock_128_counts[s] < 2);
+      if (short == 0) break;
+      if (cycle - start > LIVELOCK_128_LIMIT) begin
+        short = 0;
+        streams = "";
+        for (int s = 0; s < 128; s++) begin
+          if (livelock_128_counts[s] < 2) begin
+            if (short < 12) streams = {streams, $sformatf(" %0d", s)};
+            short++;
+          end
+        end
+        fail($sformatf("round %0d: %0d streams short of their second store %0d cycles after the start (a limit of our own, the specification bounds no wait here):%s",
+                       round, short, LIVELOCK_128_LIMIT, streams));
+      end
+      clocks(16);
+    end
+    last_second = 0;
+    for (int s = 0; s < 128; s++) begin
+      if (livelock_128_second[s] - start > last_second) last_second = livelock_128_second[s] - start;
+    end
+
+    // every stream must still be looping, so the others kept missing to the end
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_RUN_SET + 12'(4 * k), data);
+      if (data != '1) fail($sformatf("round %0d: streams %0d..%0d running 0x%08x at the last second store (loops too short)", round, 32 * k, 32 * k + 31, data));
+    end
+
+    // stop every stream
+    for (int k = 0; k < 4; k++) reg_write(REG_RUN_CLEAR + 12'(4 * k), 32'hFFFF_FFFF);
+    wait_stopped(20000);
+    wait_network_idle();
+    livelock_128_watch = 0;
+    check_all_stopped();
+
+    // the network performs a stream's stores in order, so its word holds its last count
+    for (int s = 0; s < 128; s++) begin
+      if (u_memory.words[LIVELOCK_128_BLOCK + 256 * s] != 64'(livelock_128_counts[s] - 1)) begin
+        fail($sformatf("round %0d: stream %0d's word holds %0d after %0d stores of its count", round, s,
+                       u_memory.words[LIVELOCK_128_BLOCK + 256 * s], livelock_128_counts[s]));
+      end
+    end
+    $display("fetch_livelock_128 round %0d: every stream made its second store within %0d cycles of the start", round, last_second);
+  endtask
+
+  task automatic run_fetch_livelock_128();
+    for (int round = 0; round < LIVELOCK_128_ROUNDS; round++) begin
+      if (round > 0) reset_between_tests();
+      livelock_128_round(round);
+    end
+  endtask
+
   // between two tests of a list: both domains reset while the network holds nothing of the block
   task automatic reset_between_tests();
     wait_network_idle();
@@ -1708,6 +1827,7 @@ module mtp_tb;
         "mixed": run_mixed();
         "order": run_order();
         "fetch_livelock": run_fetch_livelock();
+        "fetch_livelock_128": run_fetch_livelock_128();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -62,7 +62,7 @@
       "+test=sync",
       "+test=cache,fetch_livelock,fetch_livelock_128",
       "+test=burst",
-      "+test=reqstall",
+      "+test=reqstall,credit_rate",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",

@@ -1234,11 +1234,48 @@ def build_fetch_livelock_128():
     return case
 
 
+# credit_rate: the 16 streams of group 0 spin on LDFF of words that stay
+# empty until stream 1 fills them, which the testbench starts only after its
+# measurement
+CREDIT_SPINNERS = tuple(range(0, 128, 8))
+CREDIT_FILLER = 1
+CREDIT_WORDS = GLOBALS + 0x80
+
+
+def build_credit_rate():
+    case = Case("credit_rate", "Streams 0, 8, ..., 120 (group 0) spin on LDFF with wait of "
+                "their own empty word. Stream 1 stores all 16 words.")
+    p = case.p
+    for k, stream in enumerate(CREDIT_SPINNERS):
+        p.empty(CREDIT_WORDS + k)
+        case.results.add(CREDIT_WORDS + k)
+        case.stub(stream, "spin", params=((CREDIT_WORDS + k) * 8,))
+        case.result(stream)
+    case.stub(CREDIT_FILLER, "fill")
+    case.random_words(block(CREDIT_FILLER), len(CREDIT_SPINNERS))
+
+    enter(p, "spin", params=(5,))
+    p.ldff(2, 5, 0, wait=True)
+    p.add(3, 2, BASE)
+    p.st(3, BASE, RESULT * 8, wait=True)
+    p.stop()
+
+    enter(p, "fill")
+    for k in range(len(CREDIT_SPINNERS)):
+        p.ld(2 + k, BASE, 8 * k)
+    p.drain()
+    for k in range(len(CREDIT_SPINNERS)):
+        p.st(2 + k, ZERO, (CREDIT_WORDS + k) * 8)
+    p.drain()
+    p.stop()
+    return case
+
+
 BUILDERS = (
     build_sustain, build_irregular, build_virus, build_sync, build_cache, build_burst,
     build_reqstall, build_axi, lambda: build_reset("reset_core"),
     lambda: build_reset("reset_axi"), build_mixed, build_order,
-    build_fetch_livelock, build_fetch_livelock_128,
+    build_fetch_livelock, build_fetch_livelock_128, build_credit_rate,
 )
 
 

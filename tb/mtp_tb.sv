@@ -1756,6 +1756,147 @@ module mtp_tb;
     end
   endtask
 
+  // credit_rate: the 16 streams of group 0 spin on synchronizing loads of
+  // empty words, so tile 0 sends only retries, against its two credits
+  localparam int CREDIT_FILLER = 1;
+  localparam int CREDIT_WINDOW = 4000;
+
+  // The spine returns a credit in the first cycle in which its request is on
+  // req_valid, which with req_ready high is the cycle the network takes it.
+  // The send that uses it is on mreq_valid two cycles later and on req_valid
+  // two more cycles later.
+  localparam int CREDIT_LOOP = 4;
+
+  // A failed response taken at the port is in the tile's retry register
+  // within this many cycles: r5 of the response path, plus a few cycles
+  // behind other responses in the response buffer. Of the retries counted
+  // as waiting, up to three may already be on their way to the port, so the
+  // rule is checked only when more are counted.
+  localparam int CREDIT_PARK = 16;
+  localparam int CREDIT_WAITING = 4;
+
+  bit     credit_watch = 0;
+  bit     credit_failed_seen [128];
+  longint credit_previous [2];
+  longint credit_expected [$];
+  int     credit_expected_waiting [$];
+  longint credit_missed;
+  int     credit_missed_waiting;
+  int     credit_checked;
+  int     credit_unchecked;
+
+  function automatic bit credit_spinner(int s);
+    return s % 8 == 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rsp_valid && rsp_ready && rsp_fail && !rsp_tag[11]) credit_failed_seen[tag_stream(rsp_tag)] = 1;
+    if (credit_watch) begin
+      bit taken;
+      taken = req_valid && req_ready;
+      if (taken) begin
+        int waiting;
+        if (req_tag[11] || !credit_spinner(tag_stream(req_tag))) begin
+          fail($sformatf("request tag 0x%03x addr 0x%012x in the measurement, only tile 0's retries expected", req_tag, req_addr));
+        end
+        if (cycle - credit_previous[1] < CREDIT_LOOP) begin
+          fail($sformatf("tile 0's requests reached the port in cycles %0d, %0d and %0d, more than its two credits allow",
+                         credit_previous[1], credit_previous[0], cycle));
+        end
+        credit_previous[1] = credit_previous[0];
+        credit_previous[0] = cycle;
+        if (credit_missed >= 0) begin
+          fail($sformatf("credit on mreq_credit in cycle %0d (its request reached req_valid then) with %0d retries waiting, the next send reached req_valid in %0d, so mreq_valid came %0d cycles after the credit (2 required)",
+                         credit_missed, credit_missed_waiting, cycle, cycle - 2 - credit_missed));
+        end
+        waiting = 0;
+        for (int s = 0; s < 128; s += 8) begin
+          if (u_memory.sync_state[s] == 2 && u_memory.failed_edge[s] <= cycle - CREDIT_PARK) waiting++;
+        end
+        if (waiting >= CREDIT_WAITING) begin
+          credit_expected.push_back(cycle + CREDIT_LOOP);
+          credit_expected_waiting.push_back(waiting);
+        end else begin
+          credit_unchecked++;
+        end
+      end
+      if (credit_expected.size() != 0 && credit_expected[0] == cycle) begin
+        longint credit;
+        int waiting;
+        credit = credit_expected.pop_front() - CREDIT_LOOP;
+        waiting = credit_expected_waiting.pop_front();
+        if (taken) begin
+          credit_checked++;
+        end else if (credit_missed < 0) begin
+          credit_missed = credit;
+          credit_missed_waiting = waiting;
+        end
+      end
+      if (credit_missed >= 0 && cycle - credit_missed > 4 * CREDIT_LOOP) begin
+        fail($sformatf("credit on mreq_credit in cycle %0d with %0d retries waiting, and no send reached req_valid in the %0d cycles after",
+                       credit_missed, credit_missed_waiting, 4 * CREDIT_LOOP));
+      end
+    end
+  end
+
+  task automatic run_credit_rate();
+    logic [127:0] spinners;
+    longint start;
+    real rate;
+    load_case("credit_rate");
+    plain_network(1, 1);
+    write_pcs();
+    spinners = '0;
+    for (int s = 0; s < 128; s++) begin
+      spinners[s] = credit_spinner(s);
+      credit_failed_seen[s] = 0;
+    end
+    if ((start_mask & ~spinners) != 128'(1) << CREDIT_FILLER) fail("the credit_rate case must start group 0 and its filler only");
+    start_streams(spinners);
+
+    // steady once every spinner has failed and the fills are over
+    start = cycle;
+    forever begin
+      bit all_failed;
+      all_failed = 1;
+      for (int s = 0; s < 128; s += 8) all_failed &= credit_failed_seen[s];
+      if (all_failed && cycle - u_memory.last_fill_edge > 200) break;
+      if (cycle - start > 20000) fail("group 0's streams were not all spinning 20000 cycles after the start");
+      clocks(8);
+    end
+
+    // counting window
+    credit_previous[0] = -CREDIT_LOOP;
+    credit_previous[1] = -CREDIT_LOOP;
+    credit_expected.delete();
+    credit_expected_waiting.delete();
+    credit_missed = -1;
+    credit_checked = 0;
+    credit_unchecked = 0;
+    credit_watch = 1;
+    perf_control(0, 1'b1);
+    clocks(CREDIT_WINDOW);
+    perf_control(1, 1'b0);
+    credit_watch = 0;
+    read_counters();
+    rate = ratio(counter_requests, counter_cycles);
+    $display("credit_rate: REQUESTS %0d in CYCLES %0d, %.3f a cycle; %0d credits used two cycles after they came back, %0d with too few retries waiting to judge",
+             counter_requests, counter_cycles, rate, credit_checked, credit_unchecked);
+    if (longint'(counter_requests) * 2 < longint'(counter_cycles) - 4 || longint'(counter_requests) * 2 > longint'(counter_cycles) + 4) begin
+      fail($sformatf("tile 0 got %0d requests in %0d cycles (%.3f a cycle), 2 in every 4 required", counter_requests, counter_cycles, rate));
+    end
+    if (credit_checked < counter_requests / 2) begin
+      fail($sformatf("only %0d of %0d sends were judged against their credits", credit_checked, counter_requests));
+    end
+
+    // the filler ends the spin
+    start_streams(128'(1) << CREDIT_FILLER);
+    wait_stopped(20000);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+  endtask
+
   // between two tests of a list: both domains reset while the network holds nothing of the block
   task automatic reset_between_tests();
     wait_network_idle();
@@ -1828,6 +1969,7 @@ module mtp_tb;
         "order": run_order();
         "fetch_livelock": run_fetch_livelock();
         "fetch_livelock_128": run_fetch_livelock_128();
+        "credit_rate": run_credit_rate();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -11,10 +11,16 @@ with ``clk`` at the centre. The ports and registers are specified in the
 interface document; this note lists what the chip has to provide and what it
 gets.
 
-The block is not signed off. The routed top (R16 at 840945c) misses setup,
-hold, skew and static IR drop and has 41 routing violations left, and runs/
-records each miss. The figures of
-the top below are those of that database.
+The block is not signed off. The layout of record is the routed top of run
+R24k (flow variant ``eco4``, the layout of commit f4a8b1d) on the tile of
+R22t, and the hand-off views were last written from these two. The top's
+whole sign-off run on R24k (at 1de98d7) misses setup by 6.6 ps at SS and
+hold by 0.5 ps at FF, leaves six clock leaf buffer inputs over the slew
+limit, and misses the clock's port skew and slew. Flat timing through the
+tiles misses hold by 1.0 ps and the 100 ps limit on the clock's spread.
+Routing, DRC, LVS and static IR drop pass. The run records describe each
+miss. The top has not yet been rebuilt to a routed database with the
+present flow, and the figures of the top below are those of R24k.
 
 .. list-table:: Pins of mtp (``flow/top/pins.tcl``)
    :header-rows: 1
@@ -93,17 +99,20 @@ between the two pins. Every path between the domains is therefore timed as a
 synchronous path with one ``clk`` period in each direction, and the AXI4-Lite
 slave passes its commands to the core without synchronizers. The chip must
 deliver the two clocks with their rising edges in phase at the block's pins.
-The block's timing assumes no phase error between them, so any error comes
-straight off the setup or hold margin of every path between the domains.
+It may deliver ``aclk`` up to 20 ps early or late against ``clk`` there.
+These 20 ps are the share of the specification's skew budget for the
+alignment of ``aclk`` with ``clk`` at the block's pins (section Clock tree
+and skew). The constraints time every path between the two clocks with
+20 ps of clock-to-clock uncertainty on top of the 40 ps of setup and 10 ps
+of hold uncertainty, in both modes.
 
 Inside the block each clock has its own tree, and the ``aclk`` tree, which is
-short, is delayed at its root by a chain of 16 BUFx4 cells to match the
-``clk`` tree (R15). In the routed top (R16, flat timing at SS) the slave's
-registers see ``aclk`` 517 to 521 ps after the pin, and ``clk`` reaches its
-registers 496 to 756 ps after its pin. That spread of 260 ps is a miss
-against the 100 ps skew limit. The block's timing models carry these
-insertion delays in their port arcs, so the chip times the ports from the
-pins.
+short, is delayed at its root by a chain of BUFx4 cells to match the ``clk``
+tree. In the routed top (R24k, flat timing through the tiles) the ``clk``
+sinks spread over 206.1 ps at SS and 173.8 ps at FF, a miss against the
+100 ps skew limit, and the ``aclk`` sinks over 4.7 ps at SS. The block's
+timing models carry the insertion delays in their port arcs, so the chip
+times the ports from the pins.
 
 In scan shift both pins take the same 100 MHz clock, in phase. The shift
 mode of the constraints defines two 10 ns clocks at phase 0.
@@ -135,7 +144,8 @@ ports cycle by cycle.
        was with the core with ``SLVERR``. After release
        the cache tags are swept for 66 cycles before the first pick
        (``STATUS`` bit 0).
-     - Allowed at any time, with traffic in the network. A second one must
+     - Allowed at any time, with traffic in the network, except shortly
+       after ``aresetn`` rises (see the last row). A second one must
        not begin within the network's longest response time after the first.
    * - ``aresetn`` alone
      - The slave resets. The core and the network ports run on.
@@ -144,7 +154,8 @@ ports cycle by cycle.
      - Everything resets, and the generation bit is cleared.
      - Allowed only while the network also discards every outstanding
        request and response of this block. Otherwise the chip resets
-       ``rst_n`` alone.
+       ``rst_n`` alone. ``rst_n`` must fall at least 3 ``aclk`` cycles after
+       ``aresetn`` rises. Closer, the two count as a reset of both domains.
 
 The two rules come from the generation bit, bit 0 of every tag. A reset of
 ``rst_n`` alone flips it, so the responses to references made before the
@@ -175,8 +186,8 @@ the rest of the period, less 40 ps of setup uncertainty. Every minimum delay
 is 0 ps, with 10 ps of hold uncertainty. Sign-off drives the inputs with a
 ``BUFx2_ASAP7_75t_R`` and loads the outputs with 4 fF. For the chip this
 means that its own port registers are expected to see the clock edge about
-when the block's registers do. In the routed top that is 589.9 ps after the
-``clk`` pin at SS, the mean over the ``clk`` port registers (R16).
+when the block's registers do. In the routed top that is 651.3 ps after the
+``clk`` pin at SS, the mean over the ``clk`` port registers (R24k).
 
 .. list-table:: Port budgets in the functional mode
    :header-rows: 1
@@ -220,8 +231,9 @@ shift.
 
 Note that the constraints source the sign-off command's Tcl helpers for
 the reference clock pin of these budgets, so they read only where that
-command is installed. In the routed top (R16) the ``clk`` port registers
-spread 77.9 ps at SS against sign-off's 62.5 ps, a miss.
+command is installed. In the routed top (R24k) the ``clk`` port registers
+spread 106.1 ps at SS, 79.6 ps at TT and 64.8 ps at FF against sign-off's
+62.5 ps, a miss.
 
 
 Power, supply pins and bumps
@@ -261,9 +273,9 @@ IR analysis uses, which are committed in ``signoff/mtp_bumps.toml``.
        pad's centre and 6 um either side
 
 The chip's bumps must land on the block's M9 straps at these places. The
-block's LEF (written from R16's database) obstructs M1 to M9 over the whole
-die and shows the supply pins only where the M7, M8 and M9 straps meet the die
-edge, so it does not show the bump sites. The chip routes no signals over the
+block's LEF (written from R24k's database, flow variant ``eco4``) obstructs
+M1 to M9 over the whole die and shows the supply pins only where the M7, M8
+and M9 straps meet the die edge, so it does not show the bump sites. The chip routes no signals over the
 block.
 
 The static drop is limited to 3% of the supply per rail at 1.25 times the
@@ -283,30 +295,31 @@ and the chip's own supply, is the chip's.
    * - Tile, M6 pins to cells
      - 0.45% (2.8 mV)
      - 0.56%
-     - 0.322% (VDD), 0.329% (VSS) (R12)
+     - 0.361% (VDD), 0.300% (VSS) (R22t)
    * - Top, bumps to tile pins and top cells
      - 1.95% (12.3 mV)
      - 2.44%
-     - 4.46% (VDD), 5.08% (VSS) (R16), a miss
+     - 1.23% (VDD), 1.58% (VSS) (R24k)
    * - Block
      - 2.4% (15.1 mV)
      - 3.0%
-     - 5.98% (VDD), 6.76% (VSS) at 1.25 times (R16,
+     - 1.98% (VDD), 2.35% (VSS) at 1.25 times (R22t and R24k,
        ``scripts/ir_total.py``)
 
-The first split was 0.6% and 1.8%. After the routed tile measured about 0.33%,
-0.15% moved to the top. The top's worst drop lies at the cache tag SRAM
-``g_tag[0]`` at (244.1, 127.2) um, in the middle of the spine. Sign-off puts
-the block's virus power at 101.9 mW at SS (R16r), 90.3 mW of it in the macros,
-that is the eight tiles (4.72 mW each in the tile's own run, R12) and the 15
-SRAMs. At 0.63 V that is about 162 mA, or 5.4 mA for each ``VDD`` bump on
-average. The figures that depend on the SRAM power are estimates.
+Every level and rail is within its share. The first split was 0.6% and
+1.8%. After the first routed tile measured about 0.33%, 0.15% moved to the
+top. The top's worst drop lies at the cache tag SRAM ``g_tag[0]`` at
+(244.15, 127.2) um, in the middle of the spine. Sign-off puts the block's
+virus power at 98.17 mW at SS (R24k), which includes the eight tiles
+(4.25 mW each in the tile's own run, R22t) and the 15 SRAMs. At 0.63 V that
+is about 156 mA, or 5.2 mA for each ``VDD`` bump on average. The figures
+that depend on the SRAM power are estimates.
 
 
 Tile abstract and the M6 bands
 ==============================
 
-The tile's LEF (R12) shows the outline (110.106 x 69.66 um), the 636 signal
+The tile's LEF (R22t) shows the outline (110.106 x 69.66 um), the 636 signal
 pins on M5 along the north edge, and the horizontal M6 straps as supply pins,
 nine ``VDD`` and nine ``VSS`` straps of 0.288 um across the core, in pairs on
 a 5.4 um pitch outside the bands (``flow/tile/grid.tcl``). It obstructs M1 to
@@ -340,7 +353,7 @@ its north row.
 
 The bands hold 363 of the 1,088 M6 tracks over the tile's 69.66 um, a third
 (``flow/tile/grid.tcl``), and the routed tile has no wire in them
-(``make check-final-tile``, R12). Over a tile the top runs its east-west
+(``make check-final-tile``, R18t). Over a tile the top runs its east-west
 buses (the operand broadcast and the network bus) on M6 in the bands, its
 signals on M7, including the network bus that crosses the north row to the
 north channel, its M7 straps onto the tile's M6 supply pins, and its M8 and
@@ -369,7 +382,7 @@ every clock gate. ``test_mode`` is held high through scan test and low in
 functional use, and while it is high each domain's reset comes straight from
 its pin. Shift runs at 100 MHz with both clocks in phase.
 
-.. list-table:: Scan chains (the tile of R12, the top of R15 and R16)
+.. list-table:: Scan chains (the tile of R22t, the top of R24k)
    :header-rows: 1
    :widths: 30 14 56
 
@@ -381,22 +394,22 @@ its pin. Shift runs at 100 MHz with both clocks in phase.
      - chain ``k`` of tile ``g``, 1,317 flops each
    * - 32 to 39
      - ``clk``
-     - the top's own, 1,438 or 1,439 flops each
+     - the top's own ``clk`` flops, split evenly among the eight
    * - 40
      - ``aclk``
-     - the top's ``aclk`` domain, 87 flops
+     - the top's ``aclk`` domain
 
 Every flop is an ``SDFH`` with only a ``QN`` output, so a chain with an odd
 number of flops inverts the data shifted through it. The test patterns must
 allow for each chain's parity. ``make scan-shift`` shifts a pattern through
-all 41 chains of the routed netlists, 1,695 shift cycles (R16).
+all 41 chains of the routed netlists and passes on R24k with R22t's tile.
 
 
 What the block leaves to the chip
 =================================
 
 - Making ``aclk`` from ``clk`` by a divide by two, and delivering both clocks
-  in phase at the pins.
+  in phase at the pins, within 20 ps either way.
 - Resetting under the two rules in Resets, and knowing the network's longest
   response time.
 - A network that behaves as described under Network.

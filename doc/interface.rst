@@ -442,7 +442,8 @@ The rules behind the table are these.
 - ``bresp``, ``rresp`` and ``rdata`` change only when a response starts, and
   they and ``bvalid`` or ``rvalid`` are held until the master's ready.
 - A write with ``wstrb`` other than ``0xF`` is answered with ``SLVERR`` in
-  cycle 3, without going to the core.
+  cycle 3, without going to the core. Every other refused access is
+  answered in cycle 5, as a plain register.
 - ``PC`` accesses wait for an empty slot in the core, and a ``PC`` write is
   answered only after the scheduler SRAM has been written.
   ``INVALIDATE`` is answered after the cache sweep. Their responses come
@@ -766,9 +767,9 @@ reset came is kept as it was.
 After each reset ends, the first access may come in the first cycle. An
 access whose valid signals were held through a core reset gets its ready
 signals in the cycle after the slave sees the reset end. An access whose
-valid signals are high in the slave's first cycle out of ``aresetn`` gets its
-ready signals in the second cycle, and the first choice between a waiting
-write and a waiting read goes to the write. The core answers such an
+valid signals are high at the third ``aclk`` edge after ``aresetn`` rises
+gets its ready signals in the next cycle, and the first choice between a
+waiting write and a waiting read goes to the write. The core answers such an
 access when it is able to, for example after its tag sweep for
 ``INVALIDATE``.
 
@@ -787,7 +788,8 @@ These rules bind the software and the chip. The block does not check them.
 2. Reset of both domains. ``rst_n`` and ``aresetn`` may be reset together,
    or with any overlap, only while the chip network also discards every
    outstanding request and response of this block. Otherwise the chip resets
-   ``rst_n`` alone.
+   ``rst_n`` alone. ``rst_n`` must fall at least 3 ``aclk`` cycles after
+   ``aresetn`` rises. Closer, the two count as a reset of both domains.
 3. Repeated core reset. A second reset of ``rst_n`` alone must not begin
    within the network's longest response time after the first.
 4. Synchronizing references. A synchronizing reference must not wait for a
@@ -941,7 +943,7 @@ opcodes and tags) are not reset.
    * - ``mreq_data``
      - out
      - 64
-     - Data.
+     - Store data, or zero for a load.
    * - ``mreq_kind``
      - out
      - 3
@@ -955,7 +957,8 @@ opcodes and tags) are not reset.
      - in
      - 1
      - One credit returned. The tile holds 2 credits after reset and sends
-       only against a credit.
+       only against a credit. A credit on ``mreq_credit`` in cycle ``x`` can
+       be used by ``mreq_valid`` in ``x + 2``.
    * - ``mrsp_valid``
      - in
      - 1
@@ -992,7 +995,8 @@ opcodes and tags) are not reset.
    * - ``sts_reqq_free``
      - out
      - 4
-     - Free entries of the 8-entry request queue (0 to 8).
+     - Free entries of the 8-entry request queue (0 to 8). An entry counts
+       as free from the edge that raises its ``mreq_valid``.
 
 Timing and rules of the tile
 ----------------------------
@@ -1009,8 +1013,8 @@ Timing and rules of the tile
   ``mreq_*`` in ``t + 3`` at the earliest.
 - A synchronizing reference that reaches the tile while another of its
   stream is outstanding is held back: ``wb_npc_pc`` is the instruction's PC,
-  ``wb_npc_done`` is low, and ``wb_done_valid`` follows when the first one
-  completes.
+  ``wb_npc_done`` is low, and ``wb_done_valid`` comes in the edge in which
+  the first one's successful response retires on ``wb_rsp_ret``.
 - Counters and ``sts_*`` change in the same edge as the ``wb_*`` outputs that
   report the change. The lookahead counter is the number of slots in use.
 - The tile registers ``mreq_credit`` before it counts the credit. Retries

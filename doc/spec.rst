@@ -165,6 +165,7 @@ We pick in two levels instead. Each group keeps a 16-way pointer over its
 entries, which moves only when that group issues. An 8-way pointer chooses
 among the eligible groups. At each level the first candidate at or after the
 pointer wins, and the pointer then moves to the position after the winner.
+After a core reset each group's entry pointer and the group pointer are at 0.
 The pick, both pointers and the bank-busy update close in one cycle. This loop
 is the block's hardest timing path.
 
@@ -516,7 +517,10 @@ document gives both formats.
 A released response is taken into the tile's input register, looked up in
 the slot table on its way into the 4-entry response FIFO, and handled at the
 FIFO head, one per cycle and in order. The lookup can be made early because a
-slot cannot change while its own response is in flight.
+slot cannot change while its own response is in flight. Whether the slot is
+free is decided as the response enters the FIFO, so a response for a slot
+that was free then is dropped even if the slot is taken before it reaches
+the head.
 
 .. list-table:: Handling of a response in the tile
    :header-rows: 1
@@ -916,7 +920,11 @@ the chip network also discards this block's outstanding requests and
 responses. Otherwise an old response could return with the same tag as a new
 reference and write a register. If the network cannot discard them, the chip
 must reset ``rst_n`` alone, which flips the bit. Two resets that overlap in
-time count as a reset of both domains.
+time count as a reset of both domains. The generation logic decides from the
+synchronized resets, and the slave's stays active until the second ``aclk``
+edge after ``aresetn`` rises, so ``rst_n`` must fall at least 3 ``aclk``
+cycles after ``aresetn`` rises. Closer, the two count as a reset of both
+domains.
 
 
 Power virus
@@ -1179,10 +1187,9 @@ the top has eight further chains on ``clk`` and one on ``aclk``, 41 in all.
 Shift runs at 100 MHz. The chain lengths follow from the flop counts of the
 first synthesis and are balanced within each level.
 
-The top's chains are stitched by position after global placement. The
-tile's chains are stitched once its clock tree is built, one clock gate's
-tree at a time and leaf by leaf, so that a flop and the next one on its
-chain almost always share a leaf or at least a gate. A scan link has no
+Both levels stitch their chains once the clock tree is built, one clock
+gate's tree at a time and leaf by leaf, so that a flop and the next one on
+its chain almost always share a leaf or at least a gate. A scan link has no
 logic between the two flops, and only a shared clock path leaves it
 enough hold slack at FF without a hold buffer.
 
@@ -1433,7 +1440,9 @@ Budget table
    * - Static IR per rail
      - tile 0.45% and top 1.95% of the supply at virus power (3% at 1.25
        times); the first split was 0.6% and 1.8%
-     - tile 0.322% and 0.329% (R12); top 4.46% and 5.08% (R16), a miss
+     - tile 0.361% and 0.300% (R22t), top 1.23% and 1.58% (R24k,
+       sign-off run at 1de98d7), block 1.98% and 2.35% at 1.25 times, all
+       met
    * - Power virus
      - under 50,000 cycles, multiplier duty at ``(64/MUL_STEP)/8``
      - runs/

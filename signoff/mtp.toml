@@ -82,7 +82,7 @@ reason = "in test_mode both reset pins drive their domains' reset nets directly,
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the core's and aclk's own chains are stitched by location after global placement"
+reason = "the top's own chains on clk and aclk are stitched once the clock tree is built, one clock gate's tree at a time and leaf by leaf, as in the tile"
 
 # Port bits that the design never drives or reads
 [[allow]]

@@ -81,7 +81,9 @@ module mtp_tile_reqq (
 
   // selection between the queue head and a retry
   assign choose_retry = retry_valid && (retry_turn || !queue_valid);
-  assign send = credits != 2'd0 && (queue_valid || retry_valid);
+  // A credit counts in the cycle after its pulse, before it reaches the
+  // counter, so a credit in cycle x can be used by mreq_valid in x + 2.
+  assign send = (credits != 2'd0 || credit_returned) && (queue_valid || retry_valid);
   assign send_queue = send && !choose_retry;
   assign retry_taken = send && choose_retry;
 

@@ -657,7 +657,11 @@ resource. Where the order is free, each listed outcome is correct behaviour.
    * - Misses on two lines of one cache index
      - fixed
      - The second waits until the first line is written, then fetches again
-       and fills its line. No word of one line is taken for the other.
+       and fills its line. No word of one line is taken for the other. The
+       line of a fill is not replaced before every ready stream that waited
+       on that fill has fetched once, so with two lines in use a waiting
+       stream issues from the first or the second fill of the index that
+       completes after its miss.
    * - A fill and an invalidate
      - fixed
      - No fill starts while the invalidate is pending. Fills already out

@@ -770,13 +770,14 @@ and a 20-bit tag (30 - 7 - 3 = 20 bits).
      - tag macro; entry ``line[6:1]``
 
 A miss is handled at P4, in this order. While an invalidate is pending, the
-stream waits for the sweep. If a fill is open for the same cache index, the
+stream waits for the sweep. If a fill entry holds the same cache index, the
 stream waits on it, whether that fill is for its own line or for another one
-that must be written first. Otherwise a free fill entry starts a fill of the
-line, and when both entries are busy with other indexes the stream waits on
-fill 0. At most 2 fills are outstanding, and at most one per cache index. A
-waiting stream stays in flight, and when its fill completes it picks the same
-PC again, which hits or misses anew.
+that must be written first. An entry that holds the index only to guard it
+(see Guard and forward progress) starts a fill of the stream's line. Otherwise
+a free fill entry starts a fill of the line, and when both entries hold other
+indexes the stream waits on entry 0. At most 2 fills are outstanding, and at
+most one entry holds a cache index. A waiting stream stays in flight, and when
+its fill completes it picks the same PC again, which hits or misses anew.
 
 A fill sends eight word requests with opcode ``LD`` (``0x30``) and the fill
 tag, words 0 to 7 in order, from fill 0 first, through a register that holds
@@ -793,6 +794,40 @@ A line is thus never valid before all its data is written, and the old line
 never hits on new words. The fill completes in the edge of the second write:
 its waiting streams are released, including a stream that joins it in that
 very cycle, the entry is freed and ``FILLS`` counts the line.
+
+Guard and forward progress
+--------------------------
+
+When a fill completes, its entry keeps the cache index and guards it. No line
+is written at that index until every stream that the fill released has passed
+P3 once, or is held back (stopped, waiting for a retry, or with a full
+lookahead counter). A new fill of the index can start and collect its words
+meanwhile, but its line write waits for the guard to end. An entry that guards
+an index without a fill is not free, and a stream that waits on it for another
+index is released when the guard ends.
+
+Without the guard a released stream can lose its line before it is picked.
+Suppose 40 streams loop in one line and stream 0 needs another line of the
+same index. The fill of stream 0's line releases it together with the loop
+streams, and the first loop stream to be picked misses and starts a fill of
+the loop line at once. With a short network latency that fill writes before
+stream 0's turn in its group comes round, and this repeats at every fill, so
+stream 0 never issues.
+
+The guard gives a bound. A ready stream that a fill releases reads the line
+that the fill wrote, because it passes P3 before anything else is written at
+that index. If the line is the stream's own, its instruction issues. If the
+stream waits for another line, it misses there and at P4 starts the next fill
+of the index, or waits on the fill that a stream picked before it has started.
+So when at most two lines of one index are in use, a ready stream that misses
+on that index, and finds an entry holding the index or a free one, issues its
+instruction from the first or the second fill of the index that completes
+after its miss. With more lines in use, each fill still lets every ready
+stream that waited for that line issue from it. A stream that finds both
+entries holding other indexes waits on entry 0 and tries again when it is
+released, with no bound beyond that. The guard ends once each ready stream
+that it holds has been picked, which takes at most 16 picks of that stream's
+group.
 
 After a core reset, and for an invalidate, the fetch unit clears the 128 tags
 in a sweep of 66 cycles in which no stream is picked. The first 2 cycles let

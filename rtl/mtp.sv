@@ -136,6 +136,7 @@ module mtp (
   logic [7:0] window_start;
   logic [7:0] bank_count_ok;
   logic [127:0] fetch_release;
+  logic [127:0] stream_held;
   logic fill_slot;
   logic pick_hold;
   logic cache_ready;
@@ -244,6 +245,7 @@ module mtp (
     .pick_group(pick_group),
     .window_start(window_start),
     .fetch_release(fetch_release),
+    .stream_held(stream_held),
     .fill_slot(fill_slot),
     .pick_hold(pick_hold),
     .cache_ready(cache_ready),
@@ -295,6 +297,7 @@ module mtp (
     .p3_valid(p3_valid),
     .p3_stream(p3_stream),
     .p3_pc(p3_pc),
+    .stream_held(stream_held),
     .p3_hit(p3_hit),
     .p3_instruction(p3_instruction),
     .release_streams(fetch_release),

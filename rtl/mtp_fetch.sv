@@ -3,8 +3,10 @@
 // joins the fill of its index or starts one of the two fills and stays in
 // flight. A fill requests the eight words of its line, collects them in a line
 // buffer and writes the line in two empty pick slots, then releases its
-// waiting streams. Reset and INVALIDATE clear the 128 tags in a sweep during
-// which no stream is picked.
+// waiting streams. The entry then guards its index until each released stream
+// has fetched once or is held back, and no line is written there before. Reset
+// and INVALIDATE clear the 128 tags in a sweep during which no stream is
+// picked.
 module mtp_fetch (
   input  logic              clk,
   input  logic              rst,
@@ -15,6 +17,7 @@ module mtp_fetch (
   input  logic              p3_valid,
   input  logic [6:0]        p3_stream,
   input  logic [29:0]       p3_pc,
+  input  logic [127:0]      stream_held,
   output logic              p3_hit,
   output logic [63:0]       p3_instruction,
   output logic [127:0]      release_streams,
@@ -53,17 +56,22 @@ module mtp_fetch (
   logic [6:0] miss_stream;
   logic [26:0] miss_line;
   logic [127:0] miss_onehot;
+  logic [127:0] fetched_onehot;
 
   // fills; a line is PC[29:3] and its cache index is PC[9:3]
   logic [1:0] fill_active;
   logic [26:0] fill_base [2];
   logic [3:0] fill_sent [2];
   logic [127:0] waiters_next [2];
+  logic [1:0] guarding;
+  logic [1:0] guard_end;
+  logic [1:0] holds_index;
   logic [1:0] index_match;
   logic [1:0] join_fill;
   logic [1:0] start_fill;
   logic [1:0] complete;
   logic [1:0] line_full;
+  logic [1:0] line_ready;
   logic [1:0] want_request;
   logic [1:0] sent_request;
   logic request_load;
@@ -118,10 +126,17 @@ module mtp_fetch (
     miss_onehot[miss_stream] = miss_valid;
   end
 
-  // miss at P4: wait for the invalidate, join the fill of the index, start a
-  // fill, or wait for fill 0 when both are busy with other indexes
-  assign index_match[0] = fill_active[0] & (fill_base[0][6:0] == miss_line[6:0]);
-  assign index_match[1] = fill_active[1] & (fill_base[1][6:0] == miss_line[6:0]);
+  always_comb begin
+    fetched_onehot = '0;
+    fetched_onehot[p3_stream] = p3_valid;
+  end
+
+  // miss at P4: wait for the invalidate, join the fill of the index (or start
+  // it in the entry that guards the index), start a fill, or wait for entry 0
+  // when both hold other indexes
+  assign holds_index = fill_active | guarding;
+  assign index_match[0] = holds_index[0] & (fill_base[0][6:0] == miss_line[6:0]);
+  assign index_match[1] = holds_index[1] & (fill_base[1][6:0] == miss_line[6:0]);
 
   always_comb begin
     join_flush = 1'b0;
@@ -132,12 +147,14 @@ module mtp_fetch (
         join_flush = 1'b1;
       end else if (index_match[0]) begin
         join_fill = 2'b01;
+        start_fill = {1'b0, ~fill_active[0]};
       end else if (index_match[1]) begin
         join_fill = 2'b10;
-      end else if (!fill_active[0]) begin
+        start_fill = {~fill_active[1], 1'b0};
+      end else if (!holds_index[0]) begin
         join_fill = 2'b01;
         start_fill = 2'b01;
-      end else if (!fill_active[1]) begin
+      end else if (!holds_index[1]) begin
         join_fill = 2'b10;
         start_fill = 2'b10;
       end else begin
@@ -150,8 +167,8 @@ module mtp_fetch (
   // with the others; its fetch read the tag before the line was written.
   assign complete = write_last;
   assign flush_next = flush_waiters | (join_flush ? miss_onehot : '0);
-  assign release_streams = (complete[0] ? waiters_next[0] : '0)
-    | (complete[1] ? waiters_next[1] : '0)
+  assign release_streams = (complete[0] | guard_end[0] ? waiters_next[0] : '0)
+    | (complete[1] | guard_end[1] ? waiters_next[1] : '0)
     | (sweep_end & flush_pending ? flush_next : '0);
   assign fill_done = |complete;
 
@@ -186,6 +203,8 @@ module mtp_fetch (
     logic [3:0] sent_q;
     logic [7:0] received_q;
     logic [127:0] waiters_q;
+    logic [127:0] guard_q;
+    logic [127:0] guard_next;
 
     // entry state
     always_ff @(posedge clk) begin
@@ -194,6 +213,7 @@ module mtp_fetch (
         sent_q <= '0;
         received_q <= '0;
         waiters_q <= '0;
+        guard_q <= '0;
       end else begin
         if (start_fill[k]) begin
           active_q <= 1'b1;
@@ -208,9 +228,18 @@ module mtp_fetch (
           end
           received_q <= received_q | word_write[k];
         end
-        waiters_q <= complete[k] ? '0 : waiters_next[k];
+        waiters_q <= (complete[k] | guard_end[k]) ? '0 : waiters_next[k];
+        guard_q <= complete[k] ? (waiters_next[k] & ~stream_held) : guard_next;
       end
     end
+
+    // A released stream leaves the guard at its next P3, or when it is
+    // stopped or held back by a retry or a full counter. Without the guard a
+    // miss of another line could replace the line before the stream fetches
+    // it, again and again.
+    assign guard_next = guard_q & ~fetched_onehot & ~stream_held;
+    assign guarding[k] = guard_q != '0;
+    assign guard_end[k] = ~active_q & ~start_fill[k] & guarding[k] & (guard_next == '0);
 
     always_ff @(posedge clk) begin
       if (start_fill[k]) begin
@@ -224,6 +253,7 @@ module mtp_fetch (
     assign waiters_next[k] = waiters_q | (join_fill[k] ? miss_onehot : '0);
     assign want_request[k] = active_q & ~sent_q[3];
     assign line_full[k] = active_q & sent_q[3] & (&received_q);
+    assign line_ready[k] = line_full[k] & ~guarding[k];
 
     // fill words
     assign word_match[k] = fill_valid & active_q & (fill_line == base_q[6:0])
@@ -258,10 +288,10 @@ module mtp_fetch (
       write_fill <= 1'b0;
       write_last <= '0;
     end else begin
-      if ((write_stage == '0) && (line_full != '0)) begin
+      if ((write_stage == '0) && (line_ready != '0)) begin
         write_stage <= 4'b0001;
-        write_fill <= ~line_full[0];
-        write_base <= line_full[0] ? fill_base[0] : fill_base[1];
+        write_fill <= ~line_ready[0];
+        write_base <= line_ready[0] ? fill_base[0] : fill_base[1];
       end else begin
         write_stage <= write_stage << 1;
       end

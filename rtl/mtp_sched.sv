@@ -27,6 +27,7 @@ module mtp_sched (
   output logic [7:0]        window_start,
   // fetch
   input  logic [127:0]      fetch_release,
+  output logic [127:0]      stream_held,
   input  logic              fill_slot,
   input  logic              pick_hold,
   input  logic              cache_ready,
@@ -131,6 +132,9 @@ module mtp_sched (
       ready <= running_next & ~inflight_kept & ~sts_cnt_full & ~sts_retry & ~pick_onehot;
     end
   end
+
+  // streams that the pick passes over for reasons other than flight
+  assign stream_held = ~running | sts_cnt_full | sts_retry;
 
   // bank busy and group free
   always_comb begin

@@ -34,6 +34,17 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 40 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk aclk}]
 
+# Phase error between the clocks
+# The chip may deliver aclk up to 20 ps early or late against clk at the
+# pins, so transfers between the domains carry 20 ps on top of the clock
+# uncertainty, both ways and in both modes. An inter-clock value replaces
+# the clock's own for its pair, so it states the sum.
+set phase_error 20
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -setup [expr {40 + $phase_error}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {10 + $phase_error}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -310,19 +310,14 @@ $(TOP_BUILD)/clock_route.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/clock_route.sh
 #
 # The stock step only routes (its repair and antenna repair are skipped).
 # Its hook after routing, in the same session (flow/top/grt_balance.tcl),
-# keeps the routes as 5_0_grt_routes.odb, measures the clk tree on them,
-# delays its early branches to the late ones, and then repairs as the
-# stock step would: R20's hold repair at global routing stalled at
-# -130.7 ps on 160 ps of skew that the routes had added to a tree balanced
-# on estimates (runs/top-route.rst). The hook takes the place of
-# route.mk's, whose supply connection it sources at its end. The tiles
-# enter the balance with the routed tile's own clock insertion at each
-# corner. The balance narrows the spread but does not reach the
-# specification's 100 ps (runs/clock-tree.rst, R22 to R24).
+# keeps the routes as 5_0_grt_routes.odb, measures the clk tree on them
+# (the tiles with the routed tile's own clock insertion at each corner),
+# and then repairs as the stock step would. The hook takes the place of
+# route.mk's, whose supply connection it sources at its end.
 TOP_GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_balance.tcl
 $(TOP_BUILD)/grt.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/grt_start.tcl $(FLOW_DIR)/top/grt_balance.tcl $(FLOW_DIR)/top/wired_nets.tcl $(FLOW_DIR)/scripts/clock_wires.tcl \
-	  $(FLOW_DIR)/scripts/clock_cells.tcl $(TOP_GRT_SETTINGS)
+	  $(TOP_GRT_SETTINGS)
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/clock_route.done $(TOP_BUILD)/grt.sha256 $(TILE_INSERTION)
 	$(TOP_ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top/grt_start.tcl $(TOP_GRT_SETTINGS) \

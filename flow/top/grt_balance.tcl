@@ -1,37 +1,19 @@
-# Top global routing, after the routes: the clk tree balanced on its
-# global routes, then the repair at global routing
+# Top global routing, after the routes: the clk tree measured on its
+# routes, aclk's root delay topped up, then the repair at global routing
 #
-# The top's tree is built on placement estimates (clock wires as M5). Its
-# long nets high in the tree are then routed round the spine's macros with
-# two to three times their Steiner length, which clocked whole branches
-# 130 to 250 ps late (R16, R18 trials, R20; runs/clock-tree.rst). Routing
-# the tree on M5 to M7, with or without its rule, did not shorten them, so
-# here the tree is measured on the global routes and each early branch is
-# delayed to the latest branch beside it:
-#
-#  - every sink of clk: the top's register clock pins, the SRAMs' clock
-#    pins, and each tile's clk pin plus the routed tile's own insertion at
-#    that corner (TILE_INSERTION_SLOW, TILE_INSERTION_FAST, in ps);
-#  - bottom-up over the tree at SS: at each net, the subtree of each buffer
-#    or clock gate on it gets, at its clock input, the whole delay buffers
-#    that bring its latest sink within one buffer of the latest sink on
-#    that net;
-#  - the changed nets are routed again incrementally and the tree is
-#    measured again. One pass only: on R23's routes a second pass, a
-#    top-down plan that puts shared delay high in the tree, and taking the
-#    tree stage's padding out of late branches each left the spread the
-#    same or wider, since every changed net is routed again round the
-#    same macros and moves the branches beside it (runs/clock-tree.rst);
-#  - aclk's root delay is topped up to clk's new mean arrival, as the tree
-#    stage set it (flow/top/cts_end.tcl).
-# The constraints are read again on the balanced tree, since the port
-# budgets follow the mean arrival. Then the stage repairs slew, capacitance,
-# setup at SS and hold at FF as the stock stage would, and antennas.
-# Stops if a pass would insert more than BALANCE_MAX_BUFFERS buffers.
-# With the whole clock routed before the signal nets (clock_route.tcl) the
-# routes no longer spread the tree, and the balance took R26c's spread at
-# SS from 105.7 to 116.7 ps with 9 buffers; it stays until a whole stage
-# has been run that way.
+# The whole clock is routed before the signal nets (clock_route.tcl), so
+# the tree is not rebalanced here. An earlier pass delayed each early
+# branch to the latest branch beside it; on the wired tree of R26c it
+# widened the clk spread at SS from 105.7 to 116.7 ps with 9 buffers
+# (runs/clock-tree.rst). The tree is measured at every sink of clk: the
+# top's register clock pins, the SRAMs' clock pins, and each tile's clk
+# pin plus the routed tile's own insertion at that corner
+# (TILE_INSERTION_SLOW, TILE_INSERTION_FAST, in ps). aclk's root delay is
+# topped up to clk's mean arrival, as the tree stage set it
+# (flow/top/cts_end.tcl). The constraints are read again, since the port
+# budgets follow the mean arrival. Then the stage repairs slew,
+# capacitance, setup at SS and hold at FF as the stock stage would, and
+# antennas.
 
 # Sourced by the stock stage after its routing (POST_GLOBAL_ROUTE_TCL),
 # in the session that holds the routes, since the incremental router
@@ -41,13 +23,11 @@
 
 orfs_write_db $::env(RESULTS_DIR)/5_0_grt_routes.odb
 source $::env(MTP_ROOT)/flow/top/wired_nets.tcl
-source $::env(MTP_ROOT)/flow/scripts/clock_cells.tcl
 source $::env(MTP_ROOT)/flow/scripts/clock_wires.tcl
 wired_nets::hold
 set ::block [ord::get_db_block]
 set ::dbu [expr {double([$::block getDbUnitsPerMicron])}]
 set ::delay_master BUFx4_ASAP7_75t_L
-set ::max_buffers [expr {[info exists ::env(BALANCE_MAX_BUFFERS)] ? $::env(BALANCE_MAX_BUFFERS) : 2000}]
 set ::tile_insertion [dict create \
   slow [expr {1e-12 * $::env(TILE_INSERTION_SLOW)}] \
   fast [expr {1e-12 * $::env(TILE_INSERTION_FAST)}]]
@@ -64,13 +44,6 @@ namespace eval balance {
   variable sinks {}
 
   proc ps {seconds} { return [format %.1f [expr {1e12 * $seconds}]] }
-
-  proc driver {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-  }
 
   # {corner seconds} at a pin, midway between early and late, clk only
   proc pin_corners {name} {
@@ -133,146 +106,12 @@ namespace eval balance {
         $label $corner [ps $low] [ps $high] [ps [expr {$high - $low}]] [ps $p1] [ps $p99] [ps $mean] $n]
     }
   }
-
-  # The tree below a net: its sinks' keys and its tree cells' {inst net}
-  proc fanout {net} {
-    variable sinks
-    set direct {}
-    set children {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set key "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[dict exists $sinks $key]} {
-        lappend direct $key
-        continue
-      }
-      set input [::clock_cells::input $inst]
-      if {$input eq "" || $input eq "NULL" || [$input getId] != [$iterm getId]} continue
-      set out [::clock_cells::output $inst]
-      if {$out eq "" || $out eq "NULL" || [$out getNet] eq "NULL"} continue
-      lappend children [list $inst [$out getNet]]
-    }
-    return [list $direct $children]
-  }
-
-  # Bottom-up plan at SS: at each net, the subtree of each buffer or clock
-  # gate on it is delayed, in whole buffers at its clock input, so that its
-  # latest sink comes within one buffer of the latest sink on that net.
-  # Returns {earliest latest} under the net after the planned delays and
-  # appends {inst count} to the plan.
-  variable plan {}
-  proc plan_net {net delay depth} {
-    variable sinks
-    variable plan
-    lassign [fanout $net] direct children
-    set items {}
-    foreach key $direct { set v [dict get $sinks $key slow]; lappend items [list $v $v ""] }
-    foreach child $children {
-      lassign $child inst out
-      if {$depth > 200} { error "grt_balance.tcl: clock tree deeper than 200 at [$net getName]" }
-      set range [plan_net $out $delay [expr {$depth + 1}]]
-      if {![llength $range]} continue
-      lappend items [list {*}$range $inst]
-    }
-    if {![llength $items]} { return {} }
-    set target -1
-    foreach item $items { set target [expr {max($target, [lindex $item 1])}] }
-    set lo 1
-    set hi -1
-    foreach item $items {
-      lassign $item low high inst
-      if {$inst ne ""} {
-        set count [expr {int(floor(($target - $high) / $delay))}]
-        if {$count > 0} {
-          lappend plan [list $inst $count]
-          set low [expr {$low + $count * $delay}]
-          set high [expr {$high + $count * $delay}]
-        }
-      }
-      set lo [expr {min($lo, $low)}]
-      set hi [expr {max($hi, $high)}]
-    }
-    return [list $lo $hi]
-  }
-
-  # One pass: plan from the clk port's net, insert the buffers, route the
-  # changed nets again and measure
-  proc pass {number delay max_buffers} {
-    variable plan
-    set plan {}
-    set block [ord::get_db_block]
-    set root [[$block findBTerm clk] getNet]
-    plan_net $root $delay 0
-    set total 0
-    foreach entry $plan { incr total [lindex $entry 1] }
-    puts "Clock balance, pass $number: $total buffers at [llength $plan] subtrees, [ps $delay] ps a buffer planned"
-    if {$total > $max_buffers} {
-      error "grt_balance.tcl: pass $number would insert $total buffers, over BALANCE_MAX_BUFFERS ($max_buffers)"
-    }
-    if {$total == 0} { return {} }
-    set dbu [$block getDbUnitsPerMicron]
-    global_route -start_incremental
-    # The placer's grid must exist before insert_buffer legalizes a new
-    # buffer (it stops with a floating-point exception otherwise); the
-    # placement is legal, so this moves nothing
-    detailed_placement
-    set index 0
-    set shifts {}
-    foreach entry $plan {
-      lassign $entry inst count
-      set input [::clock_cells::input $inst]
-      set box [$input getBBox]
-      set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-      for {set k 0} {$k < $count} {incr k} {
-        set name balance${number}_$index
-        insert_buffer -buffer_cell $::delay_master \
-          -load_pins [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"] \
-          -location $location -buffer_name $name -net_name ${name}_net
-        incr index
-      }
-      # the chain's input: count buffers up from the subtree's clock input
-      set pin $input
-      for {set k 0} {$k < $count} {incr k} {
-        set chain [[driver [$pin getNet]] getInst]
-        set pin [$chain findITerm A]
-      }
-      lappend shifts [list $inst $count "[$chain getName]/A"]
-    }
-    detailed_placement
-    wired_nets::unwire_changed
-    global_route -end_incremental
-    wired_nets::estimate
-    measure
-    # Delay per buffer as routed: across each chain, from its first
-    # buffer's input to the subtree's clock input (a subtree's own input
-    # also moves with any chain above it, which R23 read as 82 ps a buffer)
-    set added 0.0
-    set buffers 0
-    foreach entry $shifts {
-      lassign $entry inst count chain_input
-      set input [::clock_cells::input $inst]
-      set after [dict get [pin_corners "[$inst getName]/[[$input getMTerm] getName]"] slow]
-      set start [dict get [pin_corners $chain_input] slow]
-      set added [expr {$added + $after - $start}]
-      incr buffers $count
-    }
-    return [expr {$added / $buffers}]
-  }
 }
 
 balance::measure
 balance::report "on the global routes as built"
-# A chain of BUFx4 ahead of a tree buffer adds 30 to 35 ps a buffer at SS
-# on the top's global routes, measured across the chains (R23)
-set ::per_buffer 34e-12
-set ::measured [balance::pass 1 $::per_buffer $::max_buffers]
-if {$::measured ne ""} {
-  balance::report "after the balance"
-  puts "Clock balance: [balance::ps $::measured] ps a buffer as routed"
-}
 
-# aclk root delay topped up to clk's new mean
+# aclk root delay topped up to clk's mean
 proc mean_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   return [dict get $means slow]
@@ -317,7 +156,7 @@ proc aclk_delay {} {
 }
 aclk_delay
 
-# Constraints on the balanced tree, then the repair at global routing
+# Constraints on the final tree, then the repair at global routing
 constraints
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)

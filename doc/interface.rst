@@ -661,7 +661,7 @@ resource. Where the order is free, each listed outcome is correct behaviour.
        line of a fill is not replaced before every ready stream that waited
        on that fill has fetched once, so with two lines in use a waiting
        stream issues from the first or the second fill of the index that
-       completes after its miss.
+       completes after its miss, unless an invalidate comes between.
    * - A fill and an invalidate
      - fixed
      - No fill starts while the invalidate is pending. Fills already out

@@ -800,11 +800,14 @@ Guard and forward progress
 
 When a fill completes, its entry keeps the cache index and guards it. No line
 is written at that index until every stream that the fill released has passed
-P3 once, or is held back (stopped, waiting for a retry, or with a full
-lookahead counter). A new fill of the index can start and collect its words
-meanwhile, but its line write waits for the guard to end. An entry that guards
-an index without a fill is not free, and a stream that waits on it for another
-index is released when the guard ends.
+P3 once, or is held back by a clear running bit, a pending retry or a full
+lookahead counter. A new fill of the index can start and collect its words
+meanwhile, but its line write waits for the guard to end and asks for no
+empty slots before. An entry that guards an index without a fill is not free,
+and a stream that waits on it for another index is released when the guard
+ends. The end is decided after that cycle's P4, so a stream that joins the
+entry in that cycle is released with the others, and a fill that starts in
+the entry in that cycle keeps it.
 
 Without the guard a released stream can lose its line before it is picked.
 Suppose 40 streams loop in one line and stream 0 needs another line of the
@@ -822,7 +825,8 @@ of the index, or waits on the fill that a stream picked before it has started.
 So when at most two lines of one index are in use, a ready stream that misses
 on that index, and finds an entry holding the index or a free one, issues its
 instruction from the first or the second fill of the index that completes
-after its miss. With more lines in use, each fill still lets every ready
+after its miss, unless an invalidate sweeps the line first. With more lines
+in use, each fill still lets every ready
 stream that waited for that line issue from it. A stream that finds both
 entries holding other indexes waits on entry 0 and tries again when it is
 released, with no bound beyond that. The guard ends once each ready stream
@@ -847,7 +851,8 @@ flight, and the fills already outstanding finish and write their lines. When
 no fill and no line write remains, the sweep runs, the waiting streams are
 released in its last cycle, and the core answers the write one cycle later.
 An invalidate that arrives during the reset sweep is completed by that sweep.
-The time is bounded by the network's longest response time plus the line
+The time is bounded by the network's longest response time, the guards of
+the indexes being filled (each released ready stream picked once), the line
 writes and the sweep.
 
 

@@ -165,6 +165,7 @@ We pick in two levels instead. Each group keeps a 16-way pointer over its
 entries, which moves only when that group issues. An 8-way pointer chooses
 among the eligible groups. At each level the first candidate at or after the
 pointer wins, and the pointer then moves to the position after the winner.
+After a core reset each group's entry pointer and the group pointer are at 0.
 The pick, both pointers and the bank-busy update close in one cycle. This loop
 is the block's hardest timing path.
 
@@ -516,7 +517,10 @@ document gives both formats.
 A released response is taken into the tile's input register, looked up in
 the slot table on its way into the 4-entry response FIFO, and handled at the
 FIFO head, one per cycle and in order. The lookup can be made early because a
-slot cannot change while its own response is in flight.
+slot cannot change while its own response is in flight. Whether the slot is
+free is decided as the response enters the FIFO, so a response for a slot
+that was free then is dropped even if the slot is taken before it reaches
+the head.
 
 .. list-table:: Handling of a response in the tile
    :header-rows: 1
@@ -766,13 +770,14 @@ and a 20-bit tag (30 - 7 - 3 = 20 bits).
      - tag macro; entry ``line[6:1]``
 
 A miss is handled at P4, in this order. While an invalidate is pending, the
-stream waits for the sweep. If a fill is open for the same cache index, the
+stream waits for the sweep. If a fill entry holds the same cache index, the
 stream waits on it, whether that fill is for its own line or for another one
-that must be written first. Otherwise a free fill entry starts a fill of the
-line, and when both entries are busy with other indexes the stream waits on
-fill 0. At most 2 fills are outstanding, and at most one per cache index. A
-waiting stream stays in flight, and when its fill completes it picks the same
-PC again, which hits or misses anew.
+that must be written first. An entry that holds the index only to guard it
+(see Guard and forward progress) starts a fill of the stream's line. Otherwise
+a free fill entry starts a fill of the line, and when both entries hold other
+indexes the stream waits on entry 0. At most 2 fills are outstanding, and at
+most one entry holds a cache index. A waiting stream stays in flight, and when
+its fill completes it picks the same PC again, which hits or misses anew.
 
 A fill sends eight word requests with opcode ``LD`` (``0x30``) and the fill
 tag, words 0 to 7 in order, from fill 0 first, through a register that holds
@@ -789,6 +794,44 @@ A line is thus never valid before all its data is written, and the old line
 never hits on new words. The fill completes in the edge of the second write:
 its waiting streams are released, including a stream that joins it in that
 very cycle, the entry is freed and ``FILLS`` counts the line.
+
+Guard and forward progress
+--------------------------
+
+When a fill completes, its entry keeps the cache index and guards it. No line
+is written at that index until every stream that the fill released has passed
+P3 once, or is held back by a clear running bit, a pending retry or a full
+lookahead counter. A new fill of the index can start and collect its words
+meanwhile, but its line write waits for the guard to end and asks for no
+empty slots before. An entry that guards an index without a fill is not free,
+and a stream that waits on it for another index is released when the guard
+ends. The end is decided after that cycle's P4, so a stream that joins the
+entry in that cycle is released with the others, and a fill that starts in
+the entry in that cycle keeps it.
+
+Without the guard a released stream can lose its line before it is picked.
+Suppose 40 streams loop in one line and stream 0 needs another line of the
+same index. The fill of stream 0's line releases it together with the loop
+streams, and the first loop stream to be picked misses and starts a fill of
+the loop line at once. With a short network latency that fill writes before
+stream 0's turn in its group comes round, and this repeats at every fill, so
+stream 0 never issues.
+
+The guard gives a bound. A ready stream that a fill releases reads the line
+that the fill wrote, because it passes P3 before anything else is written at
+that index. If the line is the stream's own, its instruction issues. If the
+stream waits for another line, it misses there and at P4 starts the next fill
+of the index, or waits on the fill that a stream picked before it has started.
+So when at most two lines of one index are in use, a ready stream that misses
+on that index, and finds an entry holding the index or a free one, issues its
+instruction from the first or the second fill of the index that completes
+after its miss, unless an invalidate sweeps the line first. With more lines
+in use, each fill still lets every ready
+stream that waited for that line issue from it. A stream that finds both
+entries holding other indexes waits on entry 0 and tries again when it is
+released, with no bound beyond that. The guard ends once each ready stream
+that it holds has been picked, which takes at most 16 picks of that stream's
+group.
 
 After a core reset, and for an invalidate, the fetch unit clears the 128 tags
 in a sweep of 66 cycles in which no stream is picked. The first 2 cycles let
@@ -808,7 +851,8 @@ flight, and the fills already outstanding finish and write their lines. When
 no fill and no line write remains, the sweep runs, the waiting streams are
 released in its last cycle, and the core answers the write one cycle later.
 An invalidate that arrives during the reset sweep is completed by that sweep.
-The time is bounded by the network's longest response time plus the line
+The time is bounded by the network's longest response time, the guards of
+the indexes being filled (each released ready stream picked once), the line
 writes and the sweep.
 
 
@@ -916,7 +960,11 @@ the chip network also discards this block's outstanding requests and
 responses. Otherwise an old response could return with the same tag as a new
 reference and write a register. If the network cannot discard them, the chip
 must reset ``rst_n`` alone, which flips the bit. Two resets that overlap in
-time count as a reset of both domains.
+time count as a reset of both domains. The generation logic decides from the
+synchronized resets, and the slave's stays active until the second ``aclk``
+edge after ``aresetn`` rises, so ``rst_n`` must fall at least 3 ``aclk``
+cycles after ``aresetn`` rises. Closer, the two count as a reset of both
+domains.
 
 
 Power virus
@@ -1179,10 +1227,9 @@ the top has eight further chains on ``clk`` and one on ``aclk``, 41 in all.
 Shift runs at 100 MHz. The chain lengths follow from the flop counts of the
 first synthesis and are balanced within each level.
 
-The top's chains are stitched by position after global placement. The
-tile's chains are stitched once its clock tree is built, one clock gate's
-tree at a time and leaf by leaf, so that a flop and the next one on its
-chain almost always share a leaf or at least a gate. A scan link has no
+Both levels stitch their chains once the clock tree is built, one clock
+gate's tree at a time and leaf by leaf, so that a flop and the next one on
+its chain almost always share a leaf or at least a gate. A scan link has no
 logic between the two flops, and only a shared clock path leaves it
 enough hold slack at FF without a hold buffer.
 
@@ -1433,7 +1480,9 @@ Budget table
    * - Static IR per rail
      - tile 0.45% and top 1.95% of the supply at virus power (3% at 1.25
        times); the first split was 0.6% and 1.8%
-     - tile 0.322% and 0.329% (R12); top 4.46% and 5.08% (R16), a miss
+     - tile 0.361% and 0.300% (R22t), top 1.23% and 1.58% (R24k,
+       sign-off run at 1de98d7), block 1.98% and 2.35% at 1.25 times, all
+       met
    * - Power virus
      - under 50,000 cycles, multiplier duty at ``(64/MUL_STEP)/8``
      - runs/

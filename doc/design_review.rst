@@ -8,7 +8,8 @@ reported only faults they could show. R1 to R15 are the findings of that
 review, and a second review of the plan added S1 to S6. M1 to M3 are the
 counterexamples of the Murphi models of the reference tracker that changed a
 rule (see Model checks of the tracker). A1 is a later change to the
-architecture that the routed top's timing called for. The fixes below are all part of the
+architecture that the routed top's timing called for, and A2 a later change
+to the fetch rule that a test case called for, reviewed in the same way. The fixes below are all part of the
 specification, and the cycle numbers are those of the pipeline as built.
 
 The covering items are the twelve runs of the testbench ``tb/mtp_tb.sv``
@@ -266,5 +267,26 @@ runs/. An item marked planned is not built yet.
        ``test=sustain`` and ``test=irregular`` issue from all eight
        groups); the four-state check; flat timing of the next routed top
        (``make flat-timing``).
+   * - A2
+     - Streams 1 to 40 loop in one line at cache index 5 and stream 0 needs
+       another line of index 5, on a network that answers in 1 cycle. Each
+       fill of stream 0's line releases it with the loop streams, the first
+       loop stream picked misses and starts a fill of its own line at once,
+       and that line is written before stream 0's turn in the pick comes.
+       Stream 0 issued nothing in 20,480 cycles while 788 lines were filled.
+     - serious
+     - The completing fill entry guards its index. No line is written there
+       until each stream it released has passed P3 once or is held back,
+       and the end of the guard is decided after that cycle's P4. The
+       review of the rule found three gaps in its wording, now closed in the
+       specification: the end in the cycle of a join, the running bit among
+       the reasons to be held back, and an invalidate, which breaks the
+       fill bound and lengthens the invalidate's own.
+     - ``test=fetch_livelock`` (the failing case, each fill of stream 0's
+       line followed by its issue) and ``test=fetch_livelock_128`` (128
+       streams at latencies of 20 to 40 cycles, every second store within
+       the bench's own limit of 50,000 cycles, since the specification
+       gives no bound when both entries hold other indexes), both in the
+       bench's ``cache`` run.
 
 Later changes to the architecture get the same review and add rows here.

@@ -157,3 +157,20 @@ set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$axi_outside 0 [get_ports aresetn]
 set_max_delay -ignore_clock_latency $axi_period -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
+
+# Test mode and the reset pins in the flow
+# Like scan_en, test_mode only changes while both clocks run at the 10 ns
+# shift period, and the reset pins reach the reset nets directly only with
+# test_mode set. The flow times those paths at the shift period and keeps
+# one period of each domain to its synchronizer's first stage, as the two
+# sign-off modes do between them.
+if {!$signoff_mode} {
+  set_multicycle_path -setup 8 -from [get_ports test_mode] -to [get_clocks clk]
+  set_multicycle_path -hold 7 -from [get_ports test_mode] -to [get_clocks clk]
+  set_multicycle_path -setup 4 -from [get_ports test_mode] -to [get_clocks aclk]
+  set_multicycle_path -hold -end 3 -from [get_ports test_mode] -to [get_clocks aclk]
+  set_max_delay -ignore_clock_latency [expr {8 * $core_period}] -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_pins {u_core_reset.meta_n*/D}]
+  set_max_delay -ignore_clock_latency [expr {4 * $axi_period}] -from [get_ports aresetn]
+  set_max_delay -ignore_clock_latency $axi_period -from [get_ports aresetn] -to [get_pins {u_axi_reset.meta_n*/D}]
+}

@@ -14,9 +14,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MTP_ROOT)/flow/tile/cts_end.tcl
 
 # Routing
-# Repair aims 10% below the slew limit, since the detailed routes come out
-# a little slower than the global ones: R27t's routed tile had 10 pins at
-# FF up to 322.8 ps against 320 ps, all on one buffered net of 104 loads.
-export SLEW_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(MTP_ROOT)/flow/tile/grt_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MTP_ROOT)/flow/scripts/connect_supplies.tcl

@@ -10,7 +10,9 @@ one (2a842a8, runs/top-route.rst); both netlists came out of synthesis
 unchanged. Two more change the top's netlist, for the routed top's setup
 misses in R16: a copy of the cache's word select for each data macro, and
 an issue register for each half of the spine (R18s and R18f,
-runs/top-setup.rst).
+runs/top-setup.rst). Two change both netlists, for failing bench tests:
+the fetch unit's guard of a just-filled cache index, and the tile's use of
+a returned credit one cycle sooner (R27t and R27, runs/top-route.rst).
 
 One row per run that decided something, newest last. WNS and TNS are setup
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps uncertainty,
@@ -913,4 +915,62 @@ detailed routing.
      - 0 after 21 extra iterations
      -
      - not measured
+     - top-route.rst
+   * - R27t
+     - b2cacc3
+     - mtp_tile
+     - the tile of the mended RTL (credit used one cycle sooner) from an
+       empty build folder, signed off without --record: SIGNOFF FAIL, 26
+       passed, electrical (10 pins at FF up to 322.8 ps against 320 ps)
+       and record (bench figures of the new RTL) failing
+     - +26.6 (SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 4,144.3
+     - tile-route.rst
+   * - R28t
+     - fc50d7a
+     - mtp_tile
+     - R27t again from its tree with a slew margin of 10% in the repair:
+       the repair found nothing, every figure equal to R27t's (margin
+       reverted in c5d79ba)
+     - +26.6 (SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 4,144.3
+     - tile-route.rst
+   * - R27
+     - 87ab2c4
+     - mtp
+     - the top of the mended RTL and constraints (fetch guard, 20 ps
+       between clk and aclk, no clock balance at global routing) on
+       R27t's views: 45,921 cells; every clock net routed first (2,031
+       nets, 52,155 um, 0 violations); global routing 0 overflow after 22
+       extra iterations (1,583,584 um), clk sinks 100.4 ps at SS and
+       73.8 ps at FF on the routes; 1,888 slew buffers; setup repair
+       stalled at -360.9 ps on test_mode and rst_n paths that sign-off
+       does not time, stopped
+     - -360.9 (stage's repair, not a sign-off figure)
+     - not measured
+     - not measured
+     - 0 after 22 extra iterations
+     -
+     - not measured
+     - top-route.rst
+   * - R29
+     - d86c414
+     - mtp
+     - R27 again from synthesis with test_mode and the reset pins' direct
+       paths at the shift period in the flow, on R28t's views; running
+       in global routing when this record was written
+     -
+     -
+     -
+     -
+     -
+     -
      - top-route.rst

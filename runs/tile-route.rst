@@ -475,3 +475,40 @@ with setup +50.9 ps (SS) and hold +3.8 ps (FF), the same figures as R20t
 and R22t, and ``make handoff-tile`` wrote the tile's views with the same
 drop (VDD 2.275 mV, VSS 1.892 mV at ``clkbuf_3_1__f_clk_regs``). The tile
 flow therefore repeats on a third machine of the same kind.
+
+The tile on the mended RTL (R27t, R28t)
+---------------------------------------
+
+The tile's request port now counts a returned credit in the cycle after
+its pulse (the send tests the registered credit as well as the counter),
+so the tile was built again from an empty build folder at b2cacc3
+(``make signoff-tile FLOW_THREADS=8 THREADS=4``, 56 minutes to the
+views with the top's synthesis and placement beside it, 26 minutes of
+sign-off). Synthesis gave 26,698 cells. Sign-off failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 10 pins over; worst _38345_/A 0.3228 ns (at most 0.32), _37191_/A1 0.3227 ns (at most 0.32)
+   FAIL  record       20 of 22 items passed
+           fail bench_rsp_rate: 0.626, recorded as 0.647 (within 0.0129)
+           fail bench_virus_cycles: 24058, recorded as 23554 (within 471)
+   SIGNOFF FAIL mtp_tile (not signed off): 26 passed; failed: electrical, record
+
+The 10 pins over the slew limit at FF (0.1 to 2.8 ps over 320 ps, both
+modes) are all loads of one net, ``net2291``, driven by the placement
+buffer ``place2292`` (BUFx10) into 104 pins; at SS the worst of them reads
+308.6 ps. The record fails because the bench figures moved with the RTL
+(the virus takes 24,058 cycles against 23,554, the response rate 0.626
+against 0.647); they are recorded again once a layout of the present RTL
+is signed. Setup is +26.6 ps at SS and hold +5.2 ps at FF (R25t +50.9 and
++3.8 ps), power 4.186 mW, wire 165,230 um; gate-level simulation (24 of
+24), DRC, LVS, IR, equivalence, crossings, coverage and the mutants pass.
+
+R28t repeated the tile from its clock tree with a slew margin of 10% in
+the repair (fc50d7a). The repair at global routing found no net to mend,
+and every sign-off figure, the 10 slew pins included, came out equal to
+R27t's, so the margin was taken out again (c5d79ba). Why the flow's
+repair sees no miss on that net, while sign-off finds one at FF on the
+extracted routes, was not traced. The slew miss stands in
+``signoff/pending``.

@@ -20,15 +20,34 @@ with the top's vertical M7 wires crossing them, and the spine between
 them carries most of the top's M5 and M6. `runs/img/mtp_placed.png`
 shows the placed top of R19.
 
-The design is **not signed off**. The tile `mtp_tile` is routed to GDS,
-its whole sign-off run gives SIGNOFF PASS, and so does its release run
+The design is **not signed off**. Three faults found by tests and review
+changed the RTL and the constraints after the layouts below were made: a
+fetch livelock (the fetch unit now guards a cache index after each fill),
+a tile that used a returned network credit one cycle late, and the 20 ps
+allowed between `aclk` and `clk` at the pins, which no path was timed
+with (it now is). The tile of the present RTL, rebuilt from an empty
+build folder (R27t, runs/tile-route.rst), gives SIGNOFF FAIL with 26
+checks passed: 10 pins over the slew limit at FF by up to 2.8 ps, all
+on one net of 104 loads, and the record, whose bench figures moved with
+the RTL. The top of the present RTL has not been routed. Its first build
+(R27) reached global routing with no overflow and a clk spread of
+100.4 ps at SS on its routes, and its setup repair stalled on paths from
+`test_mode` and `rst_n` that only the flow timed. The flow's constraints
+now give those paths the shift period, and the top was started again
+(R29, runs/top-route.rst). The figures below that name R24k and the
+earlier tiles come from the RTL before these changes, and
+`signoff/pending` keeps them until a layout of the present RTL is
+signed.
+
+Before these changes the tile `mtp_tile` was routed to GDS,
+its whole sign-off run gave SIGNOFF PASS, and so did its release run
 (`signoff run signoff/mtp_tile.toml --release`, 28 checks passed, at
 815ac48 on R22t, the tile rebuilt from synthesis with every figure equal
 to R20t's). Rebuilt once more from an empty build folder on a replaced
 machine (R25t), it gave SIGNOFF PASS again with the same figures
 (runs/tile-route.rst).
 
-The top `mtp` is routed to GDS and repaired after routing: three repair
+The top `mtp` of that RTL was routed to GDS and repaired after routing: three repair
 rounds (R24h: R24 at d50497e rebuilt on R22t's views with its clock tree
 balanced on its global routes, the rounds as of dcabe74 and 40e2710), then
 the nets that the rounds left several times their pins' span routed again
@@ -161,7 +180,12 @@ missed setup after the top's clock tree, selects the incremented request
 and response counts with the network handshake instead of adding the
 handshake as a carry. It has the same function and the bench passes, but
 synthesis folded the handshake back into the carry chain, so the mapped
-path is unchanged (runs/top-route.rst, R20).
+path is unchanged (runs/top-route.rst, R20). Two changes answer failing
+bench tests and change both netlists: the fetch unit guards a cache index
+after each fill until the streams it released have fetched once (design
+review A2, `test=fetch_livelock` and `test=fetch_livelock_128`), and the
+tile's request port counts a returned credit in the cycle after its
+pulse, so one tile alone sends 2 requests in 4 cycles (`test=credit_rate`).
 
 | Level | Die (um) | Core (um, lower left to upper right) |
 |---|---|---|
@@ -199,6 +223,10 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from an empty build folder on a replaced machine | SIGNOFF PASS | SIGNOFF PASS (28 passed, the record 22 of 22), every figure equal to R22t's | 00619d4 (tile as ff1aca2), R25t, `make signoff-tile THREADS=4` (runs/tile-route.rst) |
 | Top global routing, clean build at this commit's flow on the tile models with the slew limit | no overflow | total overflow 29 after 30 extra iterations, GRT-0116 (miss); a trial at a layer adjustment of 0.10 (R25b): 0 after 20, clk sinks 582.5 to 1020.0 ps at SS on its routes | 00619d4, R25 and R25b, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top global routing with the clock routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 21 extra iterations (met); clk sinks 538.2 to 643.8 ps at SS (105.7 ps) and 323.3 to 402.7 ps at FF (79.4 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); hold before repair -4.7 ps at FF on 4 endpoints; with the 895 upper nets alone (R26) 347.5 ps and 61 hold misses, with the 303 ruled nets (R26a) 354.0 ps and 1,967; the stage's repair not finished | 68309e0's clock routing (trial R26c); 4e057db, R26 and R26a (runs/top-route.rst) |
+| Tile of the present RTL (credit used one cycle sooner), whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (26 passed; electrical: 10 pins at FF up to 322.8 ps against 320 ps, one net of 104 loads; record: bench figures of the new RTL) (miss); setup +26.6 ps (SS), hold +5.2 ps (FF); R28t with a 10% slew margin the same | b2cacc3, R27t, `make signoff-tile THREADS=4`; fc50d7a, R28t (runs/tile-route.rst) |
+| Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped | 87ab2c4, R27, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
+| Fetch forward progress (design review A2) | every stream finishes within the specification's bound | `test=fetch_livelock`: stream 0 makes its 8 stores and stops 1,388 cycles after it starts, each fill of its line followed by its issue (old RTL: no instruction in 20,480 cycles); `test=fetch_livelock_128`: every stream's second store within 17,053 to 18,419 cycles over 8 seeds, against the bench's own limit of 50,000, since the specification gives no bound when both fill entries hold other indexes (open) | bd2ea37, bench at both levels (`signoff run ... --only lock,design,bench`) |
+| One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -6.6 ps (SS, 2 endpoints) and hold -0.5 ps (FF, 1 endpoint) (miss) after four rounds of post-route repair and the detoured nets routed again; R24h -59.3 and +2.2 ps, R24e -72.0 and -3.9 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |

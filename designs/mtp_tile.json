@@ -63,7 +63,7 @@
       "+test=cache,fetch_livelock,fetch_livelock_128",
       "+test=burst",
       "+test=reqstall,credit_rate",
-      "+test=axi",
+      "+test=axi,invalidate_reads",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=mixed",

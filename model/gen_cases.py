@@ -1271,11 +1271,67 @@ def build_credit_rate():
     return case
 
 
+# invalidate_reads: sixteen streams loop at full rate in code of one tag, and
+# the testbench invalidates the cache several times. The two picks whose P2
+# falls in the sweep's first two cycles must read their own word and tag. No
+# two loop words are alike (adds of distinct constants, and loops of distinct
+# lengths, so that the branch offsets differ), so a stream that executes any
+# other word than its own stores a wrong sum. Loop code fills the lines at
+# indexes 124 to 127, the tag entries that the sweep writes last.
+INVALIDATE_CODE = 0x1000
+INVALIDATE_STREAMS = tuple(range(16))
+INVALIDATE_INSTRUCTIONS = 500
+
+
+def build_invalidate_reads():
+    case = Case("invalidate_reads", "Streams 0 to 15 loop over 7 to 22 adds of distinct constants "
+                f"and a branch, about {INVALIDATE_INSTRUCTIONS} instructions each, in code that ends at "
+                "the last cache line, then store the sum.")
+    p = case.p
+    lengths = [8 + k for k in range(len(INVALIDATE_STREAMS))]
+    size = sum(length + 6 for length in lengths)
+    p.org(INVALIDATE_CODE + 1024 - size)
+    loop_pcs = set()
+    constants = set()
+    for stream, length in zip(INVALIDATE_STREAMS, lengths):
+        adds = []
+        while len(adds) < length - 1:
+            value = case.rng.randrange(1 << 16, 1 << 17)
+            if value not in constants:
+                constants.add(value)
+                adds.append(value)
+        first = case.rng.randrange(1 << 16)
+        iterations = -(-INVALIDATE_INSTRUCTIONS // length)
+
+        case.start(stream, p.here())
+        p.lui(ZERO, 0)
+        p.addi(BASE, ZERO, block(stream) * 8)
+        p.addi(2, ZERO, first)
+        p.addi(4, ZERO, first + iterations * sum(adds) - 1)
+        p.label(f"invalidate_loop{stream}")
+        for value in adds:
+            loop_pcs.add(p.here())
+            p.addi(2, 2, value)
+        loop_pcs.add(p.here())
+        p.blt(2, 4, f"invalidate_loop{stream}")
+        p.st(2, BASE, RESULT * 8, wait=True)
+        p.stop()
+        case.result(stream)
+    if p.here() != INVALIDATE_CODE + 1024:
+        raise ValueError("the code does not end at the last cache line")
+    for index in range(124, 128):
+        line = range(INVALIDATE_CODE + 8 * index, INVALIDATE_CODE + 8 * index + 8)
+        if not loop_pcs.intersection(line):
+            raise ValueError(f"cache index {index} holds no loop word")
+    return case
+
+
 BUILDERS = (
     build_sustain, build_irregular, build_virus, build_sync, build_cache, build_burst,
     build_reqstall, build_axi, lambda: build_reset("reset_core"),
     lambda: build_reset("reset_axi"), build_mixed, build_order,
     build_fetch_livelock, build_fetch_livelock_128, build_credit_rate,
+    build_invalidate_reads,
 )
 
 

@@ -1897,6 +1897,54 @@ module mtp_tb;
     check_memory();
   endtask
 
+  // The last two picks before a sweep read the cache in its first two cycles
+  // and must get their own words. We invalidate only once no line has been
+  // filled for a whole pass of the longest loop, so that every loop line, those
+  // at the last four indexes included, is valid. A wrong word shows as a wrong
+  // sum.
+  localparam int INVALIDATE_ROUNDS = 6;
+  localparam longint INVALIDATE_REFILL = 32;
+  localparam longint INVALIDATE_QUIET = 400;
+
+  task automatic run_invalidate_reads();
+    logic [31:0] data;
+    logic [127:0] running;
+    longint last;
+    load_case("invalidate_reads");
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    write_pcs();
+    start_streams(start_mask);
+    for (int n = 0; n < INVALIDATE_ROUNDS; n++) begin
+      // Wait for the misses after the last sweep to start their fills, or the
+      // quiet time would count from the fills before it.
+      clocks(INVALIDATE_REFILL);
+      wait_warm(INVALIDATE_QUIET, 5000);
+
+      // another phase of the loops each round
+      clocks(1 + 5 * n);
+      reg_write(REG_INVALIDATE, 32'h1, OKAY, 4'hF, INVALIDATE_LIMIT);
+    end
+
+    // A stream that stopped early has either run a wrong word, which the
+    // memory check reports first, or a program too short for the rounds.
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_RUN_SET + 12'(4 * k), data);
+      running[32 * k +: 32] = data;
+    end
+    last = cycle;
+
+    wait_stopped(30000);
+    $display("invalidate_reads: %0d invalidates, the last answered at cycle %0d, every stream stopped by cycle %0d",
+             INVALIDATE_ROUNDS, last, cycle);
+    wait_network_idle();
+    check_all_stopped();
+    check_memory();
+    if (running != start_mask) begin
+      fail($sformatf("streams %032x had stopped by the last invalidate (program too short)", start_mask & ~running));
+    end
+  endtask
+
   // between two tests of a list: both domains reset while the network holds nothing of the block
   task automatic reset_between_tests();
     wait_network_idle();
@@ -1970,6 +2018,7 @@ module mtp_tb;
         "fetch_livelock": run_fetch_livelock();
         "fetch_livelock_128": run_fetch_livelock_128();
         "credit_rate": run_credit_rate();
+        "invalidate_reads": run_invalidate_reads();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

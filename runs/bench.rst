@@ -215,6 +215,24 @@ tile's assertions waited for the first reset (2a842a8, runs/top-route.rst).
 After that change ``.ci/run`` on a clean clone of f06f527, with an empty
 HOME, passed in 24 minutes 28 seconds, with the same mutant survivors.
 
+The mutants check of mtp on the RTL with the fetch guard (d86c414 and
+before, 28 of 30 and 19 of 20) left one new survivor in the control draw,
+93, ``mtp_fetch.sv:334``, ``sweep_index[6]`` stuck at 0 in the sweep's
+tag write. The tag macros are then written in the sweep's first two
+cycles too, which are meant for the tag reads of the last two picks, so
+those picks compare against entry 62 or 63 and may execute a stale data
+word. The bench's ``invalidate_reads`` (in the ``axi`` run) keeps 16
+streams looping at full rate in code that fills indexes 124 to 127 and
+writes ``INVALIDATE`` six times from a warm cache. On a hand copy of the
+RTL with the mutant it fails with ``8 of 16 checked memory words
+differ``, and on the real RTL it passes at both levels. The check was
+not run again with the new test. The tile's draw left survivor 105,
+``mtp_tile_mul.sv:120``, the step gate's enable (``start || busy``) stuck
+at 1, which keeps the accumulator and multiplier registers clocked
+between multiplies. It is likely equivalent, if a multiply's first step
+ignores what those registers held, but that has not been checked and no
+test covers it yet.
+
 CI time
 -------
 

@@ -809,13 +809,11 @@ ends. The end is decided after that cycle's P4, so a stream that joins the
 entry in that cycle is released with the others, and a fill that starts in
 the entry in that cycle keeps it.
 
-Without the guard a released stream can lose its line before it is picked.
-Suppose 40 streams loop in one line and stream 0 needs another line of the
-same index. The fill of stream 0's line releases it together with the loop
-streams, and the first loop stream to be picked misses and starts a fill of
-the loop line at once. With a short network latency that fill writes before
-stream 0's turn in its group comes round, and this repeats at every fill, so
-stream 0 never issues.
+Without the guard a released stream can lose its line before its turn in
+the pick. With 40 streams looping in one line and stream 0 needing another
+line of the same index, the first loop stream picked after each fill misses
+and refills the loop line, and at a short network latency that line is
+written before stream 0 is picked, at every fill.
 
 The guard gives a bound. A ready stream that a fill releases reads the line
 that the fill wrote, because it passes P3 before anything else is written at
@@ -826,12 +824,11 @@ So when at most two lines of one index are in use, a ready stream that misses
 on that index, and finds an entry holding the index or a free one, issues its
 instruction from the first or the second fill of the index that completes
 after its miss, unless an invalidate sweeps the line first. With more lines
-in use, each fill still lets every ready
-stream that waited for that line issue from it. A stream that finds both
-entries holding other indexes waits on entry 0 and tries again when it is
-released, with no bound beyond that. The guard ends once each ready stream
-that it holds has been picked, which takes at most 16 picks of that stream's
-group.
+in use, each fill still lets every ready stream that waited for that line
+issue from it. A stream that finds both entries holding other indexes waits
+on entry 0 and tries again when it is released, with no bound beyond that.
+The guard ends once each ready stream that it holds has been picked, which
+takes at most 16 picks of that stream's group.
 
 After a core reset, and for an invalidate, the fetch unit clears the 128 tags
 in a sweep of 66 cycles in which no stream is picked. The first 2 cycles let

@@ -225,8 +225,10 @@ word. The bench's ``invalidate_reads`` (in the ``axi`` run) keeps 16
 streams looping at full rate in code that fills indexes 124 to 127 and
 writes ``INVALIDATE`` six times from a warm cache. On a hand copy of the
 RTL with the mutant it fails with ``8 of 16 checked memory words
-differ``, and on the real RTL it passes at both levels. The check was
-not run again with the new test. The tile's draw left survivor 105,
+differ``, and on the real RTL it passes at both levels. CI's mutants
+check at 81ff85a, with the new test, then caught 28 of 30 and 20 of 20
+at mtp (survivors 10 and 24 as above) and 30 of 30 and 19 of 20 at
+mtp_tile. The tile's draw left survivor 105,
 ``mtp_tile_mul.sv:120``, the step gate's enable (``start || busy``) stuck
 at 1, which keeps the accumulator and multiplier registers clocked
 between multiplies. It is likely equivalent, if a multiply's first step

@@ -19,8 +19,8 @@ hold by 0.5 ps at FF, leaves six clock leaf buffer inputs over the slew
 limit, and misses the clock's port skew and slew. Flat timing through the
 tiles misses hold by 1.0 ps and the 100 ps limit on the clock's spread.
 Routing, DRC, LVS and static IR drop pass. The run records describe each
-miss. R24k and R22t were made from the RTL before the fetch guard and the
-tile's earlier use of a returned credit, and before the 20 ps between
+miss. R24k and R22t were made from the RTL before the fetch guard and before the
+tile used a returned credit one cycle sooner, and before the 20 ps between
 ``aclk`` and ``clk`` was timed, so their views do not match the present
 RTL. No layout of the present RTL has been routed at the top yet, and the
 figures of the top below are those of R24k.

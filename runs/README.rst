@@ -965,12 +965,14 @@ detailed routing.
      - d86c414
      - mtp
      - R27 again from synthesis with test_mode and the reset pins' direct
-       paths at the shift period in the flow, on R28t's views; running
-       in global routing when this record was written
-     -
-     -
-     -
-     -
+       paths at the shift period in the flow, on R28t's views: clock
+       routing 2,134 nets, 0 violations; global routing 0 overflow after
+       21 extra iterations (1,656,673 um), clk sinks 104.5 ps at SS and
+       70.7 ps at FF on the routes; the stage's repair not finished
+     - not measured
+     - not measured
+     - not measured
+     - 0 after 21 extra iterations
      -
      -
      - top-route.rst

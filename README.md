@@ -33,8 +33,10 @@ the RTL. The top of the present RTL has not been routed. Its first build
 (R27) reached global routing with no overflow and a clk spread of
 100.4 ps at SS on its routes, and its setup repair stalled on paths from
 `test_mode` and `rst_n` that only the flow timed. The flow's constraints
-now give those paths the shift period, and the top was started again
-(R29, runs/top-route.rst). The figures below that name R24k and the
+now give those paths the shift period. Built again with them (R29,
+runs/top-route.rst), the top reached global routing with no overflow and
+104.5 ps of clk spread at SS on its routes, and its repair was not
+finished when this work was landed. The figures below that name R24k and the
 earlier tiles come from the RTL before these changes, and
 `signoff/pending` keeps them until a layout of the present RTL is
 signed.

@@ -215,8 +215,8 @@ tile's assertions waited for the first reset (2a842a8, runs/top-route.rst).
 After that change ``.ci/run`` on a clean clone of f06f527, with an empty
 HOME, passed in 24 minutes 28 seconds, with the same mutant survivors.
 
-The mutants check of mtp on the RTL with the fetch guard (d86c414 and
-before, 28 of 30 and 19 of 20) left one new survivor in the control draw,
+The mutants check of mtp on the RTL with the fetch guard (2e7e9c0,
+28 of 30 and 19 of 20) left one new survivor in the control draw,
 93, ``mtp_fetch.sv:334``, ``sweep_index[6]`` stuck at 0 in the sweep's
 tag write. The tag macros are then written in the sweep's first two
 cycles too, which are meant for the tag reads of the last two picks, so

@@ -1264,6 +1264,20 @@ module mtp_tb;
   endtask
 
   // both domains together in mid-traffic, while the network discards what it holds of this block
+  // both reset pins low together, at the current aclk edge
+  task automatic assert_both();
+    core_assert_edge = cycle;
+    core_release_edge = NEVER;
+    axi_assert_edge = cycle;
+    axi_release_edge = NEVER;
+    axi_reset_window = 1'b1;
+    #(drive_delay);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    clocks(3);
+    hold_check_off = 1'b1;
+  endtask
+
   task automatic reset_both_in_traffic();
     int outstanding;
     u_memory.load_image(case_prefix);
@@ -1273,17 +1287,8 @@ module mtp_tb;
     while (u_memory.outstanding_count(0, 1) < 4) clocks(1);
     to_aclk_edge();
     outstanding = u_memory.pending.size();
-    core_assert_edge = cycle;
-    core_release_edge = NEVER;
-    axi_assert_edge = cycle;
-    axi_release_edge = NEVER;
-    axi_reset_window = 1'b1;
     u_axi.forget_accesses();
-    #(drive_delay);
-    rst_n = 1'b0;
-    aresetn = 1'b0;
-    clocks(3);
-    hold_check_off = 1'b1;
+    assert_both();
     clocks(1);
     u_memory.discard_all();
     u_memory.freeze = 1;
@@ -1949,18 +1954,9 @@ module mtp_tb;
   task automatic reset_between_tests();
     wait_network_idle();
     to_aclk_edge();
-    core_assert_edge = cycle;
-    core_release_edge = NEVER;
-    axi_assert_edge = cycle;
-    axi_release_edge = NEVER;
-    axi_reset_window = 1'b1;
     u_axi.ready_percent = 100;
     u_axi.write_order = 0;
-    #(drive_delay);
-    rst_n = 1'b0;
-    aresetn = 1'b0;
-    clocks(3);
-    hold_check_off = 1'b1;
+    assert_both();
     clocks(13);
     to_aclk_edge();
     release_both();

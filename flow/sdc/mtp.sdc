@@ -65,19 +65,20 @@ if {$signoff_mode} {
   set_case_analysis $test_value [get_ports scan_en]
 }
 
-# Scan enable in the flow
-# The flow leaves scan_en free so that shift paths get hold repair, but
-# scan_en only changes while both clocks run at the 10 ns shift period.
-# Its setup paths get those 10 ns (8 periods of clk, 4 of aclk) and its
-# hold check stays on the launch edge, as in shift mode. The hold
-# multiplier of the aclk pair counts aclk periods (-end), since by default
-# it would count clk's. Sign-off holds scan_en constant in func and times
-# it at 10 ns in shift, so it never sees these.
+# Test controls in the flow
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair, but both only change while both clocks run at the 10 ns shift
+# period. Their setup paths get those 10 ns (8 periods of clk, 4 of aclk)
+# and their hold check stays on the launch edge, as in shift mode. The
+# hold multiplier of the aclk pair counts aclk periods (-end), since by
+# default it would count clk's. Sign-off holds both constant in each mode,
+# so it never sees these.
 if {!$signoff_mode} {
-  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
-  set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk]
-  set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks aclk]
-  set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks aclk]
+  set test_controls [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 8 -from $test_controls -to [get_clocks clk]
+  set_multicycle_path -hold 7 -from $test_controls -to [get_clocks clk]
+  set_multicycle_path -setup 4 -from $test_controls -to [get_clocks aclk]
+  set_multicycle_path -hold -end 3 -from $test_controls -to [get_clocks aclk]
 }
 
 # Boundary electrical
@@ -158,17 +159,12 @@ set_input_delay {*}$axi_outside 0 [get_ports aresetn]
 set_max_delay -ignore_clock_latency $axi_period -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
 
-# Test mode and the reset pins in the flow
-# Like scan_en, test_mode only changes while both clocks run at the 10 ns
-# shift period, and the reset pins reach the reset nets directly only with
-# test_mode set. The flow times those paths at the shift period and keeps
-# one period of each domain to its synchronizer's first stage, as the two
-# sign-off modes do between them.
+# Reset pins in the flow
+# The reset pins reach the reset nets directly only with test_mode set, in
+# shift, so the flow, which leaves test_mode free, times those paths at the
+# shift period and keeps one period of each domain to its synchronizer's
+# first stage, as the two sign-off modes do between them.
 if {!$signoff_mode} {
-  set_multicycle_path -setup 8 -from [get_ports test_mode] -to [get_clocks clk]
-  set_multicycle_path -hold 7 -from [get_ports test_mode] -to [get_clocks clk]
-  set_multicycle_path -setup 4 -from [get_ports test_mode] -to [get_clocks aclk]
-  set_multicycle_path -hold -end 3 -from [get_ports test_mode] -to [get_clocks aclk]
   set_max_delay -ignore_clock_latency [expr {8 * $core_period}] -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_pins {u_core_reset.meta_n*/D}]
   set_max_delay -ignore_clock_latency [expr {4 * $axi_period}] -from [get_ports aresetn]

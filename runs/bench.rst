@@ -231,9 +231,15 @@ at mtp (survivors 10 and 24 as above) and 30 of 30 and 19 of 20 at
 mtp_tile. The tile's draw left survivor 105,
 ``mtp_tile_mul.sv:120``, the step gate's enable (``start || busy``) stuck
 at 1, which keeps the accumulator and multiplier registers clocked
-between multiplies. It is likely equivalent, if a multiply's first step
-ignores what those registers held, but that has not been checked and no
-test covers it yet.
+between multiplies. It is equivalent, for the reason given in its entry
+above; ``mtp_tile_mul.sv`` was read again in full for it at ad4cea9. The
+first step's sum, carry, chunk carry, digit and multiplicand are selected
+by ``busy`` from zero or from the operands, the multiplier register loads
+from the operand in the ``start`` cycle, and the retired product bits
+that a ``start`` edge keeps from before (``product_q[47:16]`` at
+STEP = 16) are shifted out by the three edges before ``finish``, so the
+product is the same whatever those registers held. No test can tell the
+two designs apart at the tile's ports; only their power differs.
 
 CI time
 -------

@@ -943,6 +943,20 @@ detailed routing.
      - 0
      - 4,144.3
      - tile-route.rst
+   * - R30t
+     - ad4cea9
+     - mtp_tile
+     - R27t again from its tree with the repair after global routing 30%
+       below the slew limit (20 buffers in 14 nets): SIGNOFF PASS, 27
+       passed, worst slew 254.3 ps at SS; run again with --record, which
+       wrote the present RTL's figures
+     - +19.4 (SS)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 4,148.9
+     - tile-route.rst
    * - R27
      - 87ab2c4
      - mtp

@@ -512,3 +512,58 @@ R27t's, so the margin was taken out again (c5d79ba). Why the flow's
 repair sees no miss on that net, while sign-off finds one at FF on the
 extracted routes, was not traced. The slew miss stands in
 ``signoff/pending``.
+
+The slew margin after global routing (R30t)
+-------------------------------------------
+
+The cause of R27t's slew miss, read in OpenROAD on R27t's own databases
+(FF Liberty): on the global routes, with the platform's wire estimate,
+the loads of ``net2291`` read 261 ps at FF and 257 ps at SS, while the
+driver's output (``place2292/Y``) reads 28 ps. In sign-off, on the
+extracted detailed routes, the same pins read 322.8 ps at FF and 308.6 ps
+at SS. The driver's own slew is about the same (18 ps at FF), and the
+105 ps of wire delay to ``_38340_/A`` shows that the resistance of the
+routed net, not the buffer, makes the slew: the detailed routes of this
+net come out about a quarter slower than the estimate, more than R28t's
+10% margin allowed for.
+
+R30t (ad4cea9) repeats the tile from its clock tree with the repair after
+global routing aiming 30% below the limit (``SLEW_MARGIN = 30``). The
+repair found 15 slew misses against that margin and inserted 20 buffers
+in 14 nets (``5_1_grt.log``). Sign-off (``make signoff-tile``'s run
+without ``--record``, 4 threads, 48 minutes beside the top's routing):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row mtp_tile:electrical: remove the row
+   OPEN  record       19 of 22 items passed
+           fail bench_rsp_rate: 0.626, recorded as 0.647 (within 0.0129)
+           fail bench_virus_cycles: 24058, recorded as 23554 (within 471)
+           fail setup_slack_ns: 0.019425, recorded as 0.050904 (within 0.025)
+   SIGNOFF FAIL mtp_tile (not signed off): 26 passed; failed: electrical; open: record
+
+Every slew item passes: the worst pin reads 254.3 ps at SS and 244.3 ps
+at FF (0 pins over 320 ps in both modes). The only failure is the pending
+row of the slew miss, which no longer fails and was removed. Setup is
++19.4 ps at SS (R27t +26.6 ps), hold +6.2 ps at FF, power 4.189 mW,
+27,583 placed cells, wire 165,256 um, static IR drop 1.77 mV (0.28%),
+clock skew 32.0 ps, port skew 12.2 ps; bench, gate-level simulation (24
+of 24), DRC, LVS, equivalence, crossings, coverage and the mutants pass.
+The record fails on the bench figures of the present RTL and on the
+setup slack, which moved with the new layout.
+
+With the row removed, the whole sign-off run was repeated on R30t with
+``--record`` (``signoff run signoff/mtp_tile.toml -j 4 --record``, 41
+minutes beside the top's global routing), which wrote the figures of the
+present RTL and layout to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mtp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The recorded figures: bench cycles 29,718, virus 24,058 cycles, response
+rate 0.626, 26,698 synthesized cells, cell area 4,148.9 um2, wire
+165,256 um, power 4.1886 mW, setup +19.4 ps, hold +6.2 ps, 21,730 timed
+endpoints.

@@ -96,7 +96,7 @@ signoff:
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/mtp_tile.toml -j $(THREADS) --out $(OUT)/mtp_tile.full
 
-signoff-top: top-eco signoff-tile
+signoff-top: top-final signoff-tile
 	tail -n +2 signoff/mtp_bumps.toml | cmp - $(BUMP_SOURCES)
 	$(SIGNOFF) run signoff/mtp.toml -j $(THREADS) --out $(OUT)/mtp.full
 

@@ -36,7 +36,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl
 TOP_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-clock-trial top-views check-floorplan placed-images flow-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-views check-floorplan placed-images flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
@@ -363,107 +363,15 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 	$(TOP_ROUTE_ORFS) $(TOP_GDS_SETTINGS) do-gds
 	touch $@
 
-# Timing repair of the routed top, as an ECO on its final database: slew,
-# setup at SS and hold at FF in one session on the extracted parasitics,
-# then the final report and GDS again in the flow variant of the round.
-# Its detailed routing keeps the wires of every net that the repair left
-# alone, but for nets with a wire cut on a pin at a gcell edge. Its result
-# depends on the thread count, which is fixed, and it peaked at 42.6 GB on
-# R24 (R24e); a first try was killed for memory with a 12 GB run beside
-# it, so it needs the machine to itself.
-#
-# Later rounds repair on the previous round's extracted parasitics. The
-# first round buffers on placement estimates, and on R24e the signal nets
-# that still missed the slew limit had a median 2.2 times their estimated
-# wire capacitance (routed round the crowded channels, some north over
-# the tiles and along the north channel), which left up to 1.2 ns of slew
-# at tile pins. The later rounds buffer with the wire estimate scaled by
-# 3, and the third keeps 100 ps of setup slack on the estimates where it
-# inserts a hold buffer (runs/top-route.rst, R24f to R24h). The fourth
-# round's database (eco4, TOP_SIGNED_DONE below) is the top's signed
-# layout: the views, checks, pictures, sign-off and hand-off read it. The
-# fifth round belongs to the clock trial (top-clock-trial, R24l to R24n).
-TOP_ECO_WIRE_SCALES := 1 3 3 3 3
-TOP_ECO_HOLD_SETUP_MARGINS := 0 0 100 100 100
-TOP_ECO_SKIP_BUFFER_REMOVAL := 0 0 0 1 1
-TOP_ECO_GLOBAL_ROUTE_FIRST := 0 0 0 0 1
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRT_ITERATIONS=8
-TOP_ECO_THREADS := 14
-$(TOP_BUILD)/eco.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_ECO_SETTINGS) $(TOP_ECO_WIRE_SCALES) $(TOP_ECO_HOLD_SETUP_MARGINS) $(TOP_ECO_SKIP_BUFFER_REMOVAL) $(TOP_ECO_GLOBAL_ROUTE_FIRST)
+# The routed top's own final database is its signed layout: the views,
+# checks, pictures, sign-off and hand-off read it. The post-route repair
+# rounds and reroutes of the layout before the fetch guard (R24e to R24n,
+# runs/top-route.rst) are not part of this flow: flow/top/eco.tcl and
+# flow/top/eco_reroute.tcl stay in the tree, and run with the rules of
+# commit 165a326 (make top-eco, make top-clock-trial).
 
-# post_route_stage: variant, script, log stem, results folder that it
-# reads, the script's own settings. A stage on the routed database: the
-# script writes 6_1_fill.odb in the variant's folder, then the final
-# report and the GDS are made there.
-define post_route_stage
-	mkdir -p $(TOP_BUILD)/results/asap7/mtp/$(1)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/5_route.sdc
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.sdc
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(2) \
-	  RUN_LOG_NAME_STEM=$(3) ECO_ODB=$(4)/6_final.odb ECO_SPEF=$(4)/6_final.spef \
-	  ECO_OUT=$(TOP_BUILD)/results/asap7/mtp/$(1)/6_1_fill.odb $(5)
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
-	$(TOP_ROUTE_ORFS) FLOW_VARIANT=$(1) $(TOP_GDS_SETTINGS) do-gds
-endef
-
-# eco_round: variant, results folder that it repairs, prerequisite, round
-define eco_round
-$(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/eco.sha256
-$(call post_route_stage,$(1),$(FLOW_DIR)/top/eco.tcl,6_0_eco,$(2),ECO_WIRE_SCALE=$(word $(4),$(TOP_ECO_WIRE_SCALES)) \
-	  ECO_HOLD_SETUP_MARGIN=$(word $(4),$(TOP_ECO_HOLD_SETUP_MARGINS)) \
-	  ECO_SKIP_BUFFER_REMOVAL=$(word $(4),$(TOP_ECO_SKIP_BUFFER_REMOVAL)) \
-	  ECO_GLOBAL_ROUTE_FIRST=$(word $(4),$(TOP_ECO_GLOBAL_ROUTE_FIRST)) $(TOP_ECO_SETTINGS))
-	touch $$@
-endef
-
-$(eval $(call eco_round,eco,$(TOP_RESULTS),$(TOP_BUILD)/final.done,1))
-$(eval $(call eco_round,eco2,$(TOP_BUILD)/results/asap7/mtp/eco,$(TOP_BUILD)/eco.done,2))
-$(eval $(call eco_round,eco3,$(TOP_BUILD)/results/asap7/mtp/eco2,$(TOP_BUILD)/eco2.done,3))
-
-# Routing again: the nets that the rounds left routed far round their
-# pins and that still miss the slew limit or a setup path are routed
-# globally on their own and then in detail on the third round's database;
-# no cell moves (flow/top/eco_reroute.tcl, runs/top-route.rst, R24j).
-# The second time, on the fourth round's database, the clock nets longer
-# than 1.5 times their pins' span plus 20 um are routed again too (R24l).
-TOP_REROUTE_SETTINGS := ECO_REROUTE_RATIO=2 ECO_REROUTE_EXCESS=20 ECO_REROUTE_SLEW=300 \
-  ECO_REROUTE_SLACK=20 ECO_REROUTE_HOLD=20 ECO_DRT_ITERATIONS=8
-TOP_REROUTE_CLOCKS := 0 1 0
-TOP_REROUTE_CLOCK_RATIO := 1.5
-$(TOP_BUILD)/reroute.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/top/eco_reroute.tcl $(FLOW_DIR)/scripts/lengths.tcl $(TOP_REROUTE_SETTINGS) $(TOP_REROUTE_CLOCKS) $(TOP_REROUTE_CLOCK_RATIO)
-
-# reroute_round: variant, results folder that it routes again,
-# prerequisite, round
-define reroute_round
-$(TOP_BUILD)/$(1).done: $(3) $(TOP_BUILD)/reroute.sha256
-$(call post_route_stage,$(1),$(FLOW_DIR)/top/eco_reroute.tcl,6_0_reroute,$(2),ECO_REROUTE_CLOCKS=$(word $(4),$(TOP_REROUTE_CLOCKS)) \
-	  ECO_REROUTE_CLOCK_RATIO=$(TOP_REROUTE_CLOCK_RATIO) $(TOP_REROUTE_SETTINGS))
-	touch $$@
-endef
-
-$(eval $(call reroute_round,reroute,$(TOP_BUILD)/results/asap7/mtp/eco3,$(TOP_BUILD)/eco3.done,1))
-
-# A repair round on the routed-again database mends what the new wires
-# left: the hold of a scan link whose wire detailed routing moved, a
-# setup miss of 5 ps and three slew misses (R24j, runs/top-route.rst).
-$(eval $(call eco_round,eco4,$(TOP_BUILD)/results/asap7/mtp/reroute,$(TOP_BUILD)/reroute.done,4))
-
-# The detoured clock nets and any signal net left over the rule are
-# routed again on the fourth round's database, and a fifth round repairs
-# the hold and setup that their new latency moves (R24l, R24m).
-$(eval $(call reroute_round,reroute2,$(TOP_BUILD)/results/asap7/mtp/eco4,$(TOP_BUILD)/eco4.done,2))
-$(eval $(call eco_round,eco5,$(TOP_BUILD)/results/asap7/mtp/reroute2,$(TOP_BUILD)/reroute2.done,5))
-
-# The fifth round's global routes took some of the nets it routed again
-# far round (R24m: setup -132.4 ps, 13 slew misses), so its
-# detoured signal nets are routed again on their own once more, clock
-# nets kept (R24n).
-$(eval $(call reroute_round,reroute3,$(TOP_BUILD)/results/asap7/mtp/eco5,$(TOP_BUILD)/eco5.done,3))
-
-TOP_SIGNED_DONE := $(TOP_BUILD)/eco4.done
-TOP_SIGNED_RESULTS := $(TOP_BUILD)/results/asap7/mtp/eco4
+TOP_SIGNED_DONE := $(TOP_BUILD)/final.done
+TOP_SIGNED_RESULTS := $(TOP_RESULTS)
 TOP_SIGNED_DB := $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # Block views for the chip, one corner a session, on the routed tile's
@@ -486,13 +394,6 @@ top-cts: $(TOP_BUILD)/cts.done
 top-clock-route: $(TOP_BUILD)/clock_route.done
 top-grt: $(TOP_BUILD)/grt.done
 top-final: $(TOP_BUILD)/final.done
-top-eco: $(TOP_SIGNED_DONE)
-
-# The trial of the detoured clock nets routed again, with a repair round
-# and a signal-net reroute after it (R24l to R24n); its last database is
-# not the signed layout, since it trades setup and slew for the clock
-# figures (runs/top-route.rst)
-top-clock-trial: $(TOP_BUILD)/reroute3.done
 top-views: $(TOP_BUILD)/views.done
 
 top-place: $(TOP_BUILD)/place.done

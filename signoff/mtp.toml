@@ -2,11 +2,10 @@ include = ["signoff/mtp.limits.toml", "signoff/mtp_bumps.toml"]
 design = "design.json"
 patience = 4
 
-# The layout is the database of the routed top's fourth round of timing
-# repair (eco4), made after the detoured nets were routed again (reroute);
-# -D layout=base reads the flow's own final database before it
+# The layout is the flow's own final database of the routed top (flow
+# variant base); -D layout=NAME reads another variant's
 [vars]
-layout = "eco4"
+layout = "base"
 
 [files]
 synth = "build/flow/top/results/asap7/mtp/base/1_2_yosys.v"

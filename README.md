@@ -274,9 +274,7 @@ The project needs these installed tools; CI checks that they are on the path:
 
     make test               # what CI runs (.ci/run): bench, coverage, mutants, checks, tile to global placement, early sign-off
     make tile-final         # tile to GDS; make tile-views writes its LEF and one Liberty model per corner
-    make top-final          # top to GDS (needs the tile's views)
-    make top-eco            # post-route timing repair of the top: three rounds (flow variants eco, eco2, eco3), the detoured nets routed again (reroute), a fourth round (eco4); eco4 is the layout that signoff/mtp.toml reads (each round's detailed routing needs the machine alone, up to 42.6 GB)
-    make top-clock-trial    # the detoured clock nets of eco4 routed again (reroute2), a fifth round (eco5) and its detoured signal nets routed again (reroute3); a trial, not the signed layout
+    make top-final          # top to GDS (needs the tile's views); its final database is the layout that signoff/mtp.toml reads
     make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
     make handoff            # after make signoff: both levels' GDS, LEF, Liberty, netlist, SPEF, SDC per mode, activity, IR maps
     make check-final        # floorplan, M6, layer and Vt checks on the routed databases
@@ -289,6 +287,12 @@ The project needs these installed tools; CI checks that they are on the path:
 Build products go to `build/`. Each flow step keeps a hash of its inputs and
 reruns when their content changes. `make signoff` runs for hours and is not
 part of CI.
+
+The post-route repair rounds and reroutes of the top before the fetch
+guard (R24e to R24n, runs/top-route.rst) are not part of the present
+flow. Their scripts, `flow/top/eco.tcl` and `flow/top/eco_reroute.tcl`,
+stay in the tree and run with the make rules of commit 165a326
+(`make top-eco`, `make top-clock-trial`).
 
 The project's own checks, each seen to fail once on a bad input: the scan
 shift simulation (`scripts/scan_shift.py`), flat timing and skew

@@ -990,3 +990,19 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R31
+     - 22f9bac
+     - mtp
+     - the top from synthesis on R30t's views (the signed tile of the
+       present RTL): clock routing 2,132 nets, 0 violations; global
+       routing 0 overflow (1,664,069 um), clk sinks 104.6 ps at SS on the
+       routes; the stage's repair met the reset and test-mode paths and
+       stopped at setup -147.2 ps and hold -12.2 ps (its own figures);
+       detailed routing 97,562 violations after iteration 0, not finished
+     - -147.2 (stage's repair, not a sign-off figure)
+     - -1,568.6
+     - -12.2 (stage's repair)
+     - 0
+     - 97,562 after iteration 0
+     -
+     - top-route.rst

@@ -13,7 +13,8 @@ power virus.
 
 ![Top level routed](runs/img/mtp_routed_r24k.png)
 
-The picture is the routed top of run R24k (the layout of commit f4a8b1d)
+The picture is the routed top of run R24k (the layout of commit f4a8b1d,
+whose RTL predates the three mends below)
 (`flow/scripts/layout_image.py` on its `6_final.def`): M7 in red, M6 and
 the M9 straps in orange, M5 in blue. The eight tiles lie in two rows,
 with the top's vertical M7 wires crossing them, and the spine between
@@ -21,25 +22,33 @@ them carries most of the top's M5 and M6. `runs/img/mtp_placed.png`
 shows the placed top of R19.
 
 The design is **not signed off**. Three faults found by tests and review
-changed the RTL and the constraints after the layouts below were made: a
-fetch livelock (the fetch unit now guards a cache index after each fill),
-a tile that used a returned network credit one cycle late, and the 20 ps
-allowed between `aclk` and `clk` at the pins, which no path was timed
-with (it now is). The tile of the present RTL, rebuilt from an empty
-build folder (R27t, runs/tile-route.rst), gives SIGNOFF FAIL with 26
-checks passed: 10 pins over the slew limit at FF by up to 2.8 ps, all
-on one net of 104 loads, and the record, whose bench figures moved with
-the RTL. The top of the present RTL has not been routed. Its first build
-(R27) reached global routing with no overflow and a clk spread of
-100.4 ps at SS on its routes, and its setup repair stalled on paths from
-`test_mode` and `rst_n` that only the flow timed. The flow's constraints
-now give those paths the shift period. Built again with them (R29,
-runs/top-route.rst), the top reached global routing with no overflow and
-104.5 ps of clk spread at SS on its routes, and its repair was not
-finished when this work was landed. The figures below that name R24k and the
-earlier tiles come from the RTL before these changes, and
-`signoff/pending` keeps them until a layout of the present RTL is
-signed.
+changed the RTL and the constraints after the R24k layout below was made:
+a fetch livelock (the fetch unit now guards a cache index after each
+fill), a tile that used a returned network credit one cycle late, and the
+20 ps allowed between `aclk` and `clk` at the pins, which no path was
+timed with (it now is, at both levels and in both modes).
+
+The tile of the present RTL is signed off: R30t (ad4cea9, rebuilt from
+its clock tree with the repair after global routing aiming 30% below the
+slew limit) gives SIGNOFF PASS with 27 checks passed, and its whole run
+with `--record` wrote the present RTL's figures to `runs/signoff.csv`
+(setup +19.4 ps at SS, hold +6.2 ps at FF, runs/tile-route.rst).
+`runs/img/mtp_tile_routed_r30t.png` shows it routed (M4 to M6).
+
+The top of the present RTL is not routed in detail. R31 (22f9bac, on
+R30t's views; `runs/img/mtp_placed_r31.png` shows it after the clock
+tree) routed every clock net first with no violation, reached global
+routing with no overflow, and after the stage's repair reads setup at
+-147.2 ps and hold at -12.2 ps on the global routes (the stage's own
+figures, not sign-off's), the worst paths crossing the spine from the
+request arbiter's tile buffers to its request register. The paths
+between `clk` and `aclk`, with the 20 ps among the uncertainty, read
++520.9 and +600.7 ps of setup and +13.6 and +10.3 ps of hold there.
+Detailed routing left 97,562 violations after its iteration 0 and was
+not finished, so no sign-off figure of the present top exists
+(runs/top-route.rst, R31). The top's figures below that name R24k come
+from the RTL before these changes, and `signoff/pending` keeps them,
+each with R31's state.
 
 Before these changes the tile `mtp_tile` was routed to GDS,
 its whole sign-off run gave SIGNOFF PASS, and so did its release run
@@ -227,6 +236,9 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top global routing with the clock routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 21 extra iterations (met); clk sinks 538.2 to 643.8 ps at SS (105.7 ps) and 323.3 to 402.7 ps at FF (79.4 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); hold before repair -4.7 ps at FF on 4 endpoints; with the 895 upper nets alone (R26) 347.5 ps and 61 hold misses, with the 303 ruled nets (R26a) 354.0 ps and 1,967; the stage's repair not finished | 68309e0's clock routing (trial R26c); 4e057db, R26 and R26a (runs/top-route.rst) |
 | Tile of the present RTL (credit used one cycle sooner), whole sign-off run with its record | SIGNOFF PASS | SIGNOFF PASS (27 passed, figures recorded in runs/signoff.csv); setup +19.4 ps (SS), hold +6.2 ps (FF), worst slew 254.3 ps (SS); R27t had 10 pins at FF up to 322.8 ps, mended by a 30% slew margin in the repair after global routing | ad4cea9, R30t, `signoff run signoff/mtp_tile.toml -j 4 --record` (runs/tile-route.rst) |
 | Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped; with those paths at the shift period (R29) 0 overflow after 21 (1,656,673 um) and clk 104.5 ps at SS and 70.7 ps at FF on the routes, repair not finished | 87ab2c4, R27; d86c414, R29; `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
+| Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
+| Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) | 22f9bac, R31 (runs/top-route.rst) |
+| Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
 | Fetch forward progress (design review A2) | every stream finishes within the specification's bound | `test=fetch_livelock`: stream 0 makes its 8 stores and stops 1,388 cycles after it starts, each fill of its line followed by its issue (old RTL: no instruction in 20,480 cycles); `test=fetch_livelock_128`: every stream's second store within 17,053 to 18,419 cycles over 8 seeds, against the bench's own limit of 50,000, since the specification gives no bound when both fill entries hold other indexes (open) | bd2ea37, bench at both levels (`signoff run ... --only lock,design,bench`) |
 | One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |

@@ -157,8 +157,9 @@ electrical failing with the figures of the table below. `make signoff`
 has not been run from a clean checkout at this commit; the figures above
 come from the runs named beside them,
 and the top's repair rounds, reroutes, views and hand-off were run with
-their make targets' commands by hand on R24's database. A clean build of
-the top at this commit has not been taken past global routing (R26).
+their make targets' commands by hand on R24's database. A build of the top
+from synthesis at 22f9bac (R31) has not been taken past the first
+iteration of detailed routing.
 
 ## Hand-off views
 

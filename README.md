@@ -219,14 +219,14 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | be9320e, `signoff run signoff/mtp.toml --only lock,design,bench` |
-| Power virus length | under 50,000 cycles | 23,554 cycles | be9320e, same run, `test=virus` |
-| Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | be9320e, same run |
-| Request and response port duty in the virus | ports full | 1.000 and 1.000 | be9320e, same run |
-| Tile cells | about 26,700 (first estimate 24,000) | 26,684 synthesized, 27,490 placed after routing (435 of them hold buffers) | ffeaa66, R18t (runs/tile-route.rst) |
+| Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | ad4cea9 (the present RTL), R30t's sign-off run with `--record`, bench |
+| Power virus length | under 50,000 cycles | 24,058 cycles (23,554 before the fetch guard and the credit fix, be9320e) | ad4cea9, same run, `test=virus` |
+| Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | ad4cea9, same run |
+| Request and response port duty in the virus | ports full | 1.000 and 1.000 | ad4cea9, same run |
+| Tile cells | about 26,700 (first estimate 24,000) | 26,698 synthesized, 27,583 placed after routing | ad4cea9, R30t's sign-off run (runs/tile-route.rst) |
 | Top's own cells | about 44,000 (first estimate 15,000) | 43,855 synthesized, 60,041 after routing | be9320e, top synthesis of R14 (runs/top-route.rst); 840945c, R16, `make check-final-top` |
 | Top's own cells, at this commit's RTL | about 44,000 | 44,022 synthesized | d6e8674, top synthesis of R18 (runs/top-setup.rst) |
-| Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +50.9 ps (SS), hold +3.8 ps (FF) | 1510794, R18t, `signoff run signoff/mtp_tile.toml` |
+| Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +19.4 ps (SS), hold +6.2 ps (FF) (met) | ad4cea9, R30t, `signoff run signoff/mtp_tile.toml --record` |
 | Tile, whole sign-off run with its record, chains from the shared stitcher | SIGNOFF PASS | SIGNOFF PASS (27 passed); setup +50.9 ps (SS), hold +3.8 ps (FF); 421 hold buffers | ff1aca2, R20t, `signoff run signoff/mtp_tile.toml --record` |
 | Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS (met); hold -24.1 ps after the flow's repair at both corners (miss: 9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
 | Top global routing (the flow's own aim, not a limit of the specification) | no overflow | 0 overflow after 12 extra iterations (met); setup -104.5 ps (SS) and hold -66.1 ps (FF) on a trial's routes, one corner a session (open) | 1d6643c, R15 and R15a (runs/top-route.rst) |
@@ -253,21 +253,21 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, the record 23 of 23; slack, clocks and electrical fail) (miss) | 0809c57 on R24k, `signoff run signoff/mtp.toml --release` (runs/top-route.rst); R24h the same at 8623fda |
 | Flat setup and hold through the eight tiles | closed | setup +6.0 ps (SS) (met), hold -1.0 ps (SS) and -0.5 ps (FF) (miss); R24h had -59.3 and -0.9 ps, R24 -533.0 and -20.6 ps | R24k, `make flat-timing` on its recorded run and R22t's (runs/top-route.rst) |
-| Tile static IR drop at virus power | 0.45% per rail (the tile's share) | VDD 0.361%, VSS 0.300% | 1510794, R18t |
+| Tile static IR drop at virus power | 0.45% per rail (the tile's share) | 0.280% (1.77 mV) and 0.28% (1.76 mV), worst at `clkbuf_3_1__f_clk_regs` (met) | ad4cea9, R30t's sign-off run, ir |
 | Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); the same on R24, R24e and R24h; R16 had 4.46% and 5.08% | 1de98d7 on R24k, recorded run (runs/top-route.rst, runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24k, `scripts/ir_total.py` on the recorded runs (runs/top-route.rst) |
 | Skew per domain through the hierarchy | 100 ps | clk 206.1 ps at SS, 173.8 ps at FF (miss, after three attempts; the fourth not signed, see the clock rows); aclk 4.7 ps; tile alone 33 ps; R24h had 205.9 ps, R16 260.2 ps | R24k, `make flat-timing`; R22t |
-| Tile aspect, pins | 1.6:1, all ports on one long edge | 1.599:1, 636 of 636 pins on the north edge on M5 | 1510794, R18t, `make check-final-tile` |
-| Tile utilization | about 54% | 53.7% at placement, 56.8% after routing (met, within 3 points) | 1510794, R18t, `make check-final-tile` |
-| Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | 1510794, R18t, `make check-final-tile` |
+| Tile aspect, pins | 1.6:1, all ports on one long edge | 1.598:1, 636 of 636 pins on the north edge on M5 | ad4cea9, R30t, `make check-final-tile` |
+| Tile utilization | about 54% | 57.0% after routing (met, within 3 points) | ad4cea9, R30t, `make check-final-tile` |
+| Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ad4cea9, R30t, `make check-final-tile` |
 | Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, and R24k, `scripts/check_floorplan.py` (`make check-final-top`, runs/top-route.rst) |
-| SLVT share | at most 28% a level | tile 9.2%, top 7.3%, routed | 1510794, R18t, `make check-final-tile`; R24k, `make check-final-top` |
+| SLVT share | at most 28% a level | tile 6.4%, top 7.3%, routed | ad4cea9, R30t, `make check-final-tile`; R24k, `make check-final-top` |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24k's top) | R24k, `make scan-shift` |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 30 and 19 | 81ff85a (the RTL with the fetch guard and the credit fix), CI of a clean clone (survivors in runs/bench.rst); the same at bff1c69 |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 11 min 38 s on a clean clone with an empty HOME, every job passing, machine shared with the top's global routing | e7c1b7e |
-| Tile DRC, LVS, routing | clean | 0 DRC violations, LVS passed (metal traced to cell pins), 0 router violations | 1510794, R18t |
+| Tile DRC, LVS, routing | clean | DRC passed, LVS passed (metal traced to cell pins), 0 router violations | ad4cea9, R30t's sign-off run |
 | Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |
 | Top DRC | clean | DRC passed on R24k, R24h and R24e (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) and on R24 | 1de98d7 on R24k, 40e2710 on R24h and dcabe74 on R24e, recorded runs; d50497e, R24, `signoff run signoff/mtp.toml --only drc` |
 

@@ -64,7 +64,8 @@ balanced on its global routes, the rounds as of dcabe74 and 40e2710), then
 the nets that the rounds left several times their pins' span routed again
 on their own (40 nets, 9,725 to 4,502 um, R24j, `flow/top/eco_reroute.tcl`)
 and a fourth round (R24k, flow variant `eco4`, which `signoff/mtp.toml`
-reads); the commands of the rounds were run by hand (runs/top-route.rst).
+read until the present flow); the commands of the rounds were run by hand
+(runs/top-route.rst).
 Its whole sign-off run with `--record` (at 1de98d7, SIGNOFF OPEN, 27
 minutes at 14 threads) passes 26 of the command's checks, among them
 routing, LVS, DRC, IR (the top's drop of 1.23% on VDD and 1.58% on VSS at
@@ -116,16 +117,16 @@ nets (R25b), and before any repair hold misses only at FF, by 4.7 ps on
 nets first). With the upper 895 nets alone routed first (R26)
 the stage stopped in its slew repair (DPL-0036, a repair buffer that
 legalization could not place among the wired nets' locked cells); the
-cells are no longer locked (0b0dec7). R26c, the trial of the committed
-clock routing, was still in that stage's slew repair when this work was
-landed. So the top has no routed database from the
-present flow, and `make signoff` from a clean checkout does not reach
-the top's sign-off today. The global routes at 0.10 are long (1.92
-million um against 1.49 million before the extra iterations), and the
-stage's slew repair needs about 3,000 buffers and 40 minutes on them.
-From an empty build folder, the whole chain (tile about 1 h, the top to
-routing about 5 h, five post-route stages about 4 h, sign-off 30
-minutes) is longer than a working session on this machine.
+cells are no longer locked (0b0dec7). R31, the first build of the present
+RTL and flow to finish that stage's repair, left setup at -147.2 ps and
+hold at -12.2 ps on its global routes, and its detailed routing left
+97,562 violations after iteration 0. So the top has no routed database
+from the present flow, and `make signoff` from a clean checkout does not
+reach the top's sign-off today. From an empty build folder, the chain to
+the top's detailed routing (tile about 1 h with its sign-off beside the
+top's placement, the top's tree, clock routing and global routing with
+its repair about 2.5 h) leaves too little of a working session on this
+machine for detailed routing at R31's violation count.
 
 R24's flat timing had shown setup -533 ps on the operand broadcast: the
 tile's timing model gave its input pins no slew limit, so the top drove

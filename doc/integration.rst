@@ -437,13 +437,11 @@ run's record of its inputs with the build, and the hand-off stops when the
 run read a database, tile view or SDC other than the one the build holds
 now. The top's run must also have read the report of the tile's run, so
 both runs are of the tile that the hand-off carries. The top's final
-database is the one of the last round of its post-route repair
-(``make top-eco``, flow variant ``eco4``, after the detoured nets were
-routed again in variant ``reroute``). The top's hand-off was last
-written from R24k (variant ``eco4``) and its whole sign-off run, with the
-recipe's commands run by hand, and the tile's from R22t. A trial that
-routes the detoured clock nets again (``make top-clock-trial``, R24l to
-R24n) is not handed off.
+database is the flow's own (``make top-final``, flow variant ``base``).
+The top's hand-off was last written from R24k, the last round of that
+layout's post-route repair (flow variant ``eco4``, made with the rules of
+commit 165a326, ``make top-eco``), and its whole sign-off run, with the
+recipe's commands run by hand, and the tile's from R22t.
 
 .. list-table:: Views that make handoff builds, in build/handoff/LEVEL
    :header-rows: 1

@@ -998,11 +998,12 @@ detailed routing.
        routing 0 overflow (1,664,069 um), clk sinks 104.6 ps at SS on the
        routes; the stage's repair met the reset and test-mode paths and
        stopped at setup -147.2 ps and hold -12.2 ps (its own figures);
-       detailed routing 97,562 violations after iteration 0, not finished
+       detailed routing 97,562 violations after iteration 0 and 22,724
+       after iteration 1, not finished
      - -147.2 (stage's repair, not a sign-off figure)
      - -1,568.6
      - -12.2 (stage's repair)
      - 0
-     - 97,562 after iteration 0
+     - 22,724 after iteration 1
      -
      - top-route.rst

@@ -44,8 +44,8 @@ figures, not sign-off's), the worst paths crossing the spine from the
 request arbiter's tile buffers to its request register. The paths
 between `clk` and `aclk`, with the 20 ps among the uncertainty, read
 +520.9 and +600.7 ps of setup and +13.6 and +10.3 ps of hold there.
-Detailed routing left 97,562 violations after its iteration 0 and was
-not finished, so no sign-off figure of the present top exists
+Detailed routing left 97,562 violations after its iteration 0 and
+22,724 after iteration 1, and was not finished, so no sign-off figure of the present top exists
 (runs/top-route.rst, R31). The top's figures below that name R24k come
 from the RTL before these changes, and `signoff/pending` keeps them,
 each with R31's state.
@@ -120,7 +120,7 @@ legalization could not place among the wired nets' locked cells); the
 cells are no longer locked (0b0dec7). R31, the first build of the present
 RTL and flow to finish that stage's repair, left setup at -147.2 ps and
 hold at -12.2 ps on its global routes, and its detailed routing left
-97,562 violations after iteration 0. So the top has no routed database
+22,724 violations after iteration 1 (R24 8,247). So the top has no routed database
 from the present flow, and `make signoff` from a clean checkout does not
 reach the top's sign-off today. From an empty build folder, the chain to
 the top's detailed routing (tile about 1 h with its sign-off beside the
@@ -240,7 +240,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped; with those paths at the shift period (R29) 0 overflow after 21 (1,656,673 um) and clk 104.5 ps at SS and 70.7 ps at FF on the routes, repair not finished | 87ab2c4, R27; d86c414, R29; `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) | 22f9bac, R31 (runs/top-route.rst) |
-| Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
+| Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads) and 22,724 after iteration 1 (42 min; R24 39,979 and 8,247); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
 | Fetch forward progress (design review A2) | every stream finishes within the specification's bound | `test=fetch_livelock`: stream 0 makes its 8 stores and stops 1,388 cycles after it starts, each fill of its line followed by its issue (old RTL: no instruction in 20,480 cycles); `test=fetch_livelock_128`: every stream's second store within 17,053 to 18,419 cycles over 8 seeds, against the bench's own limit of 50,000, since the specification gives no bound when both fill entries hold other indexes (open) | bd2ea37, bench at both levels (`signoff run ... --only lock,design,bench`) |
 | One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |

@@ -267,7 +267,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24k's top) | R24k, `make scan-shift` |
 | RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 30 and 19 | 81ff85a (the RTL with the fetch guard and the credit fix), CI of a clean clone (survivors in runs/bench.rst); the same at bff1c69 |
-| CI time (`.ci/run`, the flow's aim) | about 20 minutes | 11 min 38 s on a clean clone with an empty HOME, every job passing, machine shared with the top's global routing | e7c1b7e |
+| CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing | ec354d0 |
 | Tile DRC, LVS, routing | clean | DRC passed, LVS passed (metal traced to cell pins), 0 router violations | ad4cea9, R30t's sign-off run |
 | Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |
 | Top DRC | clean | DRC passed on R24k, R24h and R24e (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) and on R24 | 1de98d7 on R24k, 40e2710 on R24h and dcabe74 on R24e, recorded runs; d50497e, R24, `signoff run signoff/mtp.toml --only drc` |

@@ -530,8 +530,9 @@ net come out about a quarter slower than the estimate, more than R28t's
 R30t (ad4cea9) repeats the tile from its clock tree with the repair after
 global routing aiming 30% below the limit (``SLEW_MARGIN = 30``). The
 repair found 15 slew misses against that margin and inserted 20 buffers
-in 14 nets (``5_1_grt.log``). Sign-off (``make signoff-tile``'s run
-without ``--record``, 4 threads, 48 minutes beside the top's routing):
+in 14 nets (``5_1_grt.log``). Sign-off (``signoff run
+signoff/mtp_tile.toml -j 4``, the command that ``make signoff-tile``
+runs, without ``--record``; 49 minutes beside the top's clock routing):
 
 .. code-block:: text
 
@@ -554,7 +555,7 @@ The record fails on the bench figures of the present RTL and on the
 setup slack, which moved with the new layout.
 
 With the row removed, the whole sign-off run was repeated on R30t with
-``--record`` (``signoff run signoff/mtp_tile.toml -j 4 --record``, 41
+``--record`` (``signoff run signoff/mtp_tile.toml -j 4 --record``, 49
 minutes beside the top's global routing), which wrote the figures of the
 present RTL and layout to ``runs/signoff.csv``:
 

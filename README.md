@@ -236,10 +236,10 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, rebuilt from an empty build folder on a replaced machine | SIGNOFF PASS | SIGNOFF PASS (28 passed, the record 22 of 22), every figure equal to R22t's | 00619d4 (tile as ff1aca2), R25t, `make signoff-tile THREADS=4` (runs/tile-route.rst) |
 | Top global routing, clean build at this commit's flow on the tile models with the slew limit | no overflow | total overflow 29 after 30 extra iterations, GRT-0116 (miss); a trial at a layer adjustment of 0.10 (R25b): 0 after 20, clk sinks 582.5 to 1020.0 ps at SS on its routes | 00619d4, R25 and R25b, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top global routing with the clock routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 21 extra iterations (met); clk sinks 538.2 to 643.8 ps at SS (105.7 ps) and 323.3 to 402.7 ps at FF (79.4 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); hold before repair -4.7 ps at FF on 4 endpoints; with the 895 upper nets alone (R26) 347.5 ps and 61 hold misses, with the 303 ruled nets (R26a) 354.0 ps and 1,967; the stage's repair not finished | 68309e0's clock routing (trial R26c); 4e057db, R26 and R26a (runs/top-route.rst) |
-| Tile of the present RTL (credit used one cycle sooner), whole sign-off run with its record | SIGNOFF PASS | SIGNOFF PASS (27 passed, figures recorded in runs/signoff.csv); setup +19.4 ps (SS), hold +6.2 ps (FF), worst slew 254.3 ps (SS); R27t had 10 pins at FF up to 322.8 ps, mended by a 30% slew margin in the repair after global routing | ad4cea9, R30t, `signoff run signoff/mtp_tile.toml -j 4 --record` (runs/tile-route.rst) |
+| Tile of the present RTL (credit used one cycle sooner), whole sign-off run with its record | SIGNOFF PASS | SIGNOFF PASS (27 passed, figures recorded in runs/signoff.csv) (met); setup +19.4 ps (SS), hold +6.2 ps (FF), worst slew 254.3 ps (SS); R27t had 10 pins at FF up to 322.8 ps, mended by a 30% slew margin in the repair after global routing | ad4cea9, R30t, `signoff run signoff/mtp_tile.toml -j 4 --record` (runs/tile-route.rst) |
 | Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped; with those paths at the shift period (R29) 0 overflow after 21 (1,656,673 um) and clk 104.5 ps at SS and 70.7 ps at FF on the routes, repair not finished | 87ab2c4, R27; d86c414, R29; `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
-| Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) | 22f9bac, R31 (runs/top-route.rst) |
+| Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) (open) | 22f9bac, R31 (runs/top-route.rst) |
 | Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads) and 22,724 after iteration 1 (42 min; R24 39,979 and 8,247); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
 | Fetch forward progress (design review A2) | every stream finishes within the specification's bound | `test=fetch_livelock`: stream 0 makes its 8 stores and stops 1,388 cycles after it starts, each fill of its line followed by its issue (old RTL: no instruction in 20,480 cycles); `test=fetch_livelock_128`: every stream's second store within 17,053 to 18,419 cycles over 8 seeds, against the bench's own limit of 50,000, since the specification gives no bound when both fill entries hold other indexes (open) | bd2ea37, bench at both levels (`signoff run ... --only lock,design,bench`) |
 | One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |

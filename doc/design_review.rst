@@ -274,19 +274,44 @@ runs/. An item marked planned is not built yet.
        loop stream picked misses and starts a fill of its own line at once,
        and that line is written before stream 0's turn in the pick comes.
        Stream 0 issued nothing in 20,480 cycles while 788 lines were filled.
+       With the guard alone two more cases still starve stream 0: loop
+       lines on two other indexes (5 and 9, two tags each) keep both fill
+       entries busy, so each time stream 0 is released and picked it finds
+       both entries holding other indexes again (no store in 20,480 cycles,
+       1,739 lines filled); and loop lines 0x60005 and 0x68005 at index 5
+       alternate in the entry, so stream 0's third line of the index is
+       never filled (no store in 20,480 cycles at latencies of 1, 5 and 20).
      - serious
      - The completing fill entry guards its index. No line is written there
        until each stream it released has passed P3 once or is held back,
-       and the end of the guard is decided after that cycle's P4. The
-       review of the rule found three gaps in its wording, now closed in the
-       specification: the end in the cycle of a join, the running bit among
-       the reasons to be held back, and an invalidate, which breaks the
-       fill bound and lengthens the invalidate's own.
-     - ``test=fetch_livelock`` (the failing case, each fill of stream 0's
-       line followed by its issue) and ``test=fetch_livelock_128`` (128
-       streams at latencies of 20 to 40 cycles, every second store within
-       the bench's own limit of 50,000 cycles, since the specification
-       gives no bound when both entries hold other indexes), both in the
+       and the end of the guard is decided after that cycle's P4. A miss
+       that waits for another line or index marks its stream; a turn
+       pointer rests on one marked stream at a time that is not held back,
+       and when that stream misses and would wait, it reserves the entry's
+       next fill for its own line, which starts as soon as the entry has no
+       fill and guards no other index. The review of the guard found three
+       gaps in its wording, now closed in the specification: the end in
+       the cycle of a join, the running bit among the reasons to be held
+       back, and an invalidate, which breaks the fill bound and lengthens
+       the invalidate's own. The review of the turn counted the longest turn
+       ``E = 5F + 7G + 3P + 12`` case by case: until the turn holder is
+       ready and unattached, ``F + G`` (the entry it waits on completes a
+       fill, ends a guard, or completes a fill started under the guard), or
+       ``2F + 4G`` if its own earlier reservation is still pending (the
+       entry frees, the reserved fill completes, the stream fetches under
+       the guard), which ends the turn; its pick and P4, ``P + 4``; at P4
+       at most two rounds of waiting on an entry that an earlier turn
+       reserved, ``2(F + G + P + 4)``, since each entry carries at most one
+       reservation from an earlier turn; then its own reservation, ``2F +
+       4G`` (the entry frees within ``F + 2G``, the reserved fill completes
+       within ``F + G``, the stream fetches under the guard within ``G``).
+       The pointer reaches a marked stream after at most 127 other turns,
+       which gives ``W = 128 E + 128``.
+     - ``test=fetch_livelock`` (the 40-stream case, each fill of stream 0's
+       line followed by its issue), ``test=fetch_two_indexes`` and
+       ``test=fetch_third_line`` (the two further cases at latencies of 1,
+       5 and 20 cycles) and ``test=fetch_livelock_128`` (128 streams at
+       latencies of 20 to 40 cycles), each held to the bound ``W``, in the
        bench's ``cache`` run.
 
 Later changes to the architecture get the same review and add rows here.

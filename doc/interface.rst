@@ -659,9 +659,13 @@ resource. Where the order is free, each listed outcome is correct behaviour.
      - The second waits until the first line is written, then fetches again
        and fills its line. No word of one line is taken for the other. The
        line of a fill is not replaced before every ready stream that waited
-       on that fill has fetched once, so with two lines in use a waiting
-       stream issues from the first or the second fill of the index that
-       completes after its miss, unless an invalidate comes between.
+       on that fill has fetched once, and the stream that holds the fetch
+       turn reserves a fill entry's next fill for its own line. A stream that
+       misses and is not held back issues within the bound ``W`` of the
+       specification (Fetch and the instruction cache, Guard and forward
+       progress), about 391,000 cycles plus 640 per cycle of the network's
+       fill latency, however many lines and indexes the other streams use,
+       unless an invalidate comes between.
    * - A fill and an invalidate
      - fixed
      - No fill starts while the invalidate is pending. Fills already out

@@ -770,13 +770,14 @@ and a 20-bit tag (30 - 7 - 3 = 20 bits).
      - tag macro; entry ``line[6:1]``
 
 A miss is handled at P4, in this order. While an invalidate is pending, the
-stream waits for the sweep. If a fill entry holds the same cache index, the
-stream waits on it, whether that fill is for its own line or for another one
-that must be written first. An entry that holds the index only to guard it
-(see Guard and forward progress) starts a fill of the stream's line. Otherwise
-a free fill entry starts a fill of the line, and when both entries hold other
-indexes the stream waits on entry 0. At most 2 fills are outstanding, and at
-most one entry holds a cache index. A waiting stream stays in flight, and when
+stream waits for the sweep. If a fill entry holds or has reserved the same
+cache index, the stream waits on it, whether that fill is for its own line or
+for another one that must be written first. An entry that holds the index
+only to guard it, and has no reservation (see Guard and forward progress),
+starts a fill of the stream's line. Otherwise a free fill entry starts a fill
+of the line, and when both entries hold or have reserved other indexes the
+stream waits on entry 0, or reserves an entry if it holds the turn. At most 2
+fills are outstanding. A waiting stream stays in flight, and when
 its fill completes it picks the same PC again, which hits or misses anew.
 
 A fill sends eight word requests with opcode ``LD`` (``0x30``) and the fill
@@ -807,28 +808,51 @@ empty slots before. An entry that guards an index without a fill is not free,
 and a stream that waits on it for another index is released when the guard
 ends. The end is decided after that cycle's P4, so a stream that joins the
 entry in that cycle is released with the others, and a fill that starts in
-the entry in that cycle keeps it.
+the entry in that cycle keeps it. A ready stream that a fill releases
+therefore reads the line that the fill wrote.
 
-Without the guard a released stream can lose its line before its turn in
-the pick. With 40 streams looping in one line and stream 0 needing another
-line of the same index, the first loop stream picked after each fill misses
-and refills the loop line, and at a short network latency that line is
-written before stream 0 is picked, at every fill.
+The guard does not make sure that a stream's own line is ever written. A
+stream that waits for another line or index competes, when it is released,
+with the streams whose line was just replaced, and those miss first. Turns
+and reservations settle this. A miss at P4 that neither starts a fill of its
+own line nor joins the active fill of its own line waits for another line or
+index, and marks its stream as waiting. The mark clears when the stream hits
+at P3. A turn pointer over the 128 streams steps by one stream each cycle and
+rests on a marked stream that is not held back, which then holds the turn
+until its mark clears or it is held back. When the stream that holds the turn
+misses and would wait, it reserves the entry it would wait on: the entry that
+holds or has reserved its index, or, when neither does, entry 0, or entry 1
+if entry 0 is reserved already. The stream is then attached to no fill. An
+entry has at most one reservation, and a stream that finds the entry it
+would reserve reserved already waits on it instead. A reserved entry starts
+no other fill: a miss that would start one there waits on it, and a miss of
+the reserved index waits on it as if the entry held that index. As soon as
+the entry has no active fill and guards no other index, and no invalidate is
+pending, it starts the fill of the reserved line with the reserving stream
+attached, and the reservation ends. At most one entry holds or has reserved
+a cache index.
 
-The guard gives a bound. A ready stream that a fill releases reads the line
-that the fill wrote, because it passes P3 before anything else is written at
-that index. If the line is the stream's own, its instruction issues. If the
-stream waits for another line, it misses there and at P4 starts the next fill
-of the index, or waits on the fill that a stream picked before it has started.
-So when at most two lines of one index are in use, a ready stream that misses
-on that index, and finds an entry holding the index or a free one, issues its
-instruction from the first or the second fill of the index that completes
-after its miss, unless an invalidate sweeps the line first. With more lines
-in use, each fill still lets every ready stream that waited for that line
-issue from it. A stream that finds both entries holding other indexes waits
-on entry 0 and tries again when it is released, with no bound beyond that.
-The guard ends once each ready stream that it holds has been picked, which
-takes at most 16 picks of that stream's group.
+The rule gives a bound. Let F be the longest time from the start of a fill
+to its completion, not counting a wait for a guard, and P the longest time a
+ready stream waits for its pick (see Two-level pick). A guard lasts at most
+``G = P + 5`` cycles, since each stream that it holds is ready two cycles
+after its release and passes P3 three cycles after its pick. A stream that
+holds the turn and is not held back issues its instruction within
+``E = 5F + 7G + 3P + 12`` cycles (the design review, row A2, counts the
+cases). The turn comes to a marked stream after at most 127 turns of other
+streams and 128 steps of the pointer. A stream that misses and is not held
+back therefore issues its instruction within ``W = 128 E + 128`` cycles of
+its miss, unless an invalidate comes between, however many streams, lines
+and indexes the other streams use.
+
+Take a network that takes each request in the cycle it is shown, and let
+``R`` be the longest time from a word request's transfer to the word's
+arrival at the fetch unit. Then ``F <= 90 + R``: eight requests, each
+granted within nine transfers, the request registers, and up to ten cycles
+of line writes, its own and the other fill's. With no AXI4-Lite access under
+way, line writes take at most two of every four pick slots, so ``P <= 256``
+while the stream's group is not held back by its write-queue count or its
+request queue. Then ``E <= 3057 + 5R`` and ``W <= 391,424 + 640R`` cycles.
 
 After a core reset, and for an invalidate, the fetch unit clears the 128 tags
 in a sweep of 66 cycles in which no stream is picked. The first 2 cycles let

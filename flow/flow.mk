@@ -341,9 +341,12 @@ top-clock-report: $(TOP_BUILD)/grt.done
 # What is left stands as a miss in the sign-off run. The stage first puts
 # the tile's full abstract back in place of global routing's copy.
 # Detailed routing's result depends on its thread count, so the count is
-# fixed at the one that R24 ran with (30 GB, 46 minutes).
+# fixed at the one that R24 ran with (30 GB, 46 minutes). Each iteration
+# writes its violations to a report of its own, so that a run stopped
+# early still shows where they lie.
 TOP_DRT_THREADS := 14
-TOP_DRT_SETTINGS := DETAILED_ROUTE_END_ITERATION=8 PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/top/drt_start.tcl
+TOP_DRT_SETTINGS := DETAILED_ROUTE_ARGS='-droute_end_iter 8 -verbose 1 -drc_report_iter_step 1' \
+  PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/top/drt_start.tcl
 $(TOP_BUILD)/drt.sha256: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/top/drt_start.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(TOP_DRT_SETTINGS)
 

@@ -4,9 +4,11 @@
 // flight. A fill requests the eight words of its line, collects them in a line
 // buffer and writes the line in two empty pick slots, then releases its
 // waiting streams. The entry then guards its index until each released stream
-// has fetched once or is held back, and no line is written there before. Reset
-// and INVALIDATE clear the 128 tags in a sweep during which no stream is
-// picked.
+// has fetched once or is held back, and no line is written there before. A
+// stream that has to wait for another line or index is marked, and a turn
+// pointer gives the marked streams in turn the right to reserve an entry's
+// next fill for their own line. Reset and INVALIDATE clear the 128 tags in a
+// sweep during which no stream is picked.
 module mtp_fetch (
   input  logic              clk,
   input  logic              rst,
@@ -66,7 +68,13 @@ module mtp_fetch (
   logic [1:0] guarding;
   logic [1:0] guard_end;
   logic [1:0] holds_index;
+  logic [1:0] busy;
+  logic [1:0] current_match;
+  logic [1:0] reserve_match;
   logic [1:0] index_match;
+  logic [1:0] own_fill;
+  logic [1:0] wait_entry;
+  logic [1:0] start_miss;
   logic [1:0] join_fill;
   logic [1:0] start_fill;
   logic [1:0] complete;
@@ -76,6 +84,19 @@ module mtp_fetch (
   logic [1:0] sent_request;
   logic request_load;
   logic request_fill;
+
+  // waits for another line, turn and reservations
+  logic [127:0] waiting_q;
+  logic [127:0] hit_onehot;
+  logic [6:0] turn_q;
+  logic turn_valid;
+  logic waits_other;
+  logic take_turn;
+  logic [1:0] reserved;
+  logic [26:0] reserve_line [2];
+  logic [127:0] reserve_onehot [2];
+  logic [1:0] reserve_set;
+  logic [1:0] reserve_start;
 
   // line buffers
   logic [1:0] word_match;
@@ -131,34 +152,82 @@ module mtp_fetch (
     fetched_onehot[p3_stream] = p3_valid;
   end
 
-  // miss at P4: wait for the invalidate, join the fill of the index (or start
-  // it in the entry that guards the index), start a fill, or wait for entry 0
-  // when both hold other indexes
+  assign hit_onehot = p3_hit ? fetched_onehot : '0;
+
+  // miss at P4: wait for the invalidate, wait on the entry that holds or has
+  // reserved the index (starting the stream's fill if the entry only guards
+  // the index and has no reservation), start a fill in a free entry, or wait
+  // on entry 0 when both are busy with other indexes
   assign holds_index = fill_active | guarding;
-  assign index_match[0] = holds_index[0] & (fill_base[0][6:0] == miss_line[6:0]);
-  assign index_match[1] = holds_index[1] & (fill_base[1][6:0] == miss_line[6:0]);
+  assign busy = holds_index | reserved;
+
+  for (genvar k = 0; k < 2; k++) begin : g_match
+    assign current_match[k] = holds_index[k] & (fill_base[k][6:0] == miss_line[6:0]);
+    assign reserve_match[k] = reserved[k] & (reserve_line[k][6:0] == miss_line[6:0]);
+    assign own_fill[k] = fill_active[k] & (fill_base[k] == miss_line);
+  end
+
+  assign index_match = current_match | reserve_match;
 
   always_comb begin
     join_flush = 1'b0;
-    join_fill = '0;
-    start_fill = '0;
+    wait_entry = '0;
+    start_miss = '0;
     if (miss_valid) begin
       if (flush_pending) begin
         join_flush = 1'b1;
       end else if (index_match[0]) begin
-        join_fill = 2'b01;
-        start_fill = {1'b0, ~fill_active[0]};
+        wait_entry = 2'b01;
+        start_miss = {1'b0, ~fill_active[0] & ~reserved[0]};
       end else if (index_match[1]) begin
-        join_fill = 2'b10;
-        start_fill = {~fill_active[1], 1'b0};
-      end else if (!holds_index[0]) begin
-        join_fill = 2'b01;
-        start_fill = 2'b01;
-      end else if (!holds_index[1]) begin
-        join_fill = 2'b10;
-        start_fill = 2'b10;
+        wait_entry = 2'b10;
+        start_miss = {~fill_active[1] & ~reserved[1], 1'b0};
+      end else if (!busy[0]) begin
+        wait_entry = 2'b01;
+        start_miss = 2'b01;
+      end else if (!busy[1]) begin
+        wait_entry = 2'b10;
+        start_miss = 2'b10;
       end else begin
-        join_fill = 2'b01;
+        wait_entry = 2'b01;
+      end
+    end
+  end
+
+  // A miss that neither starts nor joins a fill of its own line waits for
+  // another line or index and marks its stream. The mark clears when the
+  // stream hits at P3. The turn pointer steps one stream a cycle and rests on
+  // a marked stream that is not held back. When that stream misses and would
+  // wait, it reserves the entry it would wait on (entry 1 if entry 0 is
+  // already reserved and neither holds the index) and is attached to the
+  // entry's next fill instead, which is a fill of its line.
+  assign waits_other = (wait_entry != '0) && (start_miss == '0) && ((wait_entry & own_fill) == '0);
+  assign turn_valid = waiting_q[turn_q] & ~stream_held[turn_q];
+  assign take_turn = waits_other & turn_valid & (miss_stream == turn_q);
+
+  always_comb begin
+    reserve_set = '0;
+    if (take_turn) begin
+      if (index_match != '0) begin
+        reserve_set = wait_entry & ~reserved;
+      end else if (!reserved[0]) begin
+        reserve_set = 2'b01;
+      end else if (!reserved[1]) begin
+        reserve_set = 2'b10;
+      end
+    end
+  end
+
+  assign join_fill = (reserve_set != '0) ? 2'b00 : wait_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_q <= '0;
+      turn_q <= '0;
+    end else begin
+      waiting_q <= (waiting_q | (waits_other ? miss_onehot : '0)) & ~hit_onehot;
+      if (!turn_valid) begin
+        turn_q <= turn_q + 7'd1;
       end
     end
   end
@@ -205,6 +274,9 @@ module mtp_fetch (
     logic [127:0] waiters_q;
     logic [127:0] guard_q;
     logic [127:0] guard_next;
+    logic reserve_q;
+    logic [26:0] reserve_line_q;
+    logic [6:0] reserve_stream_q;
 
     // entry state
     always_ff @(posedge clk) begin
@@ -214,6 +286,7 @@ module mtp_fetch (
         received_q <= '0;
         waiters_q <= '0;
         guard_q <= '0;
+        reserve_q <= 1'b0;
       end else begin
         if (start_fill[k]) begin
           active_q <= 1'b1;
@@ -229,6 +302,11 @@ module mtp_fetch (
           received_q <= received_q | word_write[k];
         end
         waiters_q <= (complete[k] | guard_end[k]) ? '0 : waiters_next[k];
+        if (reserve_set[k]) begin
+          reserve_q <= 1'b1;
+        end else if (reserve_start[k]) begin
+          reserve_q <= 1'b0;
+        end
         guard_q <= complete[k] ? (waiters_next[k] & ~stream_held) : guard_next;
       end
     end
@@ -243,14 +321,32 @@ module mtp_fetch (
 
     always_ff @(posedge clk) begin
       if (start_fill[k]) begin
-        base_q <= miss_line;
+        base_q <= reserve_start[k] ? reserve_line_q : miss_line;
       end
+      if (reserve_set[k]) begin
+        reserve_line_q <= miss_line;
+        reserve_stream_q <= miss_stream;
+      end
+    end
+
+    // The reserved fill starts as soon as the entry has no fill and guards
+    // no other index, unless an invalidate is pending. Until then the entry
+    // starts no other fill.
+    assign reserved[k] = reserve_q;
+    assign reserve_line[k] = reserve_line_q;
+    assign reserve_start[k] = reserve_q & ~flush_pending & ~active_q
+      & (~guarding[k] | (base_q[6:0] == reserve_line_q[6:0]));
+    assign start_fill[k] = start_miss[k] | reserve_start[k];
+
+    always_comb begin
+      reserve_onehot[k] = '0;
+      reserve_onehot[k][reserve_stream_q] = reserve_start[k];
     end
 
     assign fill_active[k] = active_q;
     assign fill_base[k] = base_q;
     assign fill_sent[k] = sent_q;
-    assign waiters_next[k] = waiters_q | (join_fill[k] ? miss_onehot : '0);
+    assign waiters_next[k] = waiters_q | (join_fill[k] ? miss_onehot : '0) | reserve_onehot[k];
     assign want_request[k] = active_q & ~sent_q[3];
     assign line_full[k] = active_q & sent_q[3] & (&received_q);
     assign line_ready[k] = line_full[k] & ~guarding[k];

@@ -67,6 +67,8 @@ class Case:
         self.extra_configs = []
         self.instruction_counts = {}
         self.rerun = False
+        self.max_cycles = None
+        self.last_streams = ()
 
     def start(self, stream, pc, in_flight=ALU_IN_FLIGHT):
         self.starts[stream] = pc
@@ -1149,37 +1151,87 @@ LIVELOCK_CODE = 0x4028
 LIVELOCK_STORES = 8
 
 
+def loop_line(p, pc, iterations):
+    """Six ALU instructions and a branch back over three of them, then STOP, in the line at pc."""
+    p.org(pc)
+    p.lui(ZERO, 0)
+    p.addi(1, ZERO, iterations)
+    p.addi(2, ZERO, 2)
+    p.label(f"fetch_loop_{pc:x}")
+    p.add(3, 2, 2)
+    p.add(4, 3, 2)
+    p.addi(1, 1, -1)
+    p.bne(1, ZERO, f"fetch_loop_{pc:x}")
+    p.stop()
+    if p.here() != pc + 8 or pc % 8:
+        raise ValueError(f"the loop at {pc:#x} does not fill exactly one line")
+
+
+def store_run(case, pc, stream):
+    """Stores of 0 to 7 to the stream's first words from pc on, one per instruction pair, then STOP."""
+    p = case.p
+    case.start(stream, pc)
+    case.random_words(block(stream), LIVELOCK_STORES)
+    case.results.update(block(stream) + k for k in range(LIVELOCK_STORES))
+    p.org(pc)
+    p.lui(ZERO, 0)
+    for k in range(LIVELOCK_STORES):
+        p.addi(1, ZERO, k)
+        p.st(1, ZERO, (block(stream) + k) * 8)
+    p.stop()
+
+
 def build_fetch_livelock():
     case = Case("fetch_livelock", f"Streams 1 to 40 run a four-instruction loop {LIVELOCK_ITERATIONS} "
                 f"times in the line at PC {LIVELOCK_LOOP:#x}. Stream 0 runs eight stores from PC "
                 f"{LIVELOCK_CODE:#x}, the same cache index with another tag, on into the next two lines.")
-    p = case.p
     for stream in LIVELOCK_LOOPERS:
         case.start(stream, LIVELOCK_LOOP)
-    case.start(LIVELOCK_STREAM, LIVELOCK_CODE)
-    case.random_words(block(LIVELOCK_STREAM), LIVELOCK_STORES)
-    case.results.update(block(LIVELOCK_STREAM) + k for k in range(LIVELOCK_STORES))
-
-    p.org(LIVELOCK_LOOP)
-    p.lui(ZERO, 0)
-    p.addi(1, ZERO, LIVELOCK_ITERATIONS)
-    p.addi(2, ZERO, 2)
-    p.label("livelock_loop")
-    p.add(3, 2, 2)
-    p.add(4, 3, 2)
-    p.addi(1, 1, -1)
-    p.bne(1, ZERO, "livelock_loop")
-    p.stop()
-    if p.here() != LIVELOCK_LOOP + 8:
-        raise ValueError("the loop does not fill exactly one line")
-
-    p.org(LIVELOCK_CODE)
-    p.lui(ZERO, 0)
-    for k in range(LIVELOCK_STORES):
-        p.addi(1, ZERO, k)
-        p.st(1, ZERO, (block(LIVELOCK_STREAM) + k) * 8)
-    p.stop()
+    loop_line(case.p, LIVELOCK_LOOP, LIVELOCK_ITERATIONS)
+    store_run(case, LIVELOCK_CODE, LIVELOCK_STREAM)
     return case
+
+
+# fetch_two_indexes and fetch_third_line: loop lines keep both fill entries
+# or one index busy while stream 0 runs the stores of fetch_livelock. The
+# testbench stops the loops once stream 0 has stopped. On a design that
+# starves stream 0 the loops must outlast the bound on its first store, about
+# 1.2 million cycles, so that the run ends on that bound and not on the loops.
+FETCH_ITERATIONS = 20000
+FETCH_TWO_INDEXES_LOOPS = {0x3028: (1, 2), 0x3428: (3, 4), 0x3048: (5, 6), 0x3448: (7, 8)}
+FETCH_TWO_INDEXES_CODE = 0x40A0
+FETCH_THIRD_LINE_LOOPS = {0x3028: tuple(range(1, 9)), 0x3428: tuple(range(9, 17))}
+FETCH_THIRD_LINE_CODE = 0x4028
+
+
+def build_fetch_loops(name, loops, code, summary):
+    case = Case(name, summary)
+    for pc, streams in loops.items():
+        for stream in streams:
+            case.start(stream, pc)
+        loop_line(case.p, pc, FETCH_ITERATIONS)
+    store_run(case, code, LIVELOCK_STREAM)
+    case.last_streams = (LIVELOCK_STREAM,)
+
+    # the model's fetch has no turns and can starve stream 0 until the loops end
+    case.max_cycles = 4_000_000
+    return case
+
+
+def build_fetch_two_indexes():
+    return build_fetch_loops(
+        "fetch_two_indexes", FETCH_TWO_INDEXES_LOOPS, FETCH_TWO_INDEXES_CODE,
+        "Streams 1-2, 3-4, 5-6 and 7-8 loop in lines at PC 0x3028 and 0x3428 (cache index 5) "
+        f"and 0x3048 and 0x3448 (index 9). Stream 0 runs eight stores from {FETCH_TWO_INDEXES_CODE:#x} "
+        "(index 20) on into indexes 21 and 22.")
+
+
+def build_fetch_third_line():
+    return build_fetch_loops(
+        "fetch_third_line", FETCH_THIRD_LINE_LOOPS, FETCH_THIRD_LINE_CODE,
+        "Streams 1 to 8 loop in the line at PC 0x3028 and streams 9 to 16 at 0x3428 (cache "
+        f"index 5). Stream 0 runs eight stores from {FETCH_THIRD_LINE_CODE:#x}, a third line of "
+        "index 5, on into indexes 6 and 7.")
 
 
 # fetch_livelock_128: every stream enters at its own line, with streams s and
@@ -1330,8 +1382,8 @@ BUILDERS = (
     build_sustain, build_irregular, build_virus, build_sync, build_cache, build_burst,
     build_reqstall, build_axi, lambda: build_reset("reset_core"),
     lambda: build_reset("reset_axi"), build_mixed, build_order,
-    build_fetch_livelock, build_fetch_livelock_128, build_credit_rate,
-    build_invalidate_reads,
+    build_fetch_livelock, build_fetch_livelock_128, build_fetch_two_indexes,
+    build_fetch_third_line, build_credit_rate, build_invalidate_reads,
 )
 
 
@@ -1347,9 +1399,32 @@ def ceiling(case):
 
 
 def run_model(case, memory, config, code):
-    """One model run; a case with rerun starts every stream again once all have stopped."""
+    """One model run; a case with rerun starts every stream again once all have stopped.
+
+    A case with last_streams clears the other streams' running bits once
+    those have stopped, as the testbench does.
+    """
     model = mtp_model.Model(memory, case.p.full, case.starts, config, code)
-    result = model.run()
+    if case.last_streams:
+        # Model.run would count time from zero again, so we step on to the
+        # end that it checks for
+        t = 0
+        while not all(model.streams[index].stopped() for index in case.last_streams):
+            model.step(t)
+            t += 1
+            if t >= config.max_cycles:
+                raise SystemExit(f"{case.name}: streams {compact(list(case.last_streams))} not stopped "
+                                 f"after {t} cycles under {config.describe()}")
+        for index in case.starts:
+            model.streams[index].running = False
+        while t & 31 or model.events or not all(stream.stopped() for stream in model.streams):
+            model.step(t)
+            t += 1
+            if t >= config.max_cycles:
+                raise SystemExit(f"{case.name}: no end after {t} cycles under {config.describe()}")
+        result = model.result()
+    else:
+        result = model.run()
     if case.rerun:
         # Model.run counts time from zero again, so every time kept from the
         # first stage only delays the second one
@@ -1369,6 +1444,8 @@ def evaluate(case):
     memory.update(case.p.data)
     runs = []
     for config in CONFIGS + case.extra_configs:
+        if case.max_cycles:
+            config = Config(config.latency, config.seed, config.mul_step, case.max_cycles, config.stall)
         result = run_model(case, memory, config, words.keys())
         runs.append((config, result))
 

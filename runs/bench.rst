@@ -347,3 +347,66 @@ two minutes before it.
 
 At 8623fda, ``.ci/run`` on a clean clone with an empty HOME passed in 12
 minutes 20 seconds, beside the top's release run of 16 to 26 GB.
+
+Fetch forward progress
+----------------------
+
+The bench holds ``fetch_livelock``, ``fetch_livelock_128`` and the new
+``fetch_two_indexes`` and ``fetch_third_line`` to the bound ``W`` of the
+specification (Fetch and the instruction cache, Guard and forward progress).
+Between two events that it sees at the ports (the start, a store, the stop)
+it allows each instruction the 10-cycle loop, a pick wait of 256, 4 cycles
+to the miss and ``W``, plus 256 cycles for the event to show. ``R`` is the
+longest time from a fill word's request to its response at the ports, plus 2
+cycles to the fetch unit and 8 for responses ahead of it in the response
+buffer: 12, 16 and 31 at latencies of 1, 5 and 20 cycles, 51 in
+``fetch_livelock_128``. This replaces the per-instruction allowance derived
+from the old two-fill rule and the limit of 50,000 cycles in
+``fetch_livelock_128``. The fill checks of ``fetch_livelock`` stay, since each
+fill of stream 0's line is still started by stream 0 and followed by its
+issue. In the new tests the bench also reads each loop stream's PC, once
+stream 0 has stopped, until it moves. We ran the same bench and cases on the
+RTL of 53388df with ``+fetch_latency=N``:
+
+.. list-table:: Longest wait per instruction between two events of a stream, against the bound
+   :header-rows: 1
+
+   * - Test, latency
+     - RTL of 53388df
+     - Current RTL
+   * - ``fetch_two_indexes``, 1
+     - fail: no store in 1,198,379 cycles, no fill of its line
+     - 72 cycles (bound 399,374)
+   * - ``fetch_two_indexes``, 5
+     - pass, stopped after 790 cycles
+     - 87 (401,934)
+   * - ``fetch_two_indexes``, 20
+     - fail: no store in 1,234,859 cycles, no fill of its line
+     - 103 (411,534)
+   * - ``fetch_third_line``, 1
+     - fail: no store in 1,198,379 cycles, 49,933 fills of index 5
+     - 235 (399,374)
+   * - ``fetch_third_line``, 5
+     - fail: no store in 1,206,059 cycles, 44,669 fills of index 5
+     - 130 (401,934)
+   * - ``fetch_third_line``, 20
+     - fail: no store in 1,234,859 cycles, 29,402 fills of index 5
+     - 115 (411,534)
+   * - ``fetch_livelock``, 1
+     - pass
+     - 100 (399,374)
+   * - ``fetch_livelock_128``, 20 to 40
+     - pass
+     - 1,423 to 1,453 (424,334)
+
+On the current RTL stream 0 stopped 556 to 2,116 cycles after its start,
+every loop stream's PC moved within 74 cycles, the ``cache`` run took 4.0 s,
+and ``signoff run signoff/mtp.toml --only lock,design,bench`` passed all 16
+bench items. The loops count 20,000 iterations: on the old RTL at a latency
+of 1, 5,000 and 10,000 iterations of ``fetch_two_indexes`` ended after about
+470,000 and 940,000 cycles, before the bound on stream 0's first store. The
+model stops the loop streams once stream 0 has stopped, as the bench does,
+and the generator takes 31 s instead of 15 s, mostly in ``fetch_third_line``
+at 20 cycles, where the model's fetch starves stream 0 until the loops end.
+The pick wait of 256 holds only while no group is held back by its request
+queue, which we did not check in ``fetch_livelock_128``.

@@ -1500,31 +1500,133 @@ module mtp_tb;
     return int'({tag[7:4], tag[10:8]});
   endfunction
 
-  // fetch_livelock: streams 1 to 40 loop in one line of cache index 5, and
-  // stream 0, started later, runs code whose first line has that index too
+  // Fetch bound of the specification (Fetch and the instruction cache, Guard
+  // and forward progress): a stream that misses and is not held back issues
+  // within W = 128 E + 128 cycles of its miss, E = 5F + 7G + 3P + 12,
+  // G = P + 5, and with req_ready always high F = 90 + R and P = 256. We take
+  // R as the longest time from a fill word's request to its response at the
+  // ports so far, plus 2 cycles to the fetch unit (Response path) and 8 for
+  // the up to four responses ahead of it in the response buffer. From one
+  // instruction's pick to the next one's, a stream needs the loop of 10
+  // cycles, a pick wait P, 4 cycles to its miss at P4, and W.
+  localparam longint FETCH_LOOP = 10;
+  localparam longint FETCH_PICK = 256;
+  localparam longint FETCH_MISS = 4;
+  localparam longint FETCH_RESPONSE_PATH = 2 + 8;
+
+  // A store is at the port at most 84 cycles after its pick (P10, two cycles
+  // to req_valid, then it and up to seven entries ahead of it in the tile's
+  // queue, each granted within nine transfers). A STOP shows in STOPPED once
+  // the stream's stores are answered and our next poll comes. We allow 256
+  // for either.
+  localparam longint FETCH_SETTLE = 256;
+
+  longint fill_requested [2048];
+  longint fill_longest = 0;
+
+  always @(posedge clk) begin
+    if (req_valid && req_ready && req_tag[11]) fill_requested[req_tag[10:0]] = cycle;
+    if (rsp_valid && rsp_ready && rsp_tag[11] && cycle - fill_requested[rsp_tag[10:0]] > fill_longest) begin
+      fill_longest = cycle - fill_requested[rsp_tag[10:0]];
+    end
+  end
+
+  function automatic longint fetch_r();
+    return fill_longest + FETCH_RESPONSE_PATH;
+  endfunction
+
+  function automatic longint fetch_w();
+    longint fill;
+    longint guard;
+    fill = 90 + fetch_r();
+    guard = FETCH_PICK + 5;
+    return 128 * (5 * fill + 7 * guard + 3 * FETCH_PICK + 12) + 128;
+  endfunction
+
+  function automatic longint instruction_bound();
+    return FETCH_LOOP + FETCH_PICK + FETCH_MISS + fetch_w();
+  endfunction
+
+  // Streams under watch, each with the instructions it must issue before
+  // its next event at the ports: a store, or its stop once none is left.
+  bit     progress_watch = 0;
+  bit     progress_watched [128];
+  longint progress_since [128];
+  int     progress_instructions [128];
+  int     progress_events [128];
+  longint progress_worst_cycles;
+  int     progress_worst_instructions;
+  int     progress_worst_stream;
+
+  function automatic void progress_begin();
+    for (int s = 0; s < 128; s++) progress_watched[s] = 0;
+    progress_worst_cycles = 0;
+    progress_worst_instructions = 1;
+    progress_worst_stream = -1;
+  endfunction
+
+  function automatic void progress_start(int s, int instructions);
+    progress_watched[s] = 1;
+    progress_since[s] = cycle;
+    progress_instructions[s] = instructions;
+    progress_events[s] = 0;
+  endfunction
+
+  // an event of stream s, and the instructions before its next one (none when 0)
+  function automatic void progress_event(int s, int instructions);
+    longint taken;
+    if (!progress_watched[s]) fail($sformatf("stream %0d has an event at the ports after its last one", s));
+    taken = cycle - progress_since[s];
+    if (taken * progress_worst_instructions > progress_worst_cycles * progress_instructions[s]) begin
+      progress_worst_cycles = taken;
+      progress_worst_instructions = progress_instructions[s];
+      progress_worst_stream = s;
+    end
+    progress_events[s]++;
+    progress_since[s] = cycle;
+    progress_instructions[s] = instructions;
+    progress_watched[s] = instructions != 0;
+  endfunction
+
+  function automatic void report_progress(string what);
+    $display("%s: longest wait %0d cycles for %0d instructions of stream %0d, %0d per instruction, bound %0d per instruction (W %0d, R %0d)",
+             what, progress_worst_cycles, progress_worst_instructions, progress_worst_stream,
+             progress_worst_cycles / progress_worst_instructions, instruction_bound(), fetch_w(), fetch_r());
+  endfunction
+
+  always @(posedge clk) begin
+    if (progress_watch) begin
+      longint bound;
+      bound = instruction_bound();
+      for (int s = 0; s < 128; s++) begin
+        if (progress_watched[s] && cycle > progress_since[s] + progress_instructions[s] * bound + FETCH_SETTLE) begin
+          string since;
+          since = "its start";
+          if (progress_events[s] != 0) since = $sformatf("its event %0d at the ports", progress_events[s]);
+          fail($sformatf("stream %0d made no store or stop in the %0d cycles after %s, over the fetch bound for %0d instructions (%0d each, W %0d, R %0d)%s",
+                         s, cycle - progress_since[s], since, progress_instructions[s], bound, fetch_w(), fetch_r(), progress_detail(s)));
+        end
+      end
+    end
+  end
+
+  // fetch_livelock, fetch_two_indexes and fetch_third_line: loop streams
+  // keep missing on lines of their own, and stream 0, started later, runs
+  // eight stores from a line that no other stream uses
   localparam int LIVELOCK_STREAM = 0;
   localparam int LIVELOCK_DELAY = 500;
   localparam int LIVELOCK_STORES = 8;
   localparam int LIVELOCK_STORE_WORD = 'h8000;
-  localparam int LIVELOCK_INSTRUCTIONS = 18;
+  localparam int LIVELOCK_FIRST_STORE = 3;
+  localparam int LIVELOCK_NEXT_STORE = 2;
+  localparam int LIVELOCK_STOP = 1;
+  localparam int LIVELOCK_INSTRUCTIONS = LIVELOCK_FIRST_STORE + (LIVELOCK_STORES - 1) * LIVELOCK_NEXT_STORE + LIVELOCK_STOP;
+  localparam int FETCH_LATENCIES [3] = '{1, 5, 20};
 
   // A store at the tile port in cycle t is on mreq_* in t + 3 and on
   // req_valid two cycles later, after at most one turn of the fetch unit, so
   // it reaches the network port well within this many cycles.
   localparam int LIVELOCK_STORE_DELAY = 16;
-
-  // Cycles from one issue of stream 0 to its next, from the bound on fills.
-  // The stream is picked again (10 cycles and a pick wait), misses, and
-  // issues from the first or second fill of the index after its miss. Each
-  // of those fills collects its words (eight requests, each granted within
-  // nine transfers, one cycle of latency, two cycles to the fetch unit and
-  // two write slots), waits for the guard of the fill before it (16 picks of
-  // a group, one pick wait), and the stream it releases is picked within one
-  // more pick wait. A pick wait is 128 cycles plus one for each empty slot,
-  // and we allow 16 empty slots.
-  localparam int LIVELOCK_PICK = 128 + 16;
-  localparam int LIVELOCK_FILL = 8 * 9 + 1 + 2 + 2;
-  localparam int LIVELOCK_INSTRUCTION = 10 + LIVELOCK_PICK + 2 * (LIVELOCK_FILL + 2 * LIVELOCK_PICK);
 
   bit     livelock_watch = 0;
   longint livelock_line;
@@ -1533,9 +1635,15 @@ module mtp_tb;
   int     livelock_checked_fills;
   int     livelock_stores;
   longint livelock_start;
-  longint livelock_last_store;
-  longint livelock_deadline;
   longint livelock_fill_edges [$];
+
+  function automatic string progress_detail(int s);
+    if (livelock_watch && s == LIVELOCK_STREAM) begin
+      return $sformatf(": %0d stores, %0d fills of its first line and %0d of cache index %0d since its start",
+                       livelock_stores, livelock_fills[0], livelock_index_fills, livelock_line[6:0]);
+    end
+    return $sformatf(": %0d stores", u_memory.store_count[s]);
+  endfunction
 
   always @(posedge clk) begin
     if (livelock_watch) begin
@@ -1558,8 +1666,7 @@ module mtp_tb;
                          LIVELOCK_STREAM, req_data, req_addr, livelock_stores, (LIVELOCK_STORE_WORD + livelock_stores) * 8));
         end
         livelock_stores++;
-        livelock_last_store = cycle;
-        livelock_deadline = livelock_stores == LIVELOCK_STORES ? NEVER : cycle + 2 * LIVELOCK_INSTRUCTION + LIVELOCK_STORE_DELAY;
+        progress_event(LIVELOCK_STREAM, livelock_stores == LIVELOCK_STORES ? LIVELOCK_STOP : LIVELOCK_NEXT_STORE);
       end
 
       // Only stream 0 misses on its own line, so each fill of that line
@@ -1578,63 +1685,113 @@ module mtp_tb;
                          2 + 2 * livelock_stores, livelock_checked_fills - 1, livelock_index_fills, livelock_line[6:0]));
         end
       end
-
-      if (cycle > livelock_deadline) begin
-        fail($sformatf("stream %0d made no store in the %0d cycles after %s (%0d fills of its first line, %0d of cache index %0d), %0d cycles allowed for each instruction",
-                       LIVELOCK_STREAM, cycle - livelock_last_store, livelock_stores == 0 ? "its start" : $sformatf("store %0d", livelock_stores - 1),
-                       livelock_fills[0], livelock_index_fills, livelock_line[6:0], LIVELOCK_INSTRUCTION));
-      end
     end
   end
 
-  task automatic run_fetch_livelock();
+  // The PC of a running stream moves with each instruction it issues, so we
+  // read it until it moves. Each read takes an empty slot, which delays a
+  // pick by a cycle at most (Two-level pick), and the bound grows by as much.
+  longint probe_worst;
+
+  task automatic probe_loop_stream(input int stream);
+    logic [31:0] first;
+    logic [31:0] pc;
+    longint start;
+    longint began;
+    int reads;
+    reg_write(REG_SELECT, 32'(stream));
+    start = cycle;
+    reg_read(REG_PC, first);
+    reads = 1;
+    forever begin
+      began = cycle;
+      reg_read(REG_PC, pc);
+      reads++;
+      if (pc != first) break;
+      if (began > start + instruction_bound() + FETCH_SETTLE + reads) begin
+        fail($sformatf("loop stream %0d still at PC 0x%08x %0d cycles after the first of %0d reads, over the fetch bound of one instruction (%0d, W %0d, R %0d)",
+                       stream, pc, began - start, reads, instruction_bound(), fetch_w(), fetch_r()));
+      end
+    end
+    if (cycle - start > probe_worst) probe_worst = cycle - start;
+  endtask
+
+  task automatic require_running(input logic [127:0] mask, input string when);
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      if (mask_word(mask, k) != 0) begin
+        reg_read(REG_RUN_SET + 12'(4 * k), data);
+        if ((data & mask_word(mask, k)) != mask_word(mask, k)) begin
+          fail($sformatf("loop streams %0d..%0d running 0x%08x %s, started 0x%08x (loops too short)",
+                         32 * k, 32 * k + 31, data, when, mask_word(mask, k)));
+        end
+      end
+    end
+  endtask
+
+  // One round at a fixed latency. The loop streams must still run when
+  // stream 0 stops, or its lines had no contender at the end, and then each
+  // must issue within the bound too before we stop them.
+  task automatic fetch_round(input string name, input int latency, input bit probe);
     logic [127:0] loopers;
     logic [31:0] data;
     int first_line;
-    load_case("fetch_livelock");
-    plain_network(1, 1);
+    load_case(name);
+    plain_network(latency, latency);
+    fill_longest = latency + 1;
     write_pcs();
     loopers = start_mask & ~(128'(1) << LIVELOCK_STREAM);
     start_streams(loopers);
     clocks(LIVELOCK_DELAY);
 
     // stream 0 under watch
-
     livelock_line = longint'(start_words[LIVELOCK_STREAM][29:3]);
     for (int k = 0; k < 3; k++) livelock_fills[k] = 0;
     livelock_index_fills = 0;
     livelock_checked_fills = 0;
     livelock_stores = 0;
     livelock_fill_edges.delete();
-    livelock_deadline = NEVER;
     livelock_watch = 1;
+    progress_begin();
     reg_write(REG_RUN_SET + 12'(4 * (LIVELOCK_STREAM / 32)), 32'h1 << (LIVELOCK_STREAM % 32));
     livelock_start = cycle;
-    livelock_last_store = cycle;
-    livelock_deadline = livelock_start + 3 * LIVELOCK_INSTRUCTION + LIVELOCK_STORE_DELAY;
-    wait_streams_stopped(128'(1) << LIVELOCK_STREAM, LIVELOCK_INSTRUCTIONS * LIVELOCK_INSTRUCTION);
-    livelock_watch = 0;
-    $display("fetch_livelock: stream %0d stopped %0d cycles after its start, %0d fills of its first line and %0d of cache index %0d",
-             LIVELOCK_STREAM, cycle - livelock_start, livelock_fills[0], livelock_index_fills, livelock_line[6:0]);
+    progress_start(LIVELOCK_STREAM, LIVELOCK_FIRST_STORE);
+    progress_watch = 1;
+    cycle_limit = cycle + 2 * LIVELOCK_INSTRUCTIONS * instruction_bound();
+    forever begin
+      reg_read(REG_STOPPED + 12'(4 * (LIVELOCK_STREAM / 32)), data);
+      if (data[LIVELOCK_STREAM % 32]) break;
+      clocks(16);
+    end
     if (livelock_stores != LIVELOCK_STORES) begin
       fail($sformatf("stream %0d stopped after %0d of its %0d stores", LIVELOCK_STREAM, livelock_stores, LIVELOCK_STORES));
     end
+    progress_event(LIVELOCK_STREAM, 0);
+    progress_watch = 0;
+    livelock_watch = 0;
+    $display("%s at latency %0d: stream %0d stopped %0d cycles after its start, %0d fills of its first line and %0d of cache index %0d",
+             name, latency, LIVELOCK_STREAM, cycle - livelock_start, livelock_fills[0], livelock_index_fills, livelock_line[6:0]);
+    report_progress($sformatf("%s at latency %0d", name, latency));
     first_line = 8 - int'(start_words[LIVELOCK_STREAM][2:0]);
     if (livelock_fills[0] > first_line || livelock_fills[1] != 1 || livelock_fills[2] != 1) begin
       fail($sformatf("stream %0d's three lines were filled %0d, %0d and %0d times, at most %0d, 1 and 1 expected",
                      LIVELOCK_STREAM, livelock_fills[0], livelock_fills[1], livelock_fills[2], first_line));
     end
+    require_running(loopers, $sformatf("when stream %0d stopped", LIVELOCK_STREAM));
 
-    // the loop streams must still have been running, or the line had no contender at the end
-    for (int k = 0; k < 4; k++) begin
-      if (mask_word(loopers, k) != 0) begin
-        reg_read(REG_RUN_SET + 12'(4 * k), data);
-        if ((data & mask_word(loopers, k)) != mask_word(loopers, k)) begin
-          fail($sformatf("loop streams %0d..%0d running 0x%08x when stream %0d stopped, started 0x%08x (loops too short)",
-                         32 * k, 32 * k + 31, data, LIVELOCK_STREAM, mask_word(loopers, k)));
-        end
-        reg_write(REG_RUN_CLEAR + 12'(4 * k), mask_word(loopers, k));
+    // each loop stream issues while the others go on missing
+    if (probe) begin
+      probe_worst = 0;
+      for (int s = 0; s < 128; s++) begin
+        if (loopers[s]) probe_loop_stream(s);
       end
+      require_running(loopers, "after their PCs were read");
+      $display("%s at latency %0d: every loop stream's PC moved within %0d cycles of its first read, bound %0d",
+               name, latency, probe_worst, instruction_bound() + FETCH_SETTLE);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (mask_word(loopers, k) != 0) reg_write(REG_RUN_CLEAR + 12'(4 * k), mask_word(loopers, k));
     end
     wait_stopped(20000);
     wait_network_idle();
@@ -1642,18 +1799,33 @@ module mtp_tb;
     check_memory();
   endtask
 
-  // fetch_livelock_128: every stream enters at its own line, streams s and
-  // s + 64 on one cache index, and jumps to shared code on indexes 0 to 3
-  localparam int LIVELOCK_128_BLOCK = 'h8000;
+  task automatic run_fetch_livelock();
+    fetch_round("fetch_livelock", 1, 0);
+  endtask
 
-  // The specification bounds a stream's wait on fills only while at most two
-  // lines of an index are in use and the stream finds a fill entry holding
-  // its index or a free one. Here indexes 0 and 2 hold three lines each, and
-  // with 128 streams missing both entries are mostly held by other indexes,
-  // so no stated bound applies. The limit on the second store is a generous
-  // one of our own, about three times what the last stream takes with the
-  // guard.
-  localparam longint LIVELOCK_128_LIMIT = 50000;
+  // every latency, or the one given by +fetch_latency=N
+  task automatic run_fetch_latencies(input string name);
+    int only;
+    bit first;
+    only = 0;
+    void'($value$plusargs("fetch_latency=%d", only));
+    first = 1;
+    foreach (FETCH_LATENCIES[k]) begin
+      if (only == 0 || only == FETCH_LATENCIES[k]) begin
+        if (!first) reset_between_tests();
+        fetch_round(name, FETCH_LATENCIES[k], 1);
+        first = 0;
+      end
+    end
+    if (first) fail($sformatf("fetch_latency=%0d is none of the test's latencies", only));
+  endtask
+
+  // fetch_livelock_128: every stream enters at its own line, streams s and
+  // s + 64 on one cache index, and jumps to shared code on indexes 0 to 3,
+  // whose loop stores its count
+  localparam int LIVELOCK_128_BLOCK = 'h8000;
+  localparam int LIVELOCK_128_FIRST_STORE = 10;
+  localparam int LIVELOCK_128_NEXT_STORE = 17;
 
   bit     livelock_128_watch = 0;
   int     livelock_128_loop_stores;
@@ -1676,7 +1848,11 @@ module mtp_tb;
           fail($sformatf("store %0d of stream %0d wrote %0d, expected %0d", livelock_128_counts[s], s, req_data, livelock_128_counts[s]));
         end
         livelock_128_counts[s]++;
-        if (livelock_128_counts[s] == 2) livelock_128_second[s] = cycle;
+        if (livelock_128_counts[s] == 1) progress_event(s, LIVELOCK_128_NEXT_STORE);
+        if (livelock_128_counts[s] == 2) begin
+          livelock_128_second[s] = cycle;
+          progress_event(s, 0);
+        end
       end
     end
   end
@@ -1691,41 +1867,33 @@ module mtp_tb;
     longint start;
     longint last_second;
     int short;
-    string streams;
     logic [31:0] data;
     load_case("fetch_livelock_128");
     if (start_mask != '1) fail("the fetch_livelock_128 case must start every stream");
     plain_network(20, 40);
     u_memory.random_state = LIVELOCK_128_SEEDS[round];
+    fill_longest = 41;
     write_pcs();
 
     // the loop's store count is the final value of each stream's first word
     livelock_128_loop_stores = int'(u_memory.expected_words[LIVELOCK_128_BLOCK]);
     for (int s = 0; s < 128; s++) livelock_128_counts[s] = 0;
     livelock_128_watch = 1;
-    cycle_limit = cycle + 2 * LIVELOCK_128_LIMIT;
-    start = cycle;
+    progress_begin();
     start_streams(start_mask);
+    start = cycle;
+    for (int s = 0; s < 128; s++) progress_start(s, LIVELOCK_128_FIRST_STORE);
+    progress_watch = 1;
+    cycle_limit = cycle + 2 * (LIVELOCK_128_FIRST_STORE + LIVELOCK_128_NEXT_STORE) * instruction_bound();
 
     // second stores
     forever begin
       short = 0;
       for (int s = 0; s < 128; s++) short += int'(livelock_128_counts[s] < 2);
       if (short == 0) break;
-      if (cycle - start > LIVELOCK_128_LIMIT) begin
-        short = 0;
-        streams = "";
-        for (int s = 0; s < 128; s++) begin
-          if (livelock_128_counts[s] < 2) begin
-            if (short < 12) streams = {streams, $sformatf(" %0d", s)};
-            short++;
-          end
-        end
-        fail($sformatf("round %0d: %0d streams short of their second store %0d cycles after the start (a limit of our own, the specification bounds no wait here):%s",
-                       round, short, LIVELOCK_128_LIMIT, streams));
-      end
       clocks(16);
     end
+    progress_watch = 0;
     last_second = 0;
     for (int s = 0; s < 128; s++) begin
       if (livelock_128_second[s] - start > last_second) last_second = livelock_128_second[s] - start;
@@ -1752,6 +1920,7 @@ module mtp_tb;
       end
     end
     $display("fetch_livelock_128 round %0d: every stream made its second store within %0d cycles of the start", round, last_second);
+    report_progress($sformatf("fetch_livelock_128 round %0d", round));
   endtask
 
   task automatic run_fetch_livelock_128();
@@ -2013,6 +2182,8 @@ module mtp_tb;
         "order": run_order();
         "fetch_livelock": run_fetch_livelock();
         "fetch_livelock_128": run_fetch_livelock_128();
+        "fetch_two_indexes": run_fetch_latencies("fetch_two_indexes");
+        "fetch_third_line": run_fetch_latencies("fetch_third_line");
         "credit_rate": run_credit_rate();
         "invalidate_reads": run_invalidate_reads();
         default: fail($sformatf("unknown test %s", test_name));

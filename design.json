@@ -71,7 +71,7 @@
       "+test=irregular",
       "+test=virus",
       "+test=sync",
-      "+test=cache,fetch_livelock,fetch_livelock_128,fetch_two_indexes,fetch_third_line",
+      "+test=cache,fetch_livelock,fetch_livelock_128,fetch_two_indexes,fetch_third_line,fetch_entry_one",
       "+test=burst",
       "+test=reqstall,credit_rate",
       "+test=axi,invalidate_reads",

@@ -310,8 +310,10 @@ runs/. An item marked planned is not built yet.
      - ``test=fetch_livelock`` (the 40-stream case, each fill of stream 0's
        line followed by its issue), ``test=fetch_two_indexes`` and
        ``test=fetch_third_line`` (the two further cases at latencies of 1,
-       5 and 20 cycles) and ``test=fetch_livelock_128`` (128 streams at
-       latencies of 20 to 40 cycles), each held to the bound ``W``, in the
-       bench's ``cache`` run.
+       5 and 20 cycles), ``test=fetch_entry_one`` (the third-line case with
+       its index in fill entry 1, so that the turn holder reserves entry 1)
+       and ``test=fetch_livelock_128`` (128 streams at latencies of 20 to
+       40 cycles), each held to the bound ``W``, in the bench's ``cache``
+       run.
 
 Later changes to the architecture get the same review and add rows here.

@@ -1192,16 +1192,23 @@ def build_fetch_livelock():
     return case
 
 
-# fetch_two_indexes and fetch_third_line: loop lines keep both fill entries
-# or one index busy while stream 0 runs the stores of fetch_livelock. The
-# testbench stops the loops once stream 0 has stopped. On a design that
-# starves stream 0 the loops must outlast the bound on its first store, about
-# 1.2 million cycles, so that the run ends on that bound and not on the loops.
+# fetch_two_indexes, fetch_third_line and fetch_entry_one: loop lines keep
+# both fill entries or one index busy while stream 0 runs the stores of
+# fetch_livelock. The testbench stops the loops once stream 0 has stopped. On
+# a design that starves stream 0 the loops must outlast the bound on its first
+# store, about 1.2 million cycles, so that the run ends on that bound and not
+# on the loops.
 FETCH_ITERATIONS = 20000
 FETCH_TWO_INDEXES_LOOPS = {0x3028: (1, 2), 0x3428: (3, 4), 0x3048: (5, 6), 0x3448: (7, 8)}
 FETCH_TWO_INDEXES_CODE = 0x40A0
 FETCH_THIRD_LINE_LOOPS = {0x3028: tuple(range(1, 9)), 0x3428: tuple(range(9, 17))}
 FETCH_THIRD_LINE_CODE = 0x4028
+
+# Stream 8 is picked first and puts index 9 in fill entry 0, so index 5, and
+# the reservation that stream 0 makes there for its line, go to entry 1.
+FETCH_ENTRY_ONE_LOOPS = {0x3048: tuple(range(8, 12)), 0x3448: tuple(range(12, 16)),
+                         0x3028: tuple(range(16, 24)), 0x3428: tuple(range(24, 32))}
+FETCH_ENTRY_ONE_CODE = 0x4028
 
 
 def build_fetch_loops(name, loops, code, summary):
@@ -1232,6 +1239,14 @@ def build_fetch_third_line():
         "Streams 1 to 8 loop in the line at PC 0x3028 and streams 9 to 16 at 0x3428 (cache "
         f"index 5). Stream 0 runs eight stores from {FETCH_THIRD_LINE_CODE:#x}, a third line of "
         "index 5, on into indexes 6 and 7.")
+
+
+def build_fetch_entry_one():
+    return build_fetch_loops(
+        "fetch_entry_one", FETCH_ENTRY_ONE_LOOPS, FETCH_ENTRY_ONE_CODE,
+        "Streams 8 to 11 loop in the line at PC 0x3048 and streams 12 to 15 at 0x3448 (cache "
+        "index 9), streams 16 to 23 at 0x3028 and 24 to 31 at 0x3428 (index 5). Stream 0 runs "
+        f"eight stores from {FETCH_ENTRY_ONE_CODE:#x}, a third line of index 5, on into indexes 6 and 7.")
 
 
 # fetch_livelock_128: every stream enters at its own line, with streams s and
@@ -1383,7 +1398,7 @@ BUILDERS = (
     build_reqstall, build_axi, lambda: build_reset("reset_core"),
     lambda: build_reset("reset_axi"), build_mixed, build_order,
     build_fetch_livelock, build_fetch_livelock_128, build_fetch_two_indexes,
-    build_fetch_third_line, build_credit_rate, build_invalidate_reads,
+    build_fetch_third_line, build_fetch_entry_one, build_credit_rate, build_invalidate_reads,
 )
 
 

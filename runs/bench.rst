@@ -392,6 +392,15 @@ RTL of 53388df with ``+fetch_latency=N``:
    * - ``fetch_third_line``, 20
      - fail: no store in 1,234,859 cycles, 29,402 fills of index 5
      - 115 (411,534)
+   * - ``fetch_entry_one``, 1
+     - fail: no store in 1,198,379 cycles, 33,289 fills of index 5
+     - 212 (399,374)
+   * - ``fetch_entry_one``, 5
+     - fail: no second store in 804,125 cycles, 22,345 fills of index 5
+     - 269 (401,934)
+   * - ``fetch_entry_one``, 20
+     - fail: no store in 1,234,859 cycles, 28,226 fills of index 5
+     - 132 (411,534)
    * - ``fetch_livelock``, 1
      - pass
      - 100 (399,374)
@@ -410,3 +419,37 @@ and the generator takes 31 s instead of 15 s, mostly in ``fetch_third_line``
 at 20 cycles, where the model's fetch starves stream 0 until the loops end.
 The pick wait of 256 holds only while no group is held back by its request
 queue, which we did not check in ``fetch_livelock_128``.
+
+The ``fetch_entry_one`` case is ``fetch_third_line`` with a second contended
+index. Streams 8 to 15 loop in two lines of index 9, and since stream 8 is
+the first pick after the start, index 9 takes fill entry 0. Index 5, with its
+two loop lines and stream 0's third line, then lives in entry 1, and stream 0
+reserves entry 1 when it holds the turn. No earlier case made a turn holder
+reserve entry 1, so the mutants check of mtp left survivor 5,
+``mtp_fetch.sv:322``, ``u_fetch.g_fill[1].reserve_stream_q[1]`` inverted.
+With that mutant the reserved fill of entry 1 starts with stream 2 attached
+instead of stream 0, and stream 0 stays in flight. We wrote the mutant into
+a copy of the tree by hand, with a display of every reservation, and built
+the bench there. At each of the three latencies the first reservation of
+entry 1 was stream 0's, for its line ``0x805``, and the run failed::
+
+    BENCH FAIL fetch_entry_one: stream 0 made no store or stop in the 1198379
+    cycles after its start, over the fetch bound for 3 instructions (399374
+    each, W 399104, R 12): 0 stores, 1 fills of its first line and 42799 of
+    cache index 5 since its start (cycle 1200051)
+
+At 5 cycles stream 0 made its first store and then none in 804,125 cycles,
+and at 20 cycles none in 1,234,859. On the current RTL stream 0 stopped
+1,830, 1,960 and 1,336 cycles after its start at latencies of 1, 5 and 20,
+and every loop stream's PC moved within 62, 86 and 88 cycles.
+
+In the mutants check the ``cache`` run now hangs on mutant 5, which counts as
+caught. The draw's model is slower than the bench, and its run stops at 54 s
+of CPU time, before the bound. Run by hand without that limit, it failed with
+the message above after 88 s, at cycle 1,316,079. ``signoff run
+signoff/mtp.toml -j 8 --only mutants`` then caught 28 of 30 and 20 of 20 in
+754 s, with survivors 10 and 24 as described under Surviving mutants, and
+``--only lock,design,bench`` passed all 16 bench items, the ``cache`` run in
+3.1 s. The generator now takes 73 s, since the model, which has no turns,
+starves stream 0 of ``fetch_entry_one`` at fixed latencies of 4 and 60 cycles
+until the loops end.

@@ -1610,9 +1610,9 @@ module mtp_tb;
     end
   end
 
-  // fetch_livelock, fetch_two_indexes and fetch_third_line: loop streams
-  // keep missing on lines of their own, and stream 0, started later, runs
-  // eight stores from a line that no other stream uses
+  // fetch_livelock, fetch_two_indexes, fetch_third_line and fetch_entry_one:
+  // loop streams keep missing on lines of their own, and stream 0, started
+  // later, runs eight stores from a line that no other stream uses
   localparam int LIVELOCK_STREAM = 0;
   localparam int LIVELOCK_DELAY = 500;
   localparam int LIVELOCK_STORES = 8;
@@ -2184,6 +2184,7 @@ module mtp_tb;
         "fetch_livelock_128": run_fetch_livelock_128();
         "fetch_two_indexes": run_fetch_latencies("fetch_two_indexes");
         "fetch_third_line": run_fetch_latencies("fetch_third_line");
+        "fetch_entry_one": run_fetch_latencies("fetch_entry_one");
         "credit_rate": run_credit_rate();
         "invalidate_reads": run_invalidate_reads();
         default: fail($sformatf("unknown test %s", test_name));

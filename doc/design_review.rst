@@ -294,7 +294,7 @@ runs/. An item marked planned is not built yet.
        the cycle of a join, the running bit among the reasons to be held
        back, and an invalidate, which breaks the fill bound and lengthens
        the invalidate's own. The review of the turn counted the longest turn
-       ``E = 5F + 7G + 3P + 12`` case by case: until the turn holder is
+       ``E = 5F + 7G + 3P + 13`` case by case: until the turn holder is
        ready and unattached, ``F + G`` (the entry it waits on completes a
        fill, ends a guard, or completes a fill started under the guard), or
        ``2F + 4G`` if its own earlier reservation is still pending (the
@@ -305,8 +305,9 @@ runs/. An item marked planned is not built yet.
        reservation from an earlier turn; then its own reservation, ``2F +
        4G`` (the entry frees within ``F + 2G``, the reserved fill completes
        within ``F + G``, the stream fetches under the guard within ``G``).
-       The pointer reaches a marked stream after at most 127 other turns,
-       which gives ``W = 128 E + 128``.
+       One more cycle comes from the pointer, which reads the marks and
+       hold bits of the cycle before. The pointer reaches a marked stream
+       after at most 127 other turns, which gives ``W = 128 E + 128``.
      - ``test=fetch_livelock`` (the 40-stream case, each fill of stream 0's
        line followed by its issue), ``test=fetch_two_indexes`` and
        ``test=fetch_third_line`` (the two further cases at latencies of 1,

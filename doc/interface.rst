@@ -663,7 +663,7 @@ resource. Where the order is free, each listed outcome is correct behaviour.
        turn reserves a fill entry's next fill for its own line. A stream that
        misses and is not held back issues within the bound ``W`` of the
        specification (Fetch and the instruction cache, Guard and forward
-       progress), about 391,000 cycles plus 640 per cycle of the network's
+       progress), about 391,600 cycles plus 640 per cycle of the network's
        fill latency, however many lines and indexes the other streams use,
        unless an invalidate comes between.
    * - A fill and an invalidate

@@ -819,7 +819,9 @@ own line nor joins the active fill of its own line waits for another line or
 index, and marks its stream as waiting. The mark clears when the stream hits
 at P3. A turn pointer over the 128 streams steps by one stream each cycle and
 rests on a marked stream that is not held back, which then holds the turn
-until its mark clears or it is held back. When the stream that holds the turn
+until its mark clears or it is held back. The pointer sees the marks and
+the hold bits of the cycle before, because the hold bits come late from the
+tiles, so a turn ends one cycle after its mark clears. When the stream that holds the turn
 misses and would wait, it reserves the entry it would wait on: the entry that
 holds or has reserved its index, or, when neither does, entry 0, or entry 1
 if entry 0 is reserved already. The stream is then attached to no fill. An
@@ -838,7 +840,7 @@ ready stream waits for its pick (see Two-level pick). A guard lasts at most
 ``G = P + 5`` cycles, since each stream that it holds is ready two cycles
 after its release and passes P3 three cycles after its pick. A stream that
 holds the turn and is not held back issues its instruction within
-``E = 5F + 7G + 3P + 12`` cycles (the design review, row A2, counts the
+``E = 5F + 7G + 3P + 13`` cycles (the design review, row A2, counts the
 cases). The turn comes to a marked stream after at most 127 turns of other
 streams and 128 steps of the pointer. A stream that misses and is not held
 back therefore issues its instruction within ``W = 128 E + 128`` cycles of
@@ -852,7 +854,7 @@ granted within nine transfers, the request registers, and up to ten cycles
 of line writes, its own and the other fill's. With no AXI4-Lite access under
 way, line writes take at most two of every four pick slots, so ``P <= 256``
 while the stream's group is not held back by its write-queue count or its
-request queue. Then ``E <= 3057 + 5R`` and ``W <= 391,424 + 640R`` cycles.
+request queue. Then ``E <= 3058 + 5R`` and ``W <= 391,552 + 640R`` cycles.
 
 After a core reset, and for an invalidate, the fetch unit clears the 128 tags
 in a sweep of 66 cycles in which no stream is picked. The first 2 cycles let

@@ -89,6 +89,7 @@ module mtp_fetch (
   logic [127:0] waiting_q;
   logic [127:0] hit_onehot;
   logic [6:0] turn_q;
+  logic [6:0] turn_next;
   logic turn_valid;
   logic waits_other;
   logic take_turn;
@@ -200,10 +201,12 @@ module mtp_fetch (
   // a marked stream that is not held back. When that stream misses and would
   // wait, it reserves the entry it would wait on (entry 1 if entry 0 is
   // already reserved and neither holds the index) and is attached to the
-  // entry's next fill instead, which is a fill of its line.
+  // entry's next fill instead, which is a fill of its line. The turn is
+  // decided on the mark and hold bits of the cycle before, since the hold
+  // bits come late from the tiles and the join fans out across the spine.
   assign waits_other = (wait_entry != '0) && (start_miss == '0) && ((wait_entry & own_fill) == '0);
-  assign turn_valid = waiting_q[turn_q] & ~stream_held[turn_q];
   assign take_turn = waits_other & turn_valid & (miss_stream == turn_q);
+  assign turn_next = turn_valid ? turn_q : turn_q + 7'd1;
 
   always_comb begin
     reserve_set = '0;
@@ -224,11 +227,11 @@ module mtp_fetch (
     if (rst) begin
       waiting_q <= '0;
       turn_q <= '0;
+      turn_valid <= 1'b0;
     end else begin
       waiting_q <= (waiting_q | (waits_other ? miss_onehot : '0)) & ~hit_onehot;
-      if (!turn_valid) begin
-        turn_q <= turn_q + 7'd1;
-      end
+      turn_q <= turn_next;
+      turn_valid <= waiting_q[turn_next] & ~stream_held[turn_next];
     end
   end
 

@@ -1502,7 +1502,7 @@ module mtp_tb;
 
   // Fetch bound of the specification (Fetch and the instruction cache, Guard
   // and forward progress): a stream that misses and is not held back issues
-  // within W = 128 E + 128 cycles of its miss, E = 5F + 7G + 3P + 12,
+  // within W = 128 E + 128 cycles of its miss, E = 5F + 7G + 3P + 13,
   // G = P + 5, and with req_ready always high F = 90 + R and P = 256. We take
   // R as the longest time from a fill word's request to its response at the
   // ports so far, plus 2 cycles to the fetch unit (Response path) and 8 for
@@ -1540,7 +1540,7 @@ module mtp_tb;
     longint guard;
     fill = 90 + fetch_r();
     guard = FETCH_PICK + 5;
-    return 128 * (5 * fill + 7 * guard + 3 * FETCH_PICK + 12) + 128;
+    return 128 * (5 * fill + 7 * guard + 3 * FETCH_PICK + 13) + 128;
   endfunction
 
   function automatic longint instruction_bound();

@@ -13,6 +13,9 @@ an issue register for each half of the spine (R18s and R18f,
 runs/top-setup.rst). Two change both netlists, for failing bench tests:
 the fetch unit's guard of a just-filled cache index, and the tile's use of
 a returned credit one cycle sooner (R27t and R27, runs/top-route.rst).
+Two more change the top's netlist, for failing bench tests and then for
+global routing's timing: the fetch turn and reservations (cfd18fb), and
+the turn's validity as a register (932ee22, R32, runs/top-route.rst).
 
 One row per run that decided something, newest last. WNS and TNS are setup
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps uncertainty,
@@ -1005,5 +1008,21 @@ detailed routing.
      - -12.2 (stage's repair)
      - 0
      - 22,724 after iteration 1
+     -
+     - top-route.rst
+   * - R32
+     - cfd18fb
+     - mtp
+     - the top with the fetch turn, from synthesis on R30t's views: 47,866
+       cells; clock routing 1,931 nets, 0 violations; global routing 0
+       overflow after 26 extra iterations (1,607,795 um), clk sinks 81.3
+       ps at SS and 76.9 ps at FF on the routes; the stage's setup repair
+       went from -415.9 ps (a new fetch path from the tiles' status through
+       the turn) to -59.1 ps and was stopped before its hold pass
+     - -59.1 (stage's repair, stopped)
+     - not measured
+     - not measured
+     - 0 after 26 extra iterations
+     -
      -
      - top-route.rst

@@ -21,12 +21,15 @@ with the top's vertical M7 wires crossing them, and the spine between
 them carries most of the top's M5 and M6. `runs/img/mtp_placed.png`
 shows the placed top of R19.
 
-The design is **not signed off**. Three faults found by tests and review
+The design is **not signed off**. Faults found by tests and review
 changed the RTL and the constraints after the R24k layout below was made:
 a fetch livelock (the fetch unit now guards a cache index after each
-fill), a tile that used a returned network credit one cycle late, and the
+fill, and a turn among the streams that wait for another line lets each
+reserve a fill of its own line, so every stream issues within a stated
+bound), a tile that used a returned network credit one cycle late, and the
 20 ps allowed between `aclk` and `clk` at the pins, which no path was
-timed with (it now is, at both levels and in both modes).
+timed with (it now is, at both levels and in both modes). The fetch turn
+changes the top's netlist alone.
 
 The tile of the present RTL is signed off: R30t (ad4cea9, rebuilt from
 its clock tree with the repair after global routing aiming 30% below the
@@ -199,6 +202,10 @@ after each fill until the streams it released have fetched once (design
 review A2, `test=fetch_livelock` and `test=fetch_livelock_128`), and the
 tile's request port counts a returned credit in the cycle after its
 pulse, so one tile alone sends 2 requests in 4 cycles (`test=credit_rate`).
+A later change to the fetch unit alone (cfd18fb) answers two more failing
+tests, `test=fetch_two_indexes` and `test=fetch_third_line`: a stream that
+waits for another line or index is marked, and a turn pointer lets one
+marked stream at a time reserve a fill entry's next fill for its own line.
 
 | Level | Die (um) | Core (um, lower left to upper right) |
 |---|---|---|
@@ -241,7 +248,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) (open) | 22f9bac, R31 (runs/top-route.rst) |
 | Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads) and 22,724 after iteration 1 (42 min; R24 39,979 and 8,247); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
-| Fetch forward progress (design review A2) | every stream finishes within the specification's bound | `test=fetch_livelock`: stream 0 makes its 8 stores and stops 1,388 cycles after it starts, each fill of its line followed by its issue (old RTL: no instruction in 20,480 cycles); `test=fetch_livelock_128`: every stream's second store within 17,053 to 18,419 cycles over 8 seeds, against the bench's own limit of 50,000, since the specification gives no bound when both fill entries hold other indexes (open) | bd2ea37, bench at both levels (`signoff run ... --only lock,design,bench`) |
+| Fetch forward progress (design review A2) | every stream issues within the specification's bound W (399,502 to 424,462 cycles an instruction at the bench's latencies) | longest wait per instruction between two events at the ports: `fetch_two_indexes` 72, 87 and 103 cycles, `fetch_third_line` 72, 130 and 115 cycles and `fetch_entry_one` 212, 201 and 132 cycles at latencies of 1, 5 and 20, `fetch_livelock` 100, `fetch_livelock_128` 1,371 to 1,434 (met); the RTL of 53388df fails `fetch_two_indexes` at 1 and 20 cycles and `fetch_third_line` and `fetch_entry_one` at all three (no store in about 0.8 to 1.2 million cycles), and passes `fetch_two_indexes` at 5 | 932ee22, the bench's cache run (`+test=cache,...,fetch_entry_one`); the tests as at 13e713d (runs/bench.rst) |
 | One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |

@@ -228,7 +228,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
 | Sustained issue, 16 streams two per group (`issue_rate`) | 1.0 | 1.000 | ad4cea9 (the present RTL), R30t's sign-off run with `--record`, bench |
-| Power virus length | under 50,000 cycles | 24,058 cycles (23,554 before the fetch guard and the credit fix, be9320e) | ad4cea9, same run, `test=virus` |
+| Power virus length | under 50,000 cycles | 24,050 cycles (24,058 at ad4cea9, before the fetch turn; 23,554 before the fetch guard and the credit fix, be9320e) | 932ee22, `make bench-top`, `test=virus` |
 | Multiplier duty in the virus | ceiling (64/MUL_STEP)/8 = 1.0 at step 8 | 0.977 | ad4cea9, same run |
 | Request and response port duty in the virus | ports full | 1.000 and 1.000 | ad4cea9, same run |
 | Tile cells | about 26,700 (first estimate 24,000) | 26,698 synthesized, 27,583 placed after routing | ad4cea9, R30t's sign-off run (runs/tile-route.rst) |
@@ -272,8 +272,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, and R24k, `scripts/check_floorplan.py` (`make check-final-top`, runs/top-route.rst) |
 | SLVT share | at most 28% a level | tile 6.4%, top 7.3%, routed | ad4cea9, R30t, `make check-final-tile`; R24k, `make check-final-top` |
 | Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24k's top) | R24k, `make scan-shift` |
-| RTL coverage, lines and branches | 90% each | mtp 99.26% and 98.55%, mtp_tile 100% and 100% | 0cc44d2, CI of a clean clone (`make coverage`) |
-| Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20; mtp_tile 30 and 19 | 81ff85a (the RTL with the fetch guard and the credit fix), CI of a clean clone (survivors in runs/bench.rst); the same at bff1c69 |
+| RTL coverage, lines and branches | 90% each | mtp 99.11% and 98.43%; mtp_tile 100% and 100% | mtp: 932ee22, `make coverage-top`; mtp_tile: 0cc44d2, CI of a clean clone (`make coverage`) |
+| Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20 (survivors 10 and 24; the fetch reservation's mutant 5 is caught by `test=fetch_entry_one`); mtp_tile 30 and 19 | mtp: 932ee22, `make mutants-top`; mtp_tile: 81ff85a, CI of a clean clone (survivors in runs/bench.rst) |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing | ec354d0 |
 | Tile DRC, LVS, routing | clean | DRC passed, LVS passed (metal traced to cell pins), 0 router violations | ad4cea9, R30t's sign-off run |
 | Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |

@@ -1016,13 +1016,31 @@ detailed routing.
      - the top with the fetch turn, from synthesis on R30t's views: 47,866
        cells; clock routing 1,931 nets, 0 violations; global routing 0
        overflow after 26 extra iterations (1,607,795 um), clk sinks 81.3
-       ps at SS and 76.9 ps at FF on the routes; the stage's setup repair
-       went from -415.9 ps (a new fetch path from the tiles' status through
-       the turn) to -59.1 ps and was stopped before its hold pass
-     - -59.1 (stage's repair, stopped)
-     - not measured
-     - not measured
+       ps at SS and 76.9 ps at FF on the routes; the stage's repair went
+       from -415.9 ps (a new fetch path from the tiles' status through the
+       turn) to setup -16.9 ps and hold -7.4 ps (its closing report);
+       stopped as detailed routing began, to take in the registered turn
+     - -16.9 (stage's repair, not a sign-off figure)
+     - -89.3
+     - -7.4 (stage's repair)
      - 0 after 26 extra iterations
+     -
+     -
+     - top-route.rst
+   * - R33
+     - 932ee22
+     - mtp
+     - the top with the registered turn, from synthesis on R30t's views:
+       47,904 cells; clock routing 1,931 nets, 0 violations; global
+       routing 0 overflow after 24 extra iterations (1,692,707 um), clk
+       sinks 89.2 ps at SS on the routes; the stage's repair closed at
+       setup -64.2 ps and hold -1.3 ps (its closing report, first setup
+       pass -16.9 ps); detailed routing started, stopped at the end of the
+       session
+     - -64.2 (stage's repair, not a sign-off figure)
+     - -304.7
+     - -1.3 (stage's repair)
+     - 0 after 24 extra iterations
      -
      -
      - top-route.rst

@@ -38,20 +38,26 @@ with `--record` wrote the present RTL's figures to `runs/signoff.csv`
 (setup +19.4 ps at SS, hold +6.2 ps at FF, runs/tile-route.rst).
 `runs/img/mtp_tile_routed_r30t.png` shows it routed (M4 to M6).
 
-The top of the present RTL is not routed in detail. R31 (22f9bac, on
-R30t's views; `runs/img/mtp_placed_r31.png` shows it after the clock
-tree) routed every clock net first with no violation, reached global
-routing with no overflow, and after the stage's repair reads setup at
--147.2 ps and hold at -12.2 ps on the global routes (the stage's own
-figures, not sign-off's), the worst paths crossing the spine from the
-request arbiter's tile buffers to its request register. The paths
-between `clk` and `aclk`, with the 20 ps among the uncertainty, read
-+520.9 and +600.7 ps of setup and +13.6 and +10.3 ps of hold there.
-Detailed routing left 97,562 violations after its iteration 0 and
-22,724 after iteration 1, and was not finished, so no sign-off figure of the present top exists
-(runs/top-route.rst, R31). The top's figures below that name R24k come
-from the RTL before these changes, and `signoff/pending` keeps them,
-each with R31's state.
+The top of the present RTL is not routed in detail. R33 (932ee22, the
+fetch turn with its registered validity, on R30t's views) routed every
+clock net first with no violation (1,931 nets), reached global routing
+with no overflow after 24 extra iterations (1,692,707 um, clk sinks
+89.2 ps at SS and 66.1 ps at FF on the routes as built), and its repair
+at global routing went from -303.8 ps (a fetch guard bit) to -16.9 ps in
+its first setup pass and closed at setup -64.2 ps and hold -1.3 ps, the
+worst paths again from the request arbiter's tile buffers to its request
+register (the stage's own figures, not sign-off's). Its detailed routing
+had just begun when the working session ended. R32 (cfd18fb, the turn
+before its validity was registered) closed the same stage at -16.9 ps of
+setup and -7.4 ps of hold, and R31 (22f9bac, before the fetch turn) at
+-147.2 and -12.2 ps. R31's detailed
+routing left 97,562 violations after its iteration 0 and 22,724 after
+iteration 1 and was not finished, so no sign-off figure of the present
+top exists (runs/top-route.rst, R31 to R33). The paths between `clk` and
+`aclk`, with the 20 ps among the uncertainty, read +520.9 and +600.7 ps
+of setup and +13.6 and +10.3 ps of hold on R31's global routes. The top's
+figures below that name R24k come from the RTL before these changes, and
+`signoff/pending` keeps them, each with the present state.
 
 Before these changes the tile `mtp_tile` was routed to GDS,
 its whole sign-off run gave SIGNOFF PASS, and so did its release run
@@ -247,6 +253,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped; with those paths at the shift period (R29) 0 overflow after 21 (1,656,673 um) and clk 104.5 ps at SS and 70.7 ps at FF on the routes, repair not finished | 87ab2c4, R27; d86c414, R29; `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) (open) | 22f9bac, R31 (runs/top-route.rst) |
+| Top of the present RTL (fetch turn), global routing and its repair | no overflow; setup and hold closed | R33: 0 overflow after 24 extra iterations, 1,692,707 um (met); setup -64.2 ps (SS) and hold -1.3 ps (FF) after the stage's repair (miss, the stage's figures; first setup pass -16.9 ps), worst `u_req_arbiter.req_tag[0]`; clk sinks 89.2 ps at SS on the routes as built, 120.8 ps after the repair. R32: 0 overflow after 26, setup -16.9 ps and hold -7.4 ps | 932ee22, R33; cfd18fb, R32; `make top-final FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads) and 22,724 after iteration 1 (42 min; R24 39,979 and 8,247); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
 | Fetch forward progress (design review A2) | every stream issues within the specification's bound W (399,502 to 424,462 cycles an instruction at the bench's latencies) | longest wait per instruction between two events at the ports: `fetch_two_indexes` 72, 87 and 103 cycles, `fetch_third_line` 72, 130 and 115 cycles and `fetch_entry_one` 212, 201 and 132 cycles at latencies of 1, 5 and 20, `fetch_livelock` 100, `fetch_livelock_128` 1,371 to 1,434 (met); the RTL of 53388df fails `fetch_two_indexes` at 1 and 20 cycles and `fetch_third_line` and `fetch_entry_one` at all three (no store in about 0.8 to 1.2 million cycles), and passes `fetch_two_indexes` at 5 | 932ee22, the bench's cache run (`+test=cache,...,fetch_entry_one`); the tests as at 13e713d (runs/bench.rst) |
 | One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |

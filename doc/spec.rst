@@ -821,10 +821,10 @@ at P3. A turn pointer over the 128 streams steps by one stream each cycle and
 rests on a marked stream that is not held back, which then holds the turn
 until its mark clears or it is held back. The pointer sees the marks and
 the hold bits of the cycle before, because the hold bits come late from the
-tiles, so a turn ends one cycle after its mark clears. When the stream that holds the turn
-misses and would wait, it reserves the entry it would wait on: the entry that
-holds or has reserved its index, or, when neither does, entry 0, or entry 1
-if entry 0 is reserved already. The stream is then attached to no fill. An
+tiles, so a turn ends one cycle after its mark clears. When the stream that
+holds the turn misses and would wait, it reserves the entry it would wait
+on: the entry that holds or has reserved its index, or, when neither does,
+entry 0, or entry 1 if entry 0 is reserved already. The stream is then attached to no fill. An
 entry has at most one reservation, and a stream that finds the entry it
 would reserve reserved already waits on it instead. A reserved entry starts
 no other fill: a miss that would start one there waits on it, and a miss of

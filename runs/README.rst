@@ -1036,7 +1036,7 @@ detailed routing.
        sinks 89.2 ps at SS on the routes; the stage's repair closed at
        setup -64.2 ps and hold -1.3 ps (its closing report, first setup
        pass -16.9 ps); detailed routing started, stopped at the end of the
-       session
+       session after iteration 0 (88,178 violations)
      - -64.2 (stage's repair, not a sign-off figure)
      - -304.7
      - -1.3 (stage's repair)

@@ -47,7 +47,8 @@ at global routing went from -303.8 ps (a fetch guard bit) to -16.9 ps in
 its first setup pass and closed at setup -64.2 ps and hold -1.3 ps, the
 worst paths again from the request arbiter's tile buffers to its request
 register (the stage's own figures, not sign-off's). Its detailed routing
-had just begun when the working session ended. R32 (cfd18fb, the turn
+left 88,178 violations after iteration 0 (R31 97,562) and was stopped
+there at the end of the working session. R32 (cfd18fb, the turn
 before its validity was registered) closed the same stage at -16.9 ps of
 setup and -7.4 ps of hold, and R31 (22f9bac, before the fetch turn) at
 -147.2 and -12.2 ps. R31's detailed

@@ -17,6 +17,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc sequential {inst} { return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]] }
 proc center {inst} { set b [$inst getBBox]; return [list [expr {([$b xMin]+[$b xMax])/2}] [expr {([$b yMin]+[$b yMax])/2}]] }
+proc add_target {name x y} {
+  global sumx sumy count
+  if {![info exists count($name)]} { set sumx($name) 0; set sumy($name) 0; set count($name) 0 }
+  set sumx($name) [expr {$sumx($name) + $x}]
+  set sumy($name) [expr {$sumy($name) + $y}]
+  incr count($name)
+}
 
 set moving [expr {[info exists ::env(PROBE_MOVE)] ? $::env(PROBE_MOVE) : 1}]
 array set sumx {}; array set sumy {}; array set count {}
@@ -46,18 +53,11 @@ foreach inst [$block getInsts] {
         set master [[$driver getMaster] getName]
         if {$master eq "mtp_tile" || [[$driver getMaster] isBlock]} continue
         if {[sequential $driver]} {
-          if {[string match "u_req_arbiter.*" $dname]} {
-            set sumx($dname) [expr {[info exists sumx($dname)] ? $sumx($dname) + $rx : $rx}]
-            set sumy($dname) [expr {[info exists sumy($dname)] ? $sumy($dname) + $ry : $ry}]
-            incr count($dname)
-          }
+          if {[string match "u_req_arbiter.*" $dname]} { add_target $dname $rx $ry }
           continue
         }
-        set sumx($dname) [expr {[info exists sumx($dname)] ? $sumx($dname) + $rx : $rx}]
-        set sumy($dname) [expr {[info exists sumy($dname)] ? $sumy($dname) + $ry : $ry}]
-        incr count($dname)
+        add_target $dname $rx $ry
         foreach dit [$driver getITerms] { if {[$dit isInputSignal]} { lappend next [$dit getNet] } }
-        incr kinds([regsub {x[0-9].*} $master {}])
       }
     }
     set frontier $next
@@ -65,8 +65,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "request register bits: $regs, cone cells: [array size count]"
-foreach k [lsort [array names kinds]] { puts "  $k $kinds($k)" }
-set seqs 0; foreach n [array names count] { if {[string match "u_req_arbiter.*" $n]} {incr seqs} }; puts "  arbiter flops $seqs"
 
 # clock gates of the moved flops go to their flops' mean target
 array set gx {}; array set gy {}; array set gn {}
@@ -87,6 +85,7 @@ foreach name [array names count] {
 }
 puts "clock gates: [array size gn]"
 
+set pull [expr {[info exists ::env(PROBE_PULL)] ? $::env(PROBE_PULL) : 1.0}]
 set moved 0; set distance 0.0
 if {$moving} {
   foreach name [array names count] {
@@ -94,7 +93,6 @@ if {$moving} {
     if {[$inst isFixed]} continue
     if {[string match "BUF*" [[$inst getMaster] getName]]} continue
     lassign [center $inst] cx cy
-    set pull [expr {[info exists ::env(PROBE_PULL)] ? $::env(PROBE_PULL) : 1.0}]
     set tx [expr {int($cx + $pull * ($sumx($name) / $count($name) - $cx))}]; set ty [expr {int($cy + $pull * ($sumy($name) / $count($name) - $cy))}]
     set distance [expr {$distance + (abs($tx-$cx)+abs($ty-$cy))/double($dbu)}]
     set b [$inst getBBox]
@@ -120,9 +118,5 @@ report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_worst_slack -max
 report_tns
-foreach k {0 3 4 7} {
-  set pins [get_pins -quiet "u_req_arbiter.g_tile_buffer\\\[$k\\\].entry\\\[10\\\]*/D"]
-  if {[llength $pins]} { report_checks -path_delay max -to $pins -format end }
-}
 report_checks -path_delay max -to [get_pins -quiet -of_objects [get_cells -quiet {u_req_arbiter.req_addr*}] -filter "direction==input"] -format end -group_path_count 5
 report_checks -path_delay max -to [get_pins -quiet -of_objects [get_cells -quiet {u_req_arbiter.g_tile_buffer*}] -filter "direction==input"] -format end -group_path_count 5

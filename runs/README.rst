@@ -1035,12 +1035,16 @@ detailed routing.
        routing 0 overflow after 24 extra iterations (1,692,707 um), clk
        sinks 89.2 ps at SS on the routes; the stage's repair closed at
        setup -64.2 ps and hold -1.3 ps (its closing report, first setup
-       pass -16.9 ps); detailed routing started, stopped at the end of the
-       session after iteration 0 (88,178 violations)
-     - -64.2 (stage's repair, not a sign-off figure)
-     - -304.7
-     - -1.3 (stage's repair)
+       pass -16.9 ps); detailed routing, run again from the global routes
+       in the next session, left 4,383 violations after its iteration 8,
+       3,900 of them in the channel between bank 1's SRAM and tile 1;
+       sign-off (bdd46c6, recorded): SIGNOFF FAIL, 22 passed, routing, drc
+       and lvs (100 shorts) fail, clk port skew met (49.6 ps at SS), IR
+       1.23% and 1.58%
+     - -194.2 (sign-off, SS; the stage's repair -64.2)
+     - -55,250
+     - -9.9 (FF)
      - 0 after 24 extra iterations
-     -
-     -
+     - 4,383 after iteration 8
+     - 10,080 (the top's own cells, sign-off)
      - top-route.rst

@@ -1,25 +1,25 @@
 name,figure,value
-mtp,bench_cycles,29214
+mtp,bench_cycles,29710
 mtp,bench_irregular_issue_rate,1
 mtp,bench_issue_rate,1
 mtp,bench_mul_duty,0.977
 mtp,bench_port_req_duty,1
 mtp,bench_port_rsp_duty,1
-mtp,bench_rsp_rate,0.647
-mtp,bench_virus_cycles,23554
-mtp,cell_area_um2,9588.51
-mtp,core_area_um2,131643
-mtp,die_area_um2,133292
-mtp,excepted_endpoints,3372
+mtp,bench_rsp_rate,0.612
+mtp,bench_virus_cycles,24050
+mtp,cell_area_um2,10080.5
+mtp,core_area_um2,131599
+mtp,die_area_um2,133240
+mtp,excepted_endpoints,4160
 mtp,exceptions,6
-mtp,hold_slack_ns,-0.000541
+mtp,hold_slack_ns,-0.009865
 mtp,max_delays_ns,13.75
 mtp,period_ns,1.25
-mtp,power_mw,98.1748
-mtp,setup_slack_ns,-0.006599
-mtp,synth_cells,44264
-mtp,timed_endpoints,56264
-mtp,wire_length_um,1.35251e+06
+mtp,power_mw,99.3992
+mtp,setup_slack_ns,-0.194149
+mtp,synth_cells,47904
+mtp,timed_endpoints,58112
+mtp,wire_length_um,1.5604e+06
 mtp_tile,bench_cycles,29718
 mtp_tile,bench_irregular_issue_rate,1
 mtp_tile,bench_issue_rate,1

@@ -11,166 +11,75 @@ instruction cache, the eight register banks, the network ports, the AXI4-Lite
 slave and all 15 SRAM macros. The target is sign-off of static IR drop under a
 power virus.
 
-![Top level routed](runs/img/mtp_routed_r24k.png)
+![Top level routed](runs/img/mtp_routed_r33.png)
 
-The picture is the routed top of run R24k (the layout of commit f4a8b1d,
-whose RTL predates the three mends below)
-(`flow/scripts/layout_image.py` on its `6_final.def`): M7 in red, M6 and
-the M9 straps in orange, M5 in blue. The eight tiles lie in two rows,
-with the top's vertical M7 wires crossing them, and the spine between
-them carries most of the top's M5 and M6. `runs/img/mtp_placed.png`
-shows the placed top of R19.
+The picture is the routed top of run R33 (932ee22's RTL, the present
+one), drawn by `make flow-images` from its final database: M7 in red, M6
+and the M9 straps in orange, M5 in blue. The eight tiles lie in two rows
+with the spine between them. The dense M7 over the second tile of the
+north row belongs to nets that come down into the one channel that the
+top does not yet route clean (below).
 
-The design is **not signed off**. Faults found by tests and review
-changed the RTL and the constraints after the R24k layout below was made:
-a fetch livelock (the fetch unit now guards a cache index after each
-fill, and a turn among the streams that wait for another line lets each
-reserve a fill of its own line, so every stream issues within a stated
-bound), a tile that used a returned network credit one cycle late, and the
-20 ps allowed between `aclk` and `clk` at the pins, which no path was
-timed with (it now is, at both levels and in both modes). The fetch turn
-changes the top's netlist alone.
+The design is **not signed off**.
 
-The tile of the present RTL is signed off: R30t (ad4cea9, rebuilt from
-its clock tree with the repair after global routing aiming 30% below the
-slew limit) gives SIGNOFF PASS with 27 checks passed, and its whole run
-with `--record` wrote the present RTL's figures to `runs/signoff.csv`
-(setup +19.4 ps at SS, hold +6.2 ps at FF, runs/tile-route.rst).
-`runs/img/mtp_tile_routed_r30t.png` shows it routed (M4 to M6).
+The tile `mtp_tile` is signed off. R30t (ad4cea9, the present tile RTL)
+gives SIGNOFF PASS with 27 checks passed, and its whole run with
+`--record` wrote its figures to `runs/signoff.csv` (setup +19.4 ps at SS,
+hold +6.2 ps at FF, runs/tile-route.rst).
 
-The top of the present RTL is not routed in detail. R33 (932ee22, the
-fetch turn with its registered validity, on R30t's views) routed every
-clock net first with no violation (1,931 nets), reached global routing
-with no overflow after 24 extra iterations (1,692,707 um, clk sinks
-89.2 ps at SS and 66.1 ps at FF on the routes as built), and its repair
-at global routing went from -303.8 ps (a fetch guard bit) to -16.9 ps in
-its first setup pass and closed at setup -64.2 ps and hold -1.3 ps, the
-worst paths again from the request arbiter's tile buffers to its request
-register (the stage's own figures, not sign-off's). Its detailed routing
-left 88,178 violations after iteration 0 (R31 97,562) and was stopped
-there at the end of the working session. R32 (cfd18fb, the turn
-before its validity was registered) closed the same stage at -16.9 ps of
-setup and -7.4 ps of hold, and R31 (22f9bac, before the fetch turn) at
--147.2 and -12.2 ps. R31's detailed
-routing left 97,562 violations after its iteration 0 and 22,724 after
-iteration 1 and was not finished, so no sign-off figure of the present
-top exists (runs/top-route.rst, R31 to R33). The paths between `clk` and
-`aclk`, with the 20 ps among the uncertainty, read +520.9 and +600.7 ps
-of setup and +13.6 and +10.3 ps of hold on R31's global routes. The top's
-figures below that name R24k come from the RTL before these changes, and
-`signoff/pending` keeps them, each with the present state.
+The top `mtp` of the present RTL is routed but not clean. R33 is the top
+from synthesis at 932ee22 on R30t's views, built with `make top-final`:
+clock routing of 1,931 nets with no violation, global routing with no
+overflow, and detailed routing that left 4,383 violations after its
+ninth and last iteration. Its whole sign-off run with `--record` (at
+bdd46c6, 38 minutes at 14 threads) gives SIGNOFF FAIL with 22 checks
+passed:
 
-Before these changes the tile `mtp_tile` was routed to GDS,
-its whole sign-off run gave SIGNOFF PASS, and so did its release run
-(`signoff run signoff/mtp_tile.toml --release`, 28 checks passed, at
-815ac48 on R22t, the tile rebuilt from synthesis with every figure equal
-to R20t's). Rebuilt once more from an empty build folder on a replaced
-machine (R25t), it gave SIGNOFF PASS again with the same figures
-(runs/tile-route.rst).
+- routing, DRC and LVS fail on the router's leftover violations (100
+  shorts in LVS),
+- setup misses by 194.2 ps at SS (956 endpoints) and hold by 9.9 ps at FF,
+- 735 pins exceed the slew limit at SS, most of them in the same region,
+- clock slew is 129.0 ps at TT against 60 ps (70 pins),
+- the `levels` check fails because the tile's sign-off report predated a
+  change of `rtl/mtp_fetch.sv`, a file that the tile's run reads; the
+  tile's run was repeated afterwards (see the table).
 
-The top `mtp` of that RTL was routed to GDS and repaired after routing: three repair
-rounds (R24h: R24 at d50497e rebuilt on R22t's views with its clock tree
-balanced on its global routes, the rounds as of dcabe74 and 40e2710), then
-the nets that the rounds left several times their pins' span routed again
-on their own (40 nets, 9,725 to 4,502 um, R24j, `flow/top/eco_reroute.tcl`)
-and a fourth round (R24k, flow variant `eco4`, which `signoff/mtp.toml`
-read until the present flow); the commands of the rounds were run by hand
-(runs/top-route.rst).
-Its whole sign-off run with `--record` (at 1de98d7, SIGNOFF OPEN, 27
-minutes at 14 threads) passes 26 of the command's checks, among them
-routing, LVS, DRC, IR (the top's drop of 1.23% on VDD and 1.58% on VSS at
-virus power), gate-level simulation, equivalence, crossings and the
-mutants, and fails none outside the pending list. Open are setup (-6.6 ps
-at SS, 2 endpoints on the `req_ready` input path), hold (-0.5 ps at FF, one
-endpoint), 6 pins over the slew limit (all inputs of clock leaf buffers),
-and the clock's port skew (106.1 ps at SS against 62.5 ps) and clock slew
-(167.8 ps at TT against 60 ps). The summed drop of both levels at 1.25
-times virus power passes (1.98% on VDD and 2.35% on VSS against 3%). Flat
-timing through the eight tiles gives setup +6.0 ps and hold -1.0 ps, with
-206.1 ps of clock spread against 100 ps.
+The port skew of `clk` is met at every corner (49.6 ps at SS against
+62.5 ps) for the first time in a routed top, static IR passes (1.23% on
+VDD and 1.58% on VSS against the top's 1.95%), and so do the bench,
+gate-level simulation, equivalence, crossings, coverage and mutants.
 
-The clock's spread through the hierarchy and its port skew and slew are
-the items that three attempts missed (R18c, R18 to R20, R22 to R24;
-runs/clock-tree.rst). A fourth, `make top-clock-trial` (R24l to R24n),
-routes the detoured clock nets again on their own: port skew falls to
-85.9 ps at SS and meets the limit at TT and FF, and clock slew falls to
-128.2 ps, but the repair round that mends the new latencies routes the
-nets it changes all at once and sends some of them far round, which left
-setup -22.2 ps, hold -10.6 ps and 18 slew misses. The signed layout stays
-R24k. The cause of the detours is in the flow, not yet fixed: on a routed
-database the global router routes only the nets without wires and counts
-the others' wires as blocked tracks (on the routed tile 1.5 to 1.9 times
-the tracks that its own routes of the same nets took on M2 to M4), then
-derates what is left by the top's layer adjustment of 0.15, so the
-channels, already crowded by the supply's via arrays and straps (47,407
-blockages), leave a round's nets little room. An earlier reading, that
-each round routed every net from scratch without the wires, was wrong
-(runs/top-route.rst, R25).
+Nearly all of the router's violations (3,900 of 4,383) lie in one window
+of 35 by 20 um, the channel between bank 1's SRAM and the port edge of
+the north row's second tile. Buffered nets that cross that tile on M7
+come down through it, and it holds half again as many vias as the same
+window above bank 2. Global routing at a layer adjustment of 0.10 saw
+room there and reported no overflow. The timing and slew figures above
+come from that unfinished routing and no repair after routing, so they
+are not yet a measure of the design. Opening the channel (a region
+adjustment of the global router over it, or fewer cells and via stacks
+there) is the next run; the post-route repair of the earlier layout
+(`flow/top/eco.tcl`) follows it (runs/top-route.rst, R33).
 
-The machine that held the top's routed databases was replaced, so the
-figures of R24k below come from its recorded runs, and its layout has not
-been rebuilt. The top built again from synthesis with the flow of
-00619d4 (R25, runs/top-route.rst) stopped in global routing: 29 overflow
-left after the router's 30 extra iterations, where R24 had none after 22.
-R25 is the first build whose placement and tree saw the tile models with
-the input slew limit. The flow now routes the clock before the
-signal nets (`make top-clock-route`, `flow/top/clock_route.tcl`): every
-clock net, from the ports through the tree to the leaves (2,166 nets), is
-routed globally and then in detail with nothing else routed (69,164 um
-for 57,429 um of pins' span, no violation), and global routing, now at a
-layer adjustment of 0.10 since 0.15 still failed on R25's placement,
-routes the signal nets round those wires without overflow. On those
-routes the clk sinks spread over 105.7 ps at SS and 79.4 ps at FF
-(R26c), against 437.5 ps at SS when the tree was routed among the signal
-nets (R25b), and before any repair hold misses only at FF, by 4.7 ps on
-4 endpoints (1,967 endpoints in R26a, which routed only the 303 ruled
-nets first). With the upper 895 nets alone routed first (R26)
-the stage stopped in its slew repair (DPL-0036, a repair buffer that
-legalization could not place among the wired nets' locked cells); the
-cells are no longer locked (0b0dec7). R31, the first build of the present
-RTL and flow to finish that stage's repair, left setup at -147.2 ps and
-hold at -12.2 ps on its global routes, and its detailed routing left
-22,724 violations after iteration 1 (R24 8,247). So the top has no routed database
-from the present flow, and `make signoff` from a clean checkout does not
-reach the top's sign-off today. From an empty build folder, the chain to
-the top's detailed routing (tile about 1 h with its sign-off beside the
-top's placement, the top's tree, clock routing and global routing with
-its repair about 2.5 h) leaves too little of a working session on this
-machine for detailed routing at R31's violation count.
-
-R24's flat timing had shown setup -533 ps on the operand broadcast: the
-tile's timing model gave its input pins no slew limit, so the top drove
-them with 2.3 ns edges that neither repair nor sign-off saw. The models
-now carry the kit's 320 ps limit (815ac48). The first repair round then
-buffered those nets on placement estimates, and after routing 238 tile
-pins still saw up to 1.2 ns (R24e). The later rounds buffer with the wire
-estimate scaled by 3, the measured ratio of routed to estimated wire on
-the nets that missed, which took the misses to 33, and routing the
-detoured nets again took them to 6.
-The earlier routed top of record, R16 (840945c), missed setup by 294.8 ps
-and hold by 202.7 ps, with a static drop of 4.46% and 5.08% against the
-top's 1.95%. Every open item stands in `signoff/pending` with its figure
-and cause.
+The earlier top R24k, from the RTL before the three mends of the fetch
+unit, the tile's credit and the `aclk` phase allowance, was routed
+clean and repaired after routing in four rounds run by hand. Its whole
+sign-off run (at 1de98d7) gave SIGNOFF OPEN with setup -6.6 ps, hold
+-0.5 ps, 6 slew misses and a port skew of 106.1 ps. Those rounds and the
+reroutes (`flow/top/eco.tcl`, `flow/top/eco_reroute.tcl`) are not part
+of the present flow and run with the make rules of commit 165a326
+(runs/top-route.rst, R24e to R24n). Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Release
 
 Release 1.0 has not been made, because the top is not signed off. The
 tile's release run passes (`signoff run signoff/mtp_tile.toml --release`
-at 815ac48: SIGNOFF PASS, 28 checks passed). The top's release run on
-R24h (`signoff run signoff/mtp.toml --release` at 8623fda, 41 minutes at
-12 threads) gives SIGNOFF FAIL: 27 checks pass, among them the record
-(every main figure within 2% of runs/signoff.csv), and slack, clocks and
-electrical fail, since a release allows nothing open. The same run on
-R24k (at 0809c57, 38 minutes at 10 threads) gives the same verdict:
-SIGNOFF FAIL with 27 checks passed, the record among them (23 of 23
-figures within their margin of runs/signoff.csv), and slack, clocks and
-electrical failing with the figures of the table below. `make signoff`
-has not been run from a clean checkout at this commit; the figures above
-come from the runs named beside them,
-and the top's repair rounds, reroutes, views and hand-off were run with
-their make targets' commands by hand on R24's database. A build of the top
-from synthesis at 22f9bac (R31) has not been taken past the first
-iteration of detailed routing.
+at 815ac48 on R22t: SIGNOFF PASS, 28 checks passed). The top's release
+run on R24k (at 0809c57) gave SIGNOFF FAIL with slack, clocks and
+electrical failing. No release run of R33 has been made. `make signoff`
+has not been run from a clean checkout at this commit; the figures
+come from the runs named beside them.
 
 ## Hand-off views
 
@@ -217,7 +126,7 @@ marked stream at a time reserve a fill entry's next fill for its own line.
 | Level | Die (um) | Core (um, lower left to upper right) |
 |---|---|---|
 | `mtp_tile` | 110.106 x 69.66 | (1.08, 1.08) to (109.026, 68.58), 107.946 x 67.5 |
-| `mtp` | 488.304 x 272.97 | (1.08, 1.08) to (487.188, 271.89), 486.108 x 270.81 |
+| `mtp` | 488.112 x 272.97 | (1.08, 1.08) to (487.026, 271.89), 485.946 x 270.81 |
 
 ## Deviation from the requirements
 
@@ -240,7 +149,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Request and response port duty in the virus | ports full | 1.000 and 1.000 | ad4cea9, same run |
 | Tile cells | about 26,700 (first estimate 24,000) | 26,698 synthesized, 27,583 placed after routing | ad4cea9, R30t's sign-off run (runs/tile-route.rst) |
 | Top's own cells | about 44,000 (first estimate 15,000) | 43,855 synthesized, 60,041 after routing | be9320e, top synthesis of R14 (runs/top-route.rst); 840945c, R16, `make check-final-top` |
-| Top's own cells, at this commit's RTL | about 44,000 | 44,022 synthesized | d6e8674, top synthesis of R18 (runs/top-setup.rst) |
+| Top's own cells, at this commit's RTL | about 44,000 | 47,904 synthesized (the fetch turn and reservations added about 2,000) | 932ee22, top synthesis of R33 (runs/top-route.rst) |
 | Tile setup and hold, routed, both modes, SS, TT and FF | closed | setup +19.4 ps (SS), hold +6.2 ps (FF) (met) | ad4cea9, R30t, `signoff run signoff/mtp_tile.toml --record` |
 | Tile, whole sign-off run with its record, chains from the shared stitcher | SIGNOFF PASS | SIGNOFF PASS (27 passed); setup +50.9 ps (SS), hold +3.8 ps (FF); 421 hold buffers | ff1aca2, R20t, `signoff run signoff/mtp_tile.toml --record` |
 | Top setup and hold after the clock tree (placement parasitics) | closed | setup +0.3 ps at SS (met); hold -24.1 ps after the flow's repair at both corners (miss: 9,927 hold buffers, RSZ-0064) | a8c8646, R15 (runs/clock-tree.rst) |
@@ -255,22 +164,22 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) (open) | 22f9bac, R31 (runs/top-route.rst) |
 | Top of the present RTL (fetch turn), global routing and its repair | no overflow; setup and hold closed | R33: 0 overflow after 24 extra iterations, 1,692,707 um (met); setup -64.2 ps (SS) and hold -1.3 ps (FF) after the stage's repair (miss, the stage's figures; first setup pass -16.9 ps), worst `u_req_arbiter.req_tag[0]`; clk sinks 89.2 ps at SS on the routes as built, 120.8 ps after the repair. R32: 0 overflow after 26, setup -16.9 ps and hold -7.4 ps | 932ee22, R33; cfd18fb, R32; `make top-final FLOW_THREADS=8` (runs/top-route.rst) |
-| Top of the present RTL, detailed routing | no router violations | 97,562 violations after iteration 0 (34 min at 14 threads) and 22,724 after iteration 1 (42 min; R24 39,979 and 8,247); not finished (open) | 22f9bac, R31, `make top-final` (runs/top-route.rst) |
+| Top of the present RTL, detailed routing | no router violations | 4,383 violations after iteration 8, the stage's cap (88,178 after iteration 0, 18,268 after iteration 1; 3 h 30 min at 14 threads), 3,900 of them in the channel between bank 1's SRAM and tile 1 (miss); R31 22,724 after iteration 1, not finished | 932ee22, R33, `make top-final` (runs/top-route.rst) |
 | Fetch forward progress (design review A2) | every stream issues within the specification's bound W (399,502 to 424,462 cycles an instruction at the bench's latencies) | longest wait per instruction between two events at the ports: `fetch_two_indexes` 72, 87 and 103 cycles, `fetch_third_line` 72, 130 and 115 cycles and `fetch_entry_one` 212, 201 and 132 cycles at latencies of 1, 5 and 20, `fetch_livelock` 100, `fetch_livelock_128` 1,371 to 1,434 (met); the RTL of 53388df fails `fetch_two_indexes` at 1 and 20 cycles and `fetch_third_line` and `fetch_entry_one` at all three (no store in about 0.8 to 1.2 million cycles), and passes `fetch_two_indexes` at 5 | 932ee22, the bench's cache run (`+test=cache,...,fetch_entry_one`); the tests as at 13e713d (runs/bench.rst) |
 | One tile's request rate with its retries waiting | 2 requests per 4 cycles | 0.500 (2,004 of 4,009 cycles), every credit used 2 cycles after it came back (old RTL 0.400) | bd2ea37, `test=credit_rate`, bench at both levels |
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
-| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -6.6 ps (SS, 2 endpoints) and hold -0.5 ps (FF, 1 endpoint) (miss) after four rounds of post-route repair and the detoured nets routed again; R24h -59.3 and +2.2 ps, R24e -72.0 and -3.9 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
+| Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -194.2 ps (SS, 956 endpoints, -55.25 ns in all) and hold -9.9 ps (FF, 33 endpoints) on routing with 4,383 violations left and no repair after routing (miss); R24k (the RTL before the three mends, four repair rounds after routing) -6.6 and -0.5 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | bdd46c6 on R33, `signoff run signoff/mtp.toml --record`; 1de98d7 on R24k (runs/top-route.rst) |
 | Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations in each stage (met): three rounds with 2,684, 1,331 and 153 nets routed again (41.9, 36.0, 31.1 GB), 40 detoured nets routed again (32.7 GB), a fourth round with 55 (31.1 GB) | dcabe74, R24e; 40e2710, R24h; 5fa7367, R24j; f4a8b1d, R24k (runs/top-route.rst) |
-| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |
-| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open slack, clocks and electrical, the rows of `signoff/pending`); recorded in runs/signoff.csv (open) | 1de98d7 on R24k, `signoff run signoff/mtp.toml --record` (runs/top-route.rst) |
-| Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 6 pins over the slew limit, all clock leaf buffer inputs, worst 409.6 ps at `clkbuf_leaf_26_clk/A` (SS) (miss); capacitance passes; R24h had 33 pins, R24e 444; the clock trial R24l none, R24n 18 | 1de98d7 on R24k, recorded run; da1b21a, R24l and R24n, `--only slack,electrical,clocks` (runs/top-route.rst) |
-| Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 106.1 ps at SS, 79.6 ps at TT, 64.8 ps at FF; clock slew 167.8 ps at TT, 222 of 11,815 pins (miss); the clock trial R24n: 85.9 ps at SS, TT and FF met, clock slew 128.2 ps (miss) | 1de98d7 on R24k, recorded run; da1b21a, R24n (runs/top-route.rst; the cause in runs/clock-tree.rst) |
+| Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst) |
+| Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF FAIL (22 passed; routing, drc, lvs, levels and record fail, slack, clocks and electrical open); 21 figures recorded in runs/signoff.csv (miss); R24k: SIGNOFF OPEN, 26 passed | bdd46c6 on R33, `signoff run signoff/mtp.toml --record` (38 min at 14 threads); 1de98d7 on R24k (runs/top-route.rst) |
+| Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 735 pins over the slew limit at SS (worst 459 ps, bank 1's write queue beside the unfinished channel), 224 at TT, 233 at FF (miss); R24k had 6, R24h 33, R24e 444 | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst) |
+| Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 49.6 ps at SS, 35.8 ps at TT, 38.0 ps at FF (met); clock slew 129.0 ps at TT, 70 of 12,277 pins (miss); R24k 106.1 ps at SS and 167.8 ps | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst; the earlier attempts in runs/clock-tree.rst) |
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, the record 23 of 23; slack, clocks and electrical fail) (miss) | 0809c57 on R24k, `signoff run signoff/mtp.toml --release` (runs/top-route.rst); R24h the same at 8623fda |
 | Flat setup and hold through the eight tiles | closed | setup +6.0 ps (SS) (met), hold -1.0 ps (SS) and -0.5 ps (FF) (miss); R24h had -59.3 and -0.9 ps, R24 -533.0 and -20.6 ps | R24k, `make flat-timing` on its recorded run and R22t's (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | 0.280% (1.77 mV) and 0.28% (1.76 mV), worst at `clkbuf_3_1__f_clk_regs` (met) | ad4cea9, R30t's sign-off run, ir |
-| Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.72 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.15, 127.2) (met); the same on R24, R24e and R24h; R16 had 4.46% and 5.08% | 1de98d7 on R24k, recorded run (runs/top-route.rst, runs/ir-hotspots.rst) |
+| Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.73 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.05, 127.2), virus power 99.40 mW (met); R24k the same within 0.01 mV; R16 had 4.46% and 5.08% | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst, runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24k, `scripts/ir_total.py` on the recorded runs (runs/top-route.rst) |
 | Skew per domain through the hierarchy | 100 ps | clk 206.1 ps at SS, 173.8 ps at FF (miss, after three attempts; the fourth not signed, see the clock rows); aclk 4.7 ps; tile alone 33 ps; R24h had 205.9 ps, R16 260.2 ps | R24k, `make flat-timing`; R22t |
@@ -284,8 +193,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20 (survivors 10 and 24; the fetch reservation's mutant 5 is caught by `test=fetch_entry_one`); mtp_tile 30 and 19 | mtp: 932ee22, `make mutants-top`; mtp_tile: 81ff85a, CI of a clean clone (survivors in runs/bench.rst) |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing | ec354d0 |
 | Tile DRC, LVS, routing | clean | DRC passed, LVS passed (metal traced to cell pins), 0 router violations | ad4cea9, R30t's sign-off run |
-| Top LVS, routing | clean | LVS passed (metal traced to the pins), sign-off's routing check passes, 0 router violations (met) | 1de98d7 on R24k, recorded run (runs/top-route.rst) |
-| Top DRC | clean | DRC passed on R24k, R24h and R24e (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) and on R24 | 1de98d7 on R24k, 40e2710 on R24h and dcabe74 on R24e, recorded runs; d50497e, R24, `signoff run signoff/mtp.toml --only drc` |
+| Top LVS, routing | clean | LVS: 100 shorts; routing: 34 of 38 items fail, cut shorts on V2 to V6 among them, in the channel above bank 1 (miss); R24k passed both | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst) |
+| Top DRC | clean | 15 of 18 rule items fail in the channel above bank 1 (M4 may not bend 220, M4 spacing 144 and 128, M3 width 2 and more) (miss); passed on R24k, R24h, R24e and R24 (275 of 1,372 windows drawn by sign-off, no marker outside the rules that stock blocks break) | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst) |
 
 ## Tools
 

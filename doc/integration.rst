@@ -2,9 +2,9 @@
 Integration notes
 =================
 
-Velvetleaf-MTP arrives as one hard block, ``mtp``, of 488.304 x 272.97 um
-(133,292 um\ :sup:`2`), which the chip places 64 times. The outline is the
-one the RTL froze with, and the block's goal is a die area of at most
+Velvetleaf-MTP arrives as one hard block, ``mtp``, of 488.112 x 272.97 um
+(133,240 um\ :sup:`2`, the present floorplan; R24k's was 488.304 um wide),
+which the chip places 64 times, and the block's goal is a die area of at most
 133,300 um\ :sup:`2`. Its network ports are on the north edge, the AXI4-Lite
 ports on the west edge and the clock, reset and test ports on the south edge,
 with ``clk`` at the centre. The ports and registers are specified in the
@@ -22,8 +22,11 @@ Routing, DRC, LVS and static IR drop pass. The run records describe each
 miss. R24k and R22t were made from the RTL before the fetch guard and before the
 tile used a returned credit one cycle sooner, and before the 20 ps between
 ``aclk`` and ``clk`` was timed, so their views do not match the present
-RTL. No layout of the present RTL has been routed at the top yet, and the
-figures of the top below are those of R24k.
+RTL. The top of the present RTL (R33) is routed but leaves 4,383 router
+violations in the channel between bank 1's SRAM and tile 1, so its
+routing, DRC and LVS fail and no views were written from it. The tile of
+the present RTL (R30t) is signed off. The figures of the top below are
+those of R24k, except where a row names R33.
 
 .. list-table:: Pins of mtp (``flow/top/pins.tcl``)
    :header-rows: 1

@@ -20,14 +20,14 @@ mtp,setup_slack_ns,-0.194149
 mtp,synth_cells,47904
 mtp,timed_endpoints,58112
 mtp,wire_length_um,1.5604e+06
-mtp_tile,bench_cycles,29718
+mtp_tile,bench_cycles,29710
 mtp_tile,bench_irregular_issue_rate,1
 mtp_tile,bench_issue_rate,1
 mtp_tile,bench_mul_duty,0.977
 mtp_tile,bench_port_req_duty,1
 mtp_tile,bench_port_rsp_duty,1
-mtp_tile,bench_rsp_rate,0.626
-mtp_tile,bench_virus_cycles,24058
+mtp_tile,bench_rsp_rate,0.612
+mtp_tile,bench_virus_cycles,24050
 mtp_tile,cell_area_um2,4148.9
 mtp_tile,core_area_um2,7282.71
 mtp_tile,die_area_um2,7666.22
@@ -35,7 +35,7 @@ mtp_tile,excepted_endpoints,0
 mtp_tile,exceptions,2
 mtp_tile,hold_slack_ns,0.006181
 mtp_tile,period_ns,1.25
-mtp_tile,power_mw,4.18856
+mtp_tile,power_mw,4.2872
 mtp_tile,setup_slack_ns,0.019425
 mtp_tile,synth_cells,26698
 mtp_tile,timed_endpoints,21730

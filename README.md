@@ -25,7 +25,9 @@ The design is **not signed off**.
 The tile `mtp_tile` is signed off. R30t (ad4cea9, the present tile RTL)
 gives SIGNOFF PASS with 27 checks passed, and its whole run with
 `--record` wrote its figures to `runs/signoff.csv` (setup +19.4 ps at SS,
-hold +6.2 ps at FF, runs/tile-route.rst).
+hold +6.2 ps at FF, runs/tile-route.rst). Its whole run repeated with
+`--record` at 187d4b7, after the fetch turn had moved the bench's
+activity, gives SIGNOFF PASS again (27 passed).
 
 The top `mtp` of the present RTL is routed but not clean. R33 is the top
 from synthesis at 932ee22 on R30t's views, built with `make top-final`:
@@ -41,12 +43,14 @@ passed:
 - 735 pins exceed the slew limit at SS, most of them in the same region,
 - clock slew is 129.0 ps at TT against 60 ps (70 pins),
 - the `levels` check fails because the tile's sign-off report predated a
-  change of `rtl/mtp_fetch.sv`, a file that the tile's run reads; the
-  tile's run was repeated afterwards (see the table).
+  change of `rtl/mtp_fetch.sv`, a file that the tile's run reads; with
+  the tile's run repeated, `signoff run signoff/mtp.toml --only levels`
+  passes.
 
 The port skew of `clk` is met at every corner (49.6 ps at SS against
 62.5 ps) for the first time in a routed top, static IR passes (1.23% on
-VDD and 1.58% on VSS against the top's 1.95%), and so do the bench,
+VDD and 1.58% on VSS against the top's 1.95%; 1.89% and 2.33% summed
+with the tile at 1.25 times virus power, against 3%), and so do the bench,
 gate-level simulation, equivalence, crossings, coverage and mutants.
 
 Nearly all of the router's violations (3,900 of 4,383) lie in one window
@@ -160,6 +164,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top global routing, clean build at this commit's flow on the tile models with the slew limit | no overflow | total overflow 29 after 30 extra iterations, GRT-0116 (miss); a trial at a layer adjustment of 0.10 (R25b): 0 after 20, clk sinks 582.5 to 1020.0 ps at SS on its routes | 00619d4, R25 and R25b, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top global routing with the clock routed first, layer adjustment 0.10 | no overflow; clk spread at most 100 ps | 0 overflow after 21 extra iterations (met); clk sinks 538.2 to 643.8 ps at SS (105.7 ps) and 323.3 to 402.7 ps at FF (79.4 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); hold before repair -4.7 ps at FF on 4 endpoints; with the 895 upper nets alone (R26) 347.5 ps and 61 hold misses, with the 303 ruled nets (R26a) 354.0 ps and 1,967; the stage's repair not finished | 68309e0's clock routing (trial R26c); 4e057db, R26 and R26a (runs/top-route.rst) |
 | Tile of the present RTL (credit used one cycle sooner), whole sign-off run with its record | SIGNOFF PASS | SIGNOFF PASS (27 passed, figures recorded in runs/signoff.csv) (met); setup +19.4 ps (SS), hold +6.2 ps (FF), worst slew 254.3 ps (SS); R27t had 10 pins at FF up to 322.8 ps, mended by a 30% slew margin in the repair after global routing | ad4cea9, R30t, `signoff run signoff/mtp_tile.toml -j 4 --record` (runs/tile-route.rst) |
+| Tile of the present RTL, whole sign-off run repeated with the top's present RTL | SIGNOFF PASS | SIGNOFF PASS (27 passed) with `--record` (met); the run before it failed only its record, on the bench's response rate (0.612 against 0.626) and the tile's virus power (4.287 against 4.189 mW), which the top's fetch RTL moves through the bench | 187d4b7 on R30t, `signoff run signoff/mtp_tile.toml -j 12 --record` (runs/top-route.rst, R33) |
 | Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped; with those paths at the shift period (R29) 0 overflow after 21 (1,656,673 um) and clk 104.5 ps at SS and 70.7 ps at FF on the routes, repair not finished | 87ab2c4, R27; d86c414, R29; `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) (open) | 22f9bac, R31 (runs/top-route.rst) |
@@ -178,17 +183,17 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, the record 23 of 23; slack, clocks and electrical fail) (miss) | 0809c57 on R24k, `signoff run signoff/mtp.toml --release` (runs/top-route.rst); R24h the same at 8623fda |
 | Flat setup and hold through the eight tiles | closed | setup +6.0 ps (SS) (met), hold -1.0 ps (SS) and -0.5 ps (FF) (miss); R24h had -59.3 and -0.9 ps, R24 -533.0 and -20.6 ps | R24k, `make flat-timing` on its recorded run and R22t's (runs/top-route.rst) |
-| Tile static IR drop at virus power | 0.45% per rail (the tile's share) | 0.280% (1.77 mV) and 0.28% (1.76 mV), worst at `clkbuf_3_1__f_clk_regs` (met) | ad4cea9, R30t's sign-off run, ir |
+| Tile static IR drop at virus power | 0.45% per rail (the tile's share) | 0.285% (1.79 mV) and 0.284% (1.79 mV), worst at `clkbuf_3_1__f_clk_regs` (met); 0.280% and 0.28% with the virus activity before the fetch turn | 187d4b7 on R30t, recorded run, ir; ad4cea9 |
 | Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.73 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.05, 127.2), virus power 99.40 mW (met); R24k the same within 0.01 mV; R16 had 4.46% and 5.08% | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst, runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
-| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.98% (12.49 mV), VSS 2.35% (14.82 mV) (met); R16 had 5.98% and 6.76% | R22t and R24k, `scripts/ir_total.py` on the recorded runs (runs/top-route.rst) |
+| Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.890% (11.91 mV), VSS 2.332% (14.69 mV) (met); R22t and R24k had 1.98% and 2.35%, R16 5.98% and 6.76% | R30t and R33, `scripts/ir_total.py` on the recorded runs at 187d4b7 and bdd46c6 (runs/top-route.rst) |
 | Skew per domain through the hierarchy | 100 ps | clk 206.1 ps at SS, 173.8 ps at FF (miss, after three attempts; the fourth not signed, see the clock rows); aclk 4.7 ps; tile alone 33 ps; R24h had 205.9 ps, R16 260.2 ps | R24k, `make flat-timing`; R22t |
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.598:1, 636 of 636 pins on the north edge on M5 | ad4cea9, R30t, `make check-final-tile` |
 | Tile utilization | about 54% | 57.0% after routing (met, within 3 points) | ad4cea9, R30t, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ad4cea9, R30t, `make check-final-tile` |
-| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um; no top wire over a tile away from its pins, the full tile abstract in the routed top (met) | d50497e, R24, and R24k, `scripts/check_floorplan.py` (`make check-final-top`, runs/top-route.rst) |
-| SLVT share | at most 28% a level | tile 6.4%, top 7.3%, routed | ad4cea9, R30t, `make check-final-tile`; R24k, `make check-final-top` |
-| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R22t's tile in R24k's top) | R24k, `make scan-shift` |
+| Top channels and macro halos | at most 12 um and 6 um | 11.96 um and 2 um, the full tile abstract in the routed top, no top wire on M1 to M5 over a tile away from its pins (met); 12 of 652 top M6 shapes over tile 1 lie outside its M6 bands (miss, the detoured nets over tile 1) | R33 at 187d4b7, `make check-final-top` (`scripts/check_floorplan.py`); R24k passed |
+| SLVT share | at most 28% a level | tile 6.4%, top 7.4%, routed (met) | ad4cea9, R30t, `make check-final-tile`; R33 at 187d4b7, `make check-final-top` |
+| Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R30t's tile in R33's top; 253 s) (met); the same on R22t and R24k | R33 and R30t at 187d4b7, `make scan-shift`; R24k |
 | RTL coverage, lines and branches | 90% each | mtp 99.11% and 98.43%; mtp_tile 100% and 100% | mtp: 932ee22, `make coverage-top`; mtp_tile: 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20 (survivors 10 and 24; the fetch reservation's mutant 5 is caught by `test=fetch_entry_one`); mtp_tile 30 and 19 | mtp: 932ee22, `make mutants-top`; mtp_tile: 81ff85a, CI of a clean clone (survivors in runs/bench.rst) |
 | CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing | ec354d0 |

@@ -182,12 +182,12 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 49.6 ps at SS, 35.8 ps at TT, 38.0 ps at FF (met); clock slew 129.0 ps at TT, 70 of 12,277 pins (miss); R24k 106.1 ps at SS and 167.8 ps | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst; the earlier attempts in runs/clock-tree.rst) |
 | Tile, release run | SIGNOFF PASS | SIGNOFF PASS (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Top, release run | SIGNOFF PASS | SIGNOFF FAIL (27 passed, the record 23 of 23; slack, clocks and electrical fail) (miss) | 0809c57 on R24k, `signoff run signoff/mtp.toml --release` (runs/top-route.rst); R24h the same at 8623fda |
-| Flat setup and hold through the eight tiles | closed | setup +6.0 ps (SS) (met), hold -1.0 ps (SS) and -0.5 ps (FF) (miss); R24h had -59.3 and -0.9 ps, R24 -533.0 and -20.6 ps | R24k, `make flat-timing` on its recorded run and R22t's (runs/top-route.rst) |
+| Flat setup and hold through the eight tiles | closed | setup -194.1 ps (SS), hold -15.6 ps (SS) and -27.7 ps (FF), both modes, on R33's unfinished routing (miss); R24k had +6.0, -1.0 and -0.5 ps | R33 and R30t, `make flat-timing` on the runs of bdd46c6 and 187d4b7 (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | 0.285% (1.79 mV) and 0.284% (1.79 mV), worst at `clkbuf_3_1__f_clk_regs` (met); 0.280% and 0.28% with the virus activity before the fetch turn | 187d4b7 on R30t, recorded run, ir; ad4cea9 |
 | Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.23% (7.73 mV), VSS 1.58% (9.96 mV), worst at the cache tag SRAM `g_tag[0]` (244.05, 127.2), virus power 99.40 mW (met); R24k the same within 0.01 mV; R16 had 4.46% and 5.08% | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst, runs/ir-hotspots.rst) |
 | Top static IR drop at virus power, this commit's grid on R16's placement | 1.95% per rail | VSS 1.61%, VDD 1.26% in a trial of the sign-off solver (not a sign-off figure) | f1adb44, R18g (runs/top-route.rst) |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.890% (11.91 mV), VSS 2.332% (14.69 mV) (met); R22t and R24k had 1.98% and 2.35%, R16 5.98% and 6.76% | R30t and R33, `scripts/ir_total.py` on the recorded runs at 187d4b7 and bdd46c6 (runs/top-route.rst) |
-| Skew per domain through the hierarchy | 100 ps | clk 206.1 ps at SS, 173.8 ps at FF (miss, after three attempts; the fourth not signed, see the clock rows); aclk 4.7 ps; tile alone 33 ps; R24h had 205.9 ps, R16 260.2 ps | R24k, `make flat-timing`; R22t |
+| Skew per domain through the hierarchy | 100 ps | clk 160.3 ps at SS, 113.2 ps at FF (miss); aclk 3.1 and 5.6 ps (met); R24k had 206.1 and 173.8 ps, R16 260.2 ps | R33 and R30t, `make flat-timing` (runs/top-route.rst; the earlier attempts in runs/clock-tree.rst) |
 | Tile aspect, pins | 1.6:1, all ports on one long edge | 1.598:1, 636 of 636 pins on the north edge on M5 | ad4cea9, R30t, `make check-final-tile` |
 | Tile utilization | about 54% | 57.0% after routing (met, within 3 points) | ad4cea9, R30t, `make check-final-tile` |
 | Tile's M6 left to the top | a third of its tracks | 363 of 1,088 tracks (33.4%), no tile wire in a band | ad4cea9, R30t, `make check-final-tile` |

@@ -1048,3 +1048,18 @@ detailed routing.
      - 4,383 after iteration 8
      - 10,080 (the top's own cells, sign-off)
      - top-route.rst
+   * - R30t again
+     - 187d4b7
+     - mtp_tile
+     - R30t's layout signed again for the top's levels check, after the
+       fetch turn: SIGNOFF FAIL on record alone (bench response rate
+       0.612 against 0.626, virus power 4.287 against 4.189 mW, both
+       moved by the top's RTL through the bench), then SIGNOFF PASS with
+       ``--record`` (27 passed)
+     - +19.4 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,148.9
+     - top-route.rst

@@ -69,11 +69,9 @@ The earlier top R24k, from the RTL before the three mends of the fetch
 unit, the tile's credit and the `aclk` phase allowance, was routed
 clean and repaired after routing in four rounds run by hand. Its whole
 sign-off run (at 1de98d7) gave SIGNOFF OPEN with setup -6.6 ps, hold
--0.5 ps, 6 slew misses and a port skew of 106.1 ps. Those rounds and the
-reroutes (`flow/top/eco.tcl`, `flow/top/eco_reroute.tcl`) are not part
-of the present flow and run with the make rules of commit 165a326
-(runs/top-route.rst, R24e to R24n). Every open item stands in
-`signoff/pending` with its figure and cause.
+-0.5 ps, 6 slew misses and a port skew of 106.1 ps (runs/top-route.rst,
+R24e to R24n). Every open item stands in `signoff/pending` with its
+figure and cause.
 
 ## Release
 
@@ -167,7 +165,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Tile of the present RTL, whole sign-off run repeated with the top's present RTL | SIGNOFF PASS | SIGNOFF PASS (27 passed) with `--record` (met); the run before it failed only its record, on the bench's response rate (0.612 against 0.626) and the tile's virus power (4.287 against 4.189 mW), which the top's fetch RTL moves through the bench | 187d4b7 on R30t, `signoff run signoff/mtp_tile.toml -j 12 --record` (runs/top-route.rst, R33) |
 | Top of the present RTL, global routing with the clock routed first and no balance | no overflow; clk spread at most 100 ps | 0 overflow after 22 extra iterations, 1,583,584 um (met); clk sinks 524.4 to 624.8 ps at SS (100.4 ps) and 322.2 to 396.0 ps at FF (73.8 ps) on the routes as built (open: the limit is through the hierarchy on the routed top); the setup repair stalled at -360.9 ps on test_mode and rst_n paths that sign-off does not time, stopped; with those paths at the shift period (R29) 0 overflow after 21 (1,656,673 um) and clk 104.5 ps at SS and 70.7 ps at FF on the routes, repair not finished | 87ab2c4, R27; d86c414, R29; `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL on the signed tile, global routing and its repair | no overflow; setup and hold closed | 0 overflow, 1,664,069 um (met); after the stage's repair setup -147.2 ps (SS) and hold -12.2 ps (FF) on the global routes (miss, the stage's figures), worst from `u_req_arbiter.g_tile_buffer[4].entry_valid[0]` to `u_req_arbiter.req_addr[35]`; clk sinks 104.6 ps at SS on the routes as built, 113.9 ps after the repair | 22f9bac, R31, `make top-grt FLOW_THREADS=8` (runs/top-route.rst) |
-| Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: setup +520.9 ps (clk to aclk) and +600.7 ps (aclk to clk), hold +13.6 and +10.3 ps on R31's global routes (OpenROAD, both corners in one session; not sign-off figures, since the top is not routed in detail) (open) | 22f9bac, R31 (runs/top-route.rst) |
+| Paths between `clk` and `aclk` with 20 ps of phase error (60 ps setup, 30 ps hold between the clocks) | closed at both levels, both modes | top: hold -9.9 ps at FF from `u_axi_slave.cmd_wdata[4]` (`aclk`) to the scheduler's command register (`clk`), the worst hold path of the block (miss); R31's global routes had read +13.6 and +10.3 ps of hold and +520.9 and +600.7 ps of setup (OpenROAD, not sign-off) | bdd46c6 on R33, recorded run; 22f9bac, R31 (runs/top-route.rst) |
 | Top of the present RTL (fetch turn), global routing and its repair | no overflow; setup and hold closed | R33: 0 overflow after 24 extra iterations, 1,692,707 um (met); setup -64.2 ps (SS) and hold -1.3 ps (FF) after the stage's repair (miss, the stage's figures; first setup pass -16.9 ps), worst `u_req_arbiter.req_tag[0]`; clk sinks 89.2 ps at SS on the routes as built, 120.8 ps after the repair. R32: 0 overflow after 26, setup -16.9 ps and hold -7.4 ps | 932ee22, R33; cfd18fb, R32; `make top-final FLOW_THREADS=8` (runs/top-route.rst) |
 | Top of the present RTL, detailed routing | no router violations | 4,383 violations after iteration 8, the stage's cap (88,178 after iteration 0, 18,268 after iteration 1; 3 h 30 min at 14 threads), 3,900 of them in the channel between bank 1's SRAM and tile 1 (miss); R31 22,724 after iteration 1, not finished | 932ee22, R33, `make top-final` (runs/top-route.rst) |
 | Fetch forward progress (design review A2) | every stream issues within the specification's bound W (399,502 to 424,462 cycles an instruction at the bench's latencies) | longest wait per instruction between two events at the ports: `fetch_two_indexes` 72, 87 and 103 cycles, `fetch_third_line` 72, 130 and 115 cycles and `fetch_entry_one` 212, 201 and 132 cycles at latencies of 1, 5 and 20, `fetch_livelock` 100, `fetch_livelock_128` 1,371 to 1,434 (met); the RTL of 53388df fails `fetch_two_indexes` at 1 and 20 cycles and `fetch_third_line` and `fetch_entry_one` at all three (no store in about 0.8 to 1.2 million cycles), and passes `fetch_two_indexes` at 5 | 932ee22, the bench's cache run (`+test=cache,...,fetch_entry_one`); the tests as at 13e713d (runs/bench.rst) |

@@ -36,7 +36,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl
 TOP_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-views check-floorplan placed-images flow-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-views check-floorplan placed-images flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
@@ -173,13 +173,20 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done $(TILE_BUILD)/abstract.done
 	touch $@
 
 # The routed tile's clock insertion at SS and FF, one corner a session
-# (flow/scripts/clock_insertion.tcl), for the top's clock balance
+# (flow/scripts/clock_insertion.tcl), for the top's clock balance. A file
+# is replaced only when its figure changes, so the top's global routing,
+# which reads it, does not run again on a new checkout.
 TILE_INSERTION := $(TILE_VIEWS)/insertion_slow.txt $(TILE_VIEWS)/insertion_fast.txt
 INSERTION_CORNER_slow := WC
 INSERTION_CORNER_fast := BC
-$(TILE_VIEWS)/insertion_%.txt: $(TILE_BUILD)/views.done $(FLOW_DIR)/scripts/clock_insertion.tcl
+$(TILE_BUILD)/insertion.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/scripts/clock_insertion.tcl
+
+$(TILE_VIEWS)/insertion_%.txt: $(TILE_BUILD)/views.done $(TILE_BUILD)/insertion.sha256
 	$(TILE_ORFS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=7_4_insertion_$* \
-	  CORNERS= CORNER=$(INSERTION_CORNER_$*) ABSTRACT_ODB=$(TILE_FINAL_DB) INSERTION_FILE=$@
+	  CORNERS= CORNER=$(INSERTION_CORNER_$*) ABSTRACT_ODB=$(TILE_FINAL_DB) INSERTION_FILE=$@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 tile-synth: $(TILE_BUILD)/synth.done
 tile-floorplan: $(TILE_BUILD)/floorplan.done
@@ -366,12 +373,44 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.sha256 $(TIL
 	$(TOP_ROUTE_ORFS) $(TOP_GDS_SETTINGS) do-gds
 	touch $@
 
+# Timing repair of the routed top, as an ECO on its final database
+# (flow/top/eco.tcl): slew, setup at SS and hold at FF in one session on
+# the extracted parasitics, then the final report and the GDS again in
+# flow variant eco. Its settings are those of R24's last repair round
+# (runs/top-route.rst, R24j and R24m): slew buffering with the wire
+# estimate scaled by 3, since nets routed round the channels carry about
+# twice their estimated wire; 100 ps of setup slack kept where a hold
+# buffer goes in; no buffer removal and global routes set up before the
+# first move, to avoid the two crashes that R24h and R24l hit. It peaked
+# at 42.6 GB on R24 and took 2 h 35 min on R33 at 12 threads (R33e), so it
+# needs the machine to itself, and its result depends on the thread count,
+# which is fixed. On R33 it left setup far worse than it found it (R33e,
+# runs/top-route.rst), so its result is not the signed layout. The
+# reroute rounds of R24 (flow/top/eco_reroute.tcl) are not part of this
+# flow and run with the rules of commit 165a326 (make top-clock-trial).
+TOP_ECO_SETTINGS := ECO_WIRE_SCALE=3 ECO_HOLD_SETUP_MARGIN=100 ECO_SKIP_BUFFER_REMOVAL=1 \
+  ECO_GLOBAL_ROUTE_FIRST=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRT_ITERATIONS=8
+TOP_ECO_THREADS := 12
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/mtp/eco
+$(TOP_BUILD)/eco.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(FLOW_DIR)/top/grt_start.tcl \
+	  $(FLOW_DIR)/scripts/clock_wires.tcl $(TOP_ECO_SETTINGS)
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.sha256
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_SETTINGS)
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=eco $(TOP_GDS_SETTINGS) do-gds
+	touch $@
+
+top-eco: $(TOP_BUILD)/eco.done
+
 # The routed top's own final database is its signed layout: the views,
-# checks, pictures, sign-off and hand-off read it. The post-route repair
-# rounds and reroutes of the layout before the fetch guard (R24e to R24n,
-# runs/top-route.rst) are not part of this flow: flow/top/eco.tcl and
-# flow/top/eco_reroute.tcl stay in the tree, and run with the rules of
-# commit 165a326 (make top-eco, make top-clock-trial).
+# checks, pictures, sign-off and hand-off read it.
 
 TOP_SIGNED_DONE := $(TOP_BUILD)/final.done
 TOP_SIGNED_RESULTS := $(TOP_RESULTS)

@@ -94,6 +94,24 @@ foreach net [$block getNets] {
   set before_net([$net getName]) [net_pins $net]
 }
 
+# Global routes before the first move
+# A session whose slew repair changes nothing reaches the setup repair
+# with no global routes, and its first resize then crashed (signal 11 in
+# grt::GlobalRouter::addDirtyNet, from odb::dbInst::swapMaster, on R24l
+# twice at the same move); R24i's crash in the buffer-removal move, also
+# inside the global router (GlobalRouter::getPinGridPositions), came after
+# a slew repair that inserted no buffer. With ECO_GLOBAL_ROUTE_FIRST at 1
+# the global router runs before any repair, which sets up its grid before
+# the first move; the repair still reads the extracted parasitics and
+# placement estimates for the nets it changes (runs/top-route.rst, R24m).
+# It runs ahead of the slew repair, since setting the parasitics source
+# again after a slew repair that changed nets stopped R33's ECO with
+# EST-0104 (inconsistent parasitics state).
+if {$::env(ECO_GLOBAL_ROUTE_FIRST)} {
+  route_all_globally
+  ::est::set_parasitics_src placement
+}
+
 # Slew and capacitance
 # Repair buffers a net that misses on its extracted wire, but places the
 # buffers by its own estimate of the wire. On R24e the nets that missed
@@ -122,19 +140,6 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # The last round keeps every buffer in its setup repair: on R24h a fourth
 # round crashed in the buffer-removal move (signal 11 in
 # rsz::UnbufferMove, R24i, runs/top-route.rst).
-# A session whose slew repair changes nothing reaches the setup repair
-# with no global routes, and its first resize then crashed (signal 11 in
-# grt::GlobalRouter::addDirtyNet, from odb::dbInst::swapMaster, on R24l
-# twice at the same move); R24i's crash in the buffer-removal move, also
-# inside the global router (GlobalRouter::getPinGridPositions), came after
-# a slew repair that inserted no buffer. With ECO_GLOBAL_ROUTE_FIRST
-# at 1 the global router runs first, which sets up its grid before the
-# first move; the repair still reads the extracted parasitics and
-# placement estimates for the nets it changes (runs/top-route.rst, R24m).
-if {$::env(ECO_GLOBAL_ROUTE_FIRST)} {
-  route_all_globally
-  ::est::set_parasitics_src placement
-}
 set setup_options {}
 if {$::env(ECO_SKIP_BUFFER_REMOVAL)} {
   lappend setup_options -skip_buffer_removal

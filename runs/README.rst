@@ -599,7 +599,7 @@ detailed routing.
      -
      - +5.2 (repair's estimate)
      -
-     - 
+     -
      - not measured
      - top-route.rst
    * - R24e (no patches)
@@ -1062,4 +1062,22 @@ detailed routing.
      - 0
      - 0
      - 4,148.9
+     - top-route.rst
+   * - R33e
+     - b7a606b
+     - mtp
+     - the post-route repair on R33 (``make top-eco``, 12 threads, 2 h 35
+       min): 5,597 slew buffers, 977 cells resized, 199 hold cells, 8,953
+       nets routed again; detailed routing left 1,595 violations after
+       iteration 8 (R33 4,383), 992 of them in the 20 um square at bank 1's top edge; 396
+       nets routed far round (103,389 um, R33 51 nets and 6,988 um), two
+       of them on the worst path at 740 and 766 um; not the signed layout,
+       no sign-off run
+     - -3,128.7 (the stage's extracted figure, SS; its repair -134.2 on
+       estimates)
+     - -2,042,154
+     - -71.0 (the stage's extracted figure, FF)
+     -
+     - 1,595 after iteration 8
+     -
      - top-route.rst

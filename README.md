@@ -55,15 +55,26 @@ gate-level simulation, equivalence, crossings, coverage and mutants.
 
 Nearly all of the router's violations (3,900 of 4,383) lie in one window
 of 35 by 20 um, the channel between bank 1's SRAM and the port edge of
-the north row's second tile. Buffered nets that cross that tile on M7
-come down through it, and it holds half again as many vias as the same
-window above bank 2. Global routing at a layer adjustment of 0.10 saw
-room there and reported no overflow. The timing and slew figures above
-come from that unfinished routing and no repair after routing, so they
-are not yet a measure of the design. Opening the channel (a region
-adjustment of the global router over it, or fewer cells and via stacks
-there) is the next run; the post-route repair of the earlier layout
-(`flow/top/eco.tcl`) follows it (runs/top-route.rst, R33).
+the north row's second tile. Its cells fill it no more than the rest of
+that strip; what sets it apart is the wire through it: long buffered
+connections between the scheduler's per-stream registers, which the
+placer put around banks 1 and 5 (x 80 to 200 um), and the spine's centre, where the
+scheduler's SRAM is and the plan puts the pick logic, together with tile
+and broadcast nets.
+Banks 1 and 5 close M1 to M4 over most of the spine's height (y 88.6
+to 172.6 um of 70.7 to 190.4), so those connections cross them on M6,
+the only horizontal layer left there, or squeeze through the strip
+above them
+(`flow/probes/channel_nets.tcl`, runs/top-route.rst, R33). The fix lies
+in the floorplan (where that logic may sit against the banks) and has
+not been made. The post-route repair (`make top-eco`) was run on R33 as
+R33e: it left 1,595 violations, but the nets that it changed were routed
+far round (396 nets over twice their span plus 100 um, two of them on the
+worst path at 740 and 766 um), and setup on its own extraction fell to
+-3.1 ns, so R33 stays the signed layout and no sign-off run was made on
+R33e. The timing and slew figures above come from R33's unfinished
+routing with no repair after routing, so they are not yet a measure of
+the design.
 
 The earlier top R24k, from the RTL before the three mends of the fetch
 unit, the tile's credit and the `aclk` phase allowance, was routed
@@ -173,7 +184,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top global routing with the clock tree balanced on its routes, repair at global routing | no overflow; clk spread at most 100 ps; setup and hold closed | 0 overflow after 22 extra iterations (met); clk spread 190.8 ps at SS and 163.1 ps at FF after the balance (224.5 and 198.6 as routed) (miss); setup -41.5 ps at SS, hold -22.8 ps at FF in the stage's closing report (open) | d50497e, R24 (runs/top-route.rst, runs/clock-tree.rst) |
 | Top global routing, chains stitched on the built tree, repair at global routing | no overflow; setup and hold closed | 0 overflow after 22 extra iterations (met); setup +0.132 ps at SS (met); hold -130.7 ps at FF when the repair stalled and the run was stopped (open); 2,728 hold buffers after the tree (10,046 in R18) | ecec141, R20 (runs/top-route.rst) |
 | Top setup and hold after routing, both modes, SS, TT and FF | closed | setup -194.2 ps (SS, 956 endpoints, -55.25 ns in all) and hold -9.9 ps (FF, 33 endpoints) on routing with 4,383 violations left and no repair after routing (miss); R24k (the RTL before the three mends, four repair rounds after routing) -6.6 and -0.5 ps, R24 -83.1 and -20.6 ps, R16 -294.8 and -202.7 ps | bdd46c6 on R33, `signoff run signoff/mtp.toml --record`; 1de98d7 on R24k (runs/top-route.rst) |
-| Top post-route repair (`make top-eco`) routed in detail | no router violations | 0 violations after 8 iterations in each stage (met): three rounds with 2,684, 1,331 and 153 nets routed again (41.9, 36.0, 31.1 GB), 40 detoured nets routed again (32.7 GB), a fourth round with 55 (31.1 GB) | dcabe74, R24e; 40e2710, R24h; 5fa7367, R24j; f4a8b1d, R24k (runs/top-route.rst) |
+| Top post-route repair on the present RTL (`make top-eco`) | no router violations; setup and hold closed | 1,595 violations after iteration 8 (R33 4,383); setup -3,128.7 ps (SS) and hold -71.0 ps (FF) on the stage's own extraction, through 396 nets routed far round (miss; not the signed layout) | b7a606b, R33e (runs/top-route.rst) |
+| Top post-route repair of R24 (`make top-eco` at 165a326) routed in detail | no router violations | 0 violations after 8 iterations in each stage (met): three rounds with 2,684, 1,331 and 153 nets routed again (41.9, 36.0, 31.1 GB), 40 detoured nets routed again (32.7 GB), a fourth round with 55 (31.1 GB) | dcabe74, R24e; 40e2710, R24h; 5fa7367, R24j; f4a8b1d, R24k (runs/top-route.rst) |
 | Top gate-level simulation, both netlists, every test and seed | pass | 24 of 24 test items (met) | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst) |
 | Top, whole sign-off run with its record | SIGNOFF PASS | SIGNOFF FAIL (22 passed; routing, drc, lvs, levels and record fail, slack, clocks and electrical open); 21 figures recorded in runs/signoff.csv (miss); R24k: SIGNOFF OPEN, 26 passed | bdd46c6 on R33, `signoff run signoff/mtp.toml --record` (38 min at 14 threads); 1de98d7 on R24k (runs/top-route.rst) |
 | Top slew and capacitance, both modes, SS, TT and FF | 320 ps, the kit's capacitance limits | 735 pins over the slew limit at SS (worst 459 ps, bank 1's write queue beside the unfinished channel), 224 at TT, 233 at FF (miss); R24k had 6, R24h 33, R24e 444 | bdd46c6 on R33, recorded run; 1de98d7 on R24k (runs/top-route.rst) |
@@ -216,6 +228,7 @@ The project needs these installed tools; CI checks that they are on the path:
     make test               # what CI runs (.ci/run): bench, coverage, mutants, checks, tile to global placement, early sign-off
     make tile-final         # tile to GDS; make tile-views writes its LEF and one Liberty model per corner
     make top-final          # top to GDS (needs the tile's views); its final database is the layout that signoff/mtp.toml reads
+    make top-eco            # post-route repair of the routed top into flow variant eco (not the signed layout)
     make signoff            # both levels to GDS, signoff run at each level, then the project's own checks
     make handoff            # after make signoff: both levels' GDS, LEF, Liberty, netlist, SPEF, SDC per mode, activity, IR maps
     make check-final        # floorplan, M6, layer and Vt checks on the routed databases
@@ -229,11 +242,13 @@ Build products go to `build/`. Each flow step keeps a hash of its inputs and
 reruns when their content changes. `make signoff` runs for hours and is not
 part of CI.
 
-The post-route repair rounds and reroutes of the top before the fetch
-guard (R24e to R24n, runs/top-route.rst) are not part of the present
-flow. Their scripts, `flow/top/eco.tcl` and `flow/top/eco_reroute.tcl`,
-stay in the tree and run with the make rules of commit 165a326
-(`make top-eco`, `make top-clock-trial`).
+`make top-eco` runs the post-route repair (`flow/top/eco.tcl`) on the
+routed top into flow variant `eco`; on R33 it made setup worse (R33e),
+so the signed layout is the flow's own final database, not the repair's.
+The repair rounds and reroutes of the top before the fetch guard (R24e
+to R24n, runs/top-route.rst) ran with the make rules of commit 165a326
+(`make top-eco` there, `make top-clock-trial`); `flow/top/eco_reroute.tcl`
+is not part of the present flow.
 
 The project's own checks, each seen to fail once on a bad input: the scan
 shift simulation (`scripts/scan_shift.py`), flat timing and skew

@@ -1069,7 +1069,8 @@ detailed routing.
      - the post-route repair on R33 (``make top-eco``, 12 threads, 2 h 35
        min): 5,597 slew buffers, 977 cells resized, 199 hold cells, 8,953
        nets routed again; detailed routing left 1,595 violations after
-       iteration 8 (R33 4,383), 992 of them in the 20 um square at bank 1's top edge; 396
+       iteration 8 (R33 4,383), 992 of them in the 20 um square at
+       bank 1's top edge; 396
        nets routed far round (103,389 um, R33 51 nets and 6,988 um), two
        of them on the worst path at 740 and 766 um; not the signed layout,
        no sign-off run
@@ -1079,5 +1080,20 @@ detailed routing.
      - -71.0 (the stage's extracted figure, FF)
      -
      - 1,595 after iteration 8
+     -
+     - top-route.rst
+   * - R33p
+     - afd48a6
+     - mtp
+     - global placement of R33 with the scheduler's 597 cells held at the
+       spine's centre (``flow/probes/sched_region.tcl``): the fetch unit
+       left the centre and split in two; nets across the bank walls west
+       687 to 491, east 512 to 693; x spans +15.5%, the placer's
+       wirelength +10.1%; stopped at global placement
+     -
+     -
+     -
+     -
+     -
      -
      - top-route.rst

@@ -66,8 +66,10 @@ to 172.6 um of 70.7 to 190.4), so those connections cross them on M6,
 the only horizontal layer left there, or squeeze through the strip
 above them
 (`flow/probes/channel_nets.tcl`, runs/top-route.rst, R33). The fix lies
-in the floorplan (where that logic may sit against the banks) and has
-not been made. The post-route repair (`make top-eco`) was run on R33 as
+in the floorplan and has not been made: a placement trial that held the
+scheduler's cells at the centre (R33p) pushed the fetch unit out across
+the other wall, so the centre needs room, which means moving SRAMs that
+the plan places. The post-route repair (`make top-eco`) was run on R33 as
 R33e: it left 1,595 violations, but the nets that it changed were routed
 far round (396 nets over twice their span plus 100 um, two of them on the
 worst path at 740 and 766 um), and setup on its own extraction fell to

@@ -58,25 +58,24 @@ of 35 by 20 um, the channel between bank 1's SRAM and the port edge of
 the north row's second tile. Its cells fill it no more than the rest of
 that strip; what sets it apart is the wire through it: long buffered
 connections between the scheduler's per-stream registers, which the
-placer put around banks 1 and 5 (x 80 to 200 um), and the spine's centre, where the
-scheduler's SRAM is and the plan puts the pick logic, together with tile
-and broadcast nets.
-Banks 1 and 5 close M1 to M4 over most of the spine's height (y 88.6
-to 172.6 um of 70.7 to 190.4), so those connections cross them on M6,
-the only horizontal layer left there, or squeeze through the strip
-above them
-(`flow/probes/channel_nets.tcl`, runs/top-route.rst, R33). The fix lies
-in the floorplan and has not been made: a placement trial that held the
-scheduler's cells at the centre (R33p) pushed the fetch unit out across
-the other wall, so the centre needs room, which means moving SRAMs that
-the plan places. The post-route repair (`make top-eco`) was run on R33 as
-R33e: it left 1,595 violations, but the nets that it changed were routed
-far round (396 nets over twice their span plus 100 um, two of them on the
-worst path at 740 and 766 um), and setup on its own extraction fell to
--3.1 ns, so R33 stays the signed layout and no sign-off run was made on
-R33e. The timing and slew figures above come from R33's unfinished
-routing with no repair after routing, so they are not yet a measure of
-the design.
+placer put around banks 1 and 5 (x 80 to 200 um), and the spine's
+centre, where the scheduler's SRAM is and the plan puts the pick logic,
+together with tile and broadcast nets. Banks 1 and 5 close M1 to M4 over
+most of the spine's height (y 88.6 to 172.6 um of 70.7 to 190.4), so
+those connections cross them on M6, the only horizontal layer left
+there, or squeeze through the strip above them
+(`flow/probes/channel_nets.tcl`, runs/top-route.rst, R33). This points
+to the floorplan, and no fix has been made: a placement trial that held
+the scheduler's cells at the centre (R33p) pushed the fetch unit out
+across the other wall, which suggests that the centre needs room, by
+moving SRAMs that the plan places. The post-route repair (`make top-
+eco`) was run on R33 as R33e: it left 1,595 violations, but the nets
+that it changed were routed far round (396 nets over twice their span
+plus 100 um, two of them on the worst path at 740 and 766 um), and setup
+on its own extraction fell to -3.1 ns, so R33 stays the signed layout
+and no sign-off run was made on R33e. The timing and slew figures above
+come from R33's unfinished routing with no repair after routing, so they
+are not yet a measure of the design.
 
 The earlier top R24k, from the RTL before the three mends of the fetch
 unit, the tile's credit and the `aclk` phase allowance, was routed

@@ -1088,7 +1088,7 @@ detailed routing.
      - global placement of R33 with the scheduler's 597 cells held at the
        spine's centre (``flow/probes/sched_region.tcl``): the fetch unit
        left the centre and split in two; nets across the bank walls west
-       687 to 491, east 512 to 693; x spans +15.5%, the placer's
+       687 to 491, east 513 to 694; x spans +15.5%, the placer's
        wirelength +10.1%; stopped at global placement
      -
      -

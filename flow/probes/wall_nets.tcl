@@ -2,15 +2,40 @@
 #
 #   DB=path/to/3_3_place_gp.odb openroad -exit -no_splash -threads 1 flow/probes/wall_nets.tcl
 #
-# A net crosses a wall when it has a pin in the spine (y 70.74 to 190.35
-# um) and its cells' centres (a tile's or SRAM's pin box) lie on both
-# sides of the wall's x span. The walls are the spans of bank pairs 1 and
-# 5, 2 and 6, 0 and 4, 3 and 7. It also prints the sum of the nets' x
-# spans and the count of cells of the scheduler, fetch and issue units in
-# 40 um columns (runs/top-route.rst, R33p).
+# A net crosses a wall when it has a pin in the spine (between the two
+# tile rows) and its cells' centres (a tile's or SRAM's pin box) lie on
+# both sides of the wall's x span. A wall is the x span of bank g and
+# bank g + 4 together, read from the database. It also prints the sum of
+# the nets' x spans and the count of cells of the scheduler, fetch and
+# issue units in 40 um columns (runs/top-route.rst, R33p).
 read_db $::env(DB)
 set block [ord::get_db_block]
-set walls {west 139.7 197.2 east 290.9 348.4 west0 32.3 89.8 east3 398.3 455.8}
+set dbu [$block getDbUnitsPerMicron]
+
+# Walls and spine from the placed macros
+set spine_low -1e9
+set spine_high 1e9
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^g_bank\[(\d+)\]\.u_ram} $name -> bank]} {
+    set pair [expr {$bank % 4}]
+    lappend pair_x($pair) [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  } elseif {[regexp {^g_tile\[(\d+)\]} $name -> group]} {
+    if {$group < 4} {
+      set spine_high [expr {min($spine_high, [$box yMin] / double($dbu))}]
+    } else {
+      set spine_low [expr {max($spine_low, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+if {[array size pair_x] != 4 || $spine_low < 0 || $spine_high > 1e8} {
+  error "wall_nets.tcl: expected 8 banks and two tile rows"
+}
+set walls {}
+foreach pair [lsort -integer [array names pair_x]] {
+  lappend walls "banks_$pair+[expr {$pair + 4}]" [tcl::mathfunc::min {*}$pair_x($pair)] [tcl::mathfunc::max {*}$pair_x($pair)]
+}
 foreach {wall a b} $walls { set cross($wall) 0 }
 set span_sum 0
 foreach net [$block getNets] {
@@ -23,7 +48,7 @@ foreach net [$block getNets] {
     set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
     lappend xs $x
-    if {$y > 70.74 && $y < 190.35} { set in_spine 1 }
+    if {$y > $spine_low && $y < $spine_high} { set in_spine 1 }
   }
   if {[llength $xs] < 2} continue
   set low [tcl::mathfunc::min {*}$xs]
@@ -35,7 +60,8 @@ foreach net [$block getNets] {
   }
 }
 puts "x-span sum [format %.0f $span_sum] um"
-foreach {wall a b} $walls { puts "nets across $wall wall ($a-$b): $cross($wall)" }
+puts [format "spine y %.2f to %.2f um" $spine_low $spine_high]
+foreach {wall a b} $walls { puts [format "nets across %s wall (%.1f-%.1f): %d" $wall $a $b $cross($wall)] }
 array set columns {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -68,8 +68,8 @@ there, or squeeze through the strip above them
 to the floorplan, and no fix has been made: a placement trial that held
 the scheduler's cells at the centre (R33p) pushed the fetch unit out
 across the other wall, which suggests that the centre needs room, by
-moving SRAMs that the plan places. The post-route repair (`make top-
-eco`) was run on R33 as R33e: it left 1,595 violations, but the nets
+moving SRAMs that the plan places. The post-route repair (`make
+top-eco`) was run on R33 as R33e: it left 1,595 violations, but the nets
 that it changed were routed far round (396 nets over twice their span
 plus 100 um, two of them on the worst path at 740 and 766 um), and setup
 on its own extraction fell to -3.1 ns, so R33 stays the signed layout

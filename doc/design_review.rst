@@ -9,7 +9,9 @@ review, and a second review of the plan added S1 to S6. M1 to M3 are the
 counterexamples of the Murphi models of the reference tracker that changed a
 rule (see Model checks of the tracker). A1 is a later change to the
 architecture that the routed top's timing called for, and A2 a later change
-to the fetch rule that a test case called for, reviewed in the same way. The fixes below are all part of the
+to the fetch rule that a test case called for, reviewed in the same way. A3
+is a later change to the floorplan that the routed top called for; it
+changes no function. The fixes below are all part of the
 specification, and the cycle numbers are those of the pipeline as built.
 
 The covering items are the twelve runs of the testbench ``tb/mtp_tb.sv``
@@ -316,5 +318,26 @@ runs/. An item marked planned is not built yet.
        and ``test=fetch_livelock_128`` (128 streams at latencies of 20 to
        40 cycles), each held to the bound ``W``, in the bench's ``cache``
        run.
+
+   * - A3
+     - The top of the RTL with the fetch turn (R33, 932ee22), on the plan's
+       floorplan, where the bank pairs of the two middle columns stood two
+       halos (12 um) clear of the centre cluster: global routing had no
+       overflow, but detailed routing left 4,383 violations, 3,900 of them
+       in the strip between bank 1's SRAM and tile 1's port edge. The
+       placer had put 784 of the scheduler's 958 registers between x 80
+       and 200 um, around banks 1 and 5, and part of the fetch unit with
+       them, so their nets to the centre crossed the pair, which closes M1 to M4 over 84 of the
+       spine's 95.85 um, on M6 or through that strip (687 nets with cells
+       on both sides of the pair at global placement).
+     - serious
+     - The two middle pairs move outward to leave a band of 36 um of
+       logic between each of them and the centre cluster. Each pair stays
+       under its column's tiles and the channel beside them; the die, the
+       channels and the bands do not change.
+     - ``make check-final-top`` (channels, halos, layers); at global
+       placement ``flow/probes/wall_nets.tcl`` (537 and 478 nets across
+       the two middle pairs against 687 and 513); the routed top's detailed
+       routing and sign-off (runs/top-route.rst, R34).
 
 Later changes to the architecture get the same review and add rows here.

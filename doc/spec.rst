@@ -1126,7 +1126,15 @@ froze with, and it stands as the top's goal: a die area of at most
 Each tile column has its two banks in the spine below it, with their pins
 facing the logic between them. The scheduler SRAM, the tags and the cache data
 sit at the centre of the spine, where the pick and fetch logic is, and the
-AXI4-Lite slave at its west end. The network ports are on the north edge, the
+AXI4-Lite slave at its west end. The bank pairs of the two middle columns
+stand 36 um clear of the centre cluster (the cache data macros' outer edges),
+so that the scheduler's per-stream registers and the fetch unit have room
+between the two pairs (design review, row A3): a bank closes M1 to M4 over 84 of the
+spine's 95.85 um, so a net that crosses a pair has only M6 and the strips
+above and below the banks for its horizontal run. The pair of column 1 lies at
+x 115.7 to 173.2 um under its tiles (128.0 to 238.1 um) and the channel west
+of them, and that of column 2 at 315.0 to 372.4 um (tiles 250.0 to 360.1 um)
+and the channel east of them. The network ports are on the north edge, the
 AXI4-Lite ports on the west edge and the clock, reset and test ports on the
 south edge, with ``clk`` at its centre.
 

@@ -97,14 +97,18 @@ foreach tag $tags {
 # Each column's two banks sit under it with the bank logic between them,
 # pins facing that logic: the north tile's bank (group j) on the west side
 # mirrored, the south tile's (group j + 4) on the east. The pairs of the
-# two middle columns move outward to clear the centre cluster by two halos.
+# two middle columns move outward to leave a band of logic, centre_band
+# wide, between them and the centre cluster: the scheduler's per-stream
+# registers and the fetch unit sit there, inside the walls that the two
+# pairs form, since the banks close M1 to M4 over most of the spine's
+# height.
 lassign [size_of fakeram_256x128] bank_width bank_height
 set banks [macros_of fakeram_256x128]
 if {[llength $banks] != 8} {
   error "macros.tcl: expected 8 banks, found [llength $banks]"
 }
 set pair_half [expr {$bank_width + $top_plan::bank_gap / 2.0}]
-set clearance [expr {$cluster_half + 2 * $top_plan::macro_halo + $pair_half}]
+set clearance [expr {$cluster_half + $top_plan::centre_band + $pair_half}]
 foreach bank $banks {
   lassign $bank group inst
   set column [expr {$group % 4}]

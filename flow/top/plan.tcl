@@ -15,6 +15,7 @@ namespace eval top_plan {
   variable bank_height 84.0
   variable bank_gap 24.0
   variable centre_gap 14.0
+  variable centre_band 36.0
   variable x_pitch 0.048
   variable y_pitch 0.27
 

@@ -110,32 +110,15 @@ in `build/` is committed.
 
 ## RTL freeze
 
-The RTL is frozen at commit be9320e. Later RTL changes need a reason from a
-report, a review finding or a failing test. The last change before the freeze
-removed two clock gates whose enables came from network inputs, after the
-top's first clock tree showed their enable check failing (runs/clock-tree.rst). One change
-came after it, for a failing test: the tile's assertions wait for the first
-reset, since a gate-level simulation from random start values stopped on
-one before it (runs/top-route.rst). It is simulation-only code, and both
-netlists came out of synthesis unchanged. Two later changes answer the
-routed top's setup misses of R16 and change only the top's netlist: each
-cache data macro has its own copy of the line writer's word select, and the
-issue register has one copy for each half of the spine (runs/top-setup.rst).
-A fourth change (ecec141), for the scheduler's request counter that
-missed setup after the top's clock tree, selects the incremented request
-and response counts with the network handshake instead of adding the
-handshake as a carry. It has the same function and the bench passes, but
-synthesis folded the handshake back into the carry chain, so the mapped
-path is unchanged (runs/top-route.rst, R20). Two changes answer failing
-bench tests and change both netlists: the fetch unit guards a cache index
-after each fill until the streams it released have fetched once (design
-review A2, `test=fetch_livelock` and `test=fetch_livelock_128`), and the
-tile's request port counts a returned credit in the cycle after its
-pulse, so one tile alone sends 2 requests in 4 cycles (`test=credit_rate`).
-A later change to the fetch unit alone (cfd18fb) answers two more failing
-tests, `test=fetch_two_indexes` and `test=fetch_third_line`: a stream that
-waits for another line or index is marked, and a turn pointer lets one
-marked stream at a time reserve a fill entry's next fill for its own line.
+The RTL is frozen at commit be9320e. A later RTL change needs a reason
+from a report, a review finding or a failing test; runs/README.rst lists
+each one with its reason. The changes that touch the netlists after the
+freeze are a copy of the cache's word select for each data macro and
+of the issue register for each half of the spine (design review A1), the
+fetch unit's guard, turn and
+reservations (design review A2, 3239c71 to 932ee22) and the tile's use of
+a returned credit one cycle sooner (b2cacc3). 932ee22 holds the present
+RTL.
 
 | Level | Die (um) | Core (um, lower left to upper right) |
 |---|---|---|

@@ -36,7 +36,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl
 TOP_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/connect_supplies.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(wildcard $(FLOW_DIR)/top/place_*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-final tile-abstract tile-cts-views tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-views check-floorplan placed-images flow-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-eco top-clean top-views check-floorplan placed-images flow-images
 .PHONY: check-final check-final-tile check-final-top
 .PHONY: FORCE
 FORCE:
@@ -408,6 +408,35 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.sha256
 	touch $@
 
 top-eco: $(TOP_BUILD)/eco.done
+
+# The router's last violations routed again, as an ECO on the top's final
+# database (flow/top/drt_clean.tcl): the nets that the router's last report
+# names, and the signal nets with wire in a violation's box, lose their
+# wires and are routed again, globally and in detail, with every other
+# wire kept; then the final report and the GDS again in flow variant
+# clean. On R34 that is 261 nets named and 178 more in the boxes (a
+# margin of 1 um round the boxes took in 1,739). Its result depends on
+# the thread count, which is fixed.
+TOP_CLEAN_SETTINGS := CLEAN_MARGIN=0 CLEAN_DRT_ITERATIONS=16
+TOP_CLEAN_THREADS := 14
+TOP_CLEAN_RESULTS := $(TOP_BUILD)/results/asap7/mtp/clean
+$(TOP_BUILD)/clean.sha256: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/top/drt_clean.tcl $(FLOW_DIR)/top/tile_abstract.tcl $(FLOW_DIR)/top/grt_start.tcl \
+	  $(TOP_CLEAN_SETTINGS)
+
+$(TOP_BUILD)/clean.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/clean.sha256
+	mkdir -p $(TOP_CLEAN_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_CLEAN_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_CLEAN_RESULTS)/6_1_fill.sdc
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=clean NUM_CORES=$(TOP_CLEAN_THREADS) $(ORFS_RUN) RUN_SCRIPT=$(FLOW_DIR)/top/drt_clean.tcl \
+	  RUN_LOG_NAME_STEM=6_0_clean CLEAN_ODB=$(TOP_RESULTS)/6_final.odb \
+	  CLEAN_DRC=$(TOP_BUILD)/reports/asap7/mtp/base/5_route_drc.rpt \
+	  CLEAN_OUT=$(TOP_CLEAN_RESULTS)/6_1_fill.odb $(TOP_CLEAN_SETTINGS)
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=clean $(TOP_FINAL_SETTINGS) do-6_final.sdc do-6_report
+	$(TOP_ROUTE_ORFS) FLOW_VARIANT=clean $(TOP_GDS_SETTINGS) do-gds
+	touch $@
+
+top-clean: $(TOP_BUILD)/clean.done
 
 # The routed top's own final database is its signed layout: the views,
 # checks, pictures, sign-off and hand-off read it.

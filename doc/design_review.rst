@@ -338,6 +338,8 @@ runs/. An item marked planned is not built yet.
      - ``make check-final-top`` (channels, halos, layers); at global
        placement ``flow/probes/wall_nets.tcl`` (537 and 478 nets across
        the two middle pairs against 687 and 513); the routed top's detailed
-       routing and sign-off (runs/top-route.rst, R34).
+       routing and sign-off (runs/top-route.rst, R34). R34 still leaves
+       436 violations, now at the top of bank 2 and in the strip above
+       the centre's east side, so the fix is not complete.
 
 Later changes to the architecture get the same review and add rows here.

@@ -11,22 +11,20 @@ with ``clk`` at the centre. The ports and registers are specified in the
 interface document; this note lists what the chip has to provide and what it
 gets.
 
-The block is not signed off. The layout of record is the routed top of run
-R24k (flow variant ``eco4``, the layout of commit f4a8b1d) on the tile of
-R22t, and the hand-off views were last written from these two. The top's
-whole sign-off run on R24k (at 1de98d7) misses setup by 6.6 ps at SS and
-hold by 0.5 ps at FF, leaves six clock leaf buffer inputs over the slew
-limit, and misses the clock's port skew and slew. Flat timing through the
-tiles misses hold by 1.0 ps and the 100 ps limit on the clock's spread.
-Routing, DRC, LVS and static IR drop pass. The run records describe each
-miss. R24k and R22t were made from the RTL before the fetch guard and before the
-tile used a returned credit one cycle sooner, and before the 20 ps between
-``aclk`` and ``clk`` was timed, so their views do not match the present
-RTL. The top of the present RTL (R33) is routed but leaves 4,383 router
-violations in the channel between bank 1's SRAM and tile 1, so its
-routing, DRC and LVS fail and no views were written from it. The tile of
-the present RTL (R30t) is signed off. The figures of the top below are
-those of R24k, except where a row names R33.
+The block is not signed off. The hand-off views were last written from
+the routed top of run R24k (flow variant ``eco4``, the layout of commit
+f4a8b1d) on the tile of R22t, the last top layout routed clean. R24k and
+R22t were made from the RTL before the fetch guard, turn and
+reservations and before the tile used a returned credit one cycle
+sooner, and R24k was not timed with the 20 ps between ``aclk`` and
+``clk``, so their views do not match the present RTL: a block built
+from them has the fetch livelock and the late credit. The top of the
+present RTL, R34 (on the tile R34t, which is signed off), is routed with
+436 router violations left, so its routing, DRC and LVS fail, its timing
+has had no repair after routing, and no views have been written from it
+(README, Targets and results; the open items in the sign-off's pending
+list). The figures of the top below are those of R24k, except where a
+row names R34.
 
 .. list-table:: Pins of mtp (``flow/top/pins.tcl``)
    :header-rows: 1

@@ -1097,3 +1097,52 @@ detailed routing.
      -
      -
      - top-route.rst
+   * - R34t
+     - c062089
+     - mtp_tile
+     - the tile rebuilt from synthesis on a replaced machine with an empty
+       build folder (``make tile-views FLOW_THREADS=8``, the tile RTL and
+       flow of R30t), 45 minutes; whole sign-off run (``make signoff-tile
+       THREADS=4``): SIGNOFF PASS, 28 passed, the record 22 of 22; IR
+       0.271% and 0.267%
+     - +34.3 (sign-off, SS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,145.8
+     - top-route.rst
+   * - R34w
+     - c062089
+     - mtp
+     - floorplan trial: the middle bank pairs 48 um clear of the centre
+       cluster (a scratch copy of ``plan.tcl``), global placement only:
+       nets across the middle pairs 491 and 337 (R33 687 and 513), the
+       placer's wirelength 0.960e6 um; not taken on
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-route.rst
+   * - R34
+     - c062089, 2d870ba
+     - mtp
+     - the top from synthesis at 932ee22's RTL on R34t's views with the
+       middle bank pairs 36 um clear of the centre cluster (design review
+       A3), ``make top-final FLOW_THREADS=8``: global routing without
+       overflow after 10 extra iterations (1,341,764 um; the stage's
+       repair +0.7 and +8.0 ps, 13 minutes); detailed routing left 436
+       violations after iteration 8 (2 h 20 min at 14 threads), at the top
+       of bank 2 and in the strip above the centre's east side; sign-off
+       (2d870ba, recorded): SIGNOFF OPEN, 23 passed, routing, drc, lvs
+       (44 shorts), slack, clocks (80.1 ps) and electrical (240 pins) open;
+       clk port skew 53.9 ps, IR 1.19% and 1.53%
+     - -98.2 (sign-off, SS)
+     - -7,727
+     - -13.8 (FF)
+     - 0 after 10 extra iterations
+     - 436 after iteration 8
+     - 9,388.4 (the top's own cells, sign-off)
+     - top-route.rst

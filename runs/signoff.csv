@@ -7,19 +7,19 @@ mtp,bench_port_req_duty,1
 mtp,bench_port_rsp_duty,1
 mtp,bench_rsp_rate,0.612
 mtp,bench_virus_cycles,24050
-mtp,cell_area_um2,10080.5
+mtp,cell_area_um2,9388.37
 mtp,core_area_um2,131599
 mtp,die_area_um2,133240
 mtp,excepted_endpoints,4160
 mtp,exceptions,6
-mtp,hold_slack_ns,-0.009865
+mtp,hold_slack_ns,-0.01381
 mtp,max_delays_ns,13.75
 mtp,period_ns,1.25
-mtp,power_mw,99.3992
-mtp,setup_slack_ns,-0.194149
+mtp,power_mw,98.8105
+mtp,setup_slack_ns,-0.098241
 mtp,synth_cells,47904
 mtp,timed_endpoints,58112
-mtp,wire_length_um,1.5604e+06
+mtp,wire_length_um,1.27333e+06
 mtp_tile,bench_cycles,29710
 mtp_tile,bench_irregular_issue_rate,1
 mtp_tile,bench_issue_rate,1

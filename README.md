@@ -105,9 +105,11 @@ reservations (design review A2, 3239c71 to 932ee22) and the tile's use of
 a returned credit one cycle sooner (b2cacc3). 932ee22 holds the present
 RTL.
 
+Die and core as R34t's and R34's sign-off runs read them:
+
 | Level | Die (um) | Core (um, lower left to upper right) |
 |---|---|---|
-| `mtp_tile` | 110.106 x 69.66 | (1.08, 1.08) to (109.026, 68.58), 107.946 x 67.5 |
+| `mtp_tile` | 110.052 x 69.66 | (1.08, 1.08) to (108.972, 68.58), 107.892 x 67.5 |
 | `mtp` | 488.112 x 272.97 | (1.08, 1.08) to (487.026, 271.89), 485.946 x 270.81 |
 
 ## Deviation from the requirements
@@ -145,8 +147,8 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Top port skew and clock slew | 62.5 ps, 60 ps at TT | clk port skew 53.9 ps at SS, 43.7 ps at TT, 47.1 ps at FF; aclk 2.9, 3.6 and 4.3 ps (met); clock slew 80.1 ps at TT, 9 of 12,277 pins, worst `u_req_arbiter.g_tile_buffer[5].entry[201]` (miss); R24k 106.1 ps of port skew and 167.8 ps of clock slew | 2d870ba on R34, recorded run |
 | Tile, release run | SIGNOFF PASS | none on R34t; SIGNOFF PASS on R22t (28 passed) | 815ac48 on R22t, `signoff run signoff/mtp_tile.toml --release` |
 | Top, release run | SIGNOFF PASS | none on R34; SIGNOFF FAIL on R24k (slack, clocks and electrical) | 0809c57 on R24k |
-| Flat setup and hold through the eight tiles | closed | not run on R34 (FLATPENDING) | R34 and R34t |
-| Skew per domain through the hierarchy | 100 ps | not run on R34 (FLATPENDING) | R34 and R34t |
+| Flat setup and hold through the eight tiles | closed | setup -98.2 ps (SS), hold -55.9 ps (SS) and -33.9 ps (FF), both modes, worst on the `scan_in` ports into the fetch unit; between the levels hold -15.1 ps (SS) and -10.1 ps (FF); on routing with 436 violations left and no repair after routing (miss); R24k had +6.0, -1.0 and -0.5 ps | R34 and R34t, `make flat-timing` on the two sign-off runs (runs/top-route.rst) |
+| Skew per domain through the hierarchy | 100 ps | clk 147.2 ps at SS (miss), 95.6 ps at FF; aclk 5.6 and 7.0 ps (met); R24k had 206.1 and 173.8 ps | R34 and R34t, `make flat-timing` on the two sign-off runs (runs/top-route.rst) |
 | Tile static IR drop at virus power | 0.45% per rail (the tile's share) | VDD 0.271% (1.71 mV), VSS 0.267% (1.68 mV) (met) | c062089, R34t, recorded run |
 | Top static IR drop at virus power | 1.95% per rail (the top's share) | VDD 1.19% (7.53 mV), VSS 1.53% (9.67 mV), worst at the cache tag SRAM `g_tag[0]` (244.05, 127.2), virus power 98.81 mW (met) | 2d870ba on R34, recorded run |
 | Static IR drop at 1.25 times virus power, both levels | 3% per rail | VDD 1.831% (11.54 mV), VSS 2.253% (14.19 mV) (met) | R34t and R34, `scripts/ir_total.py` on the two sign-off runs |

@@ -1146,3 +1146,17 @@ detailed routing.
      - 436 after iteration 8
      - 9,388.4 (the top's own cells, sign-off)
      - top-route.rst
+   * - R34c
+     - c857df8
+     - mtp
+     - ``make top-clean`` on R34: 439 nets at the router's last
+       violations routed again; detailed routing 13,307 violations after
+       iteration 0 and 1,034 after iteration 1 (about 19 minutes each),
+       stopped in iteration 2 at the end of the session; no database
+     -
+     -
+     -
+     -
+     - 1,034 after iteration 1 (stopped)
+     -
+     - top-route.rst

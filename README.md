@@ -39,7 +39,8 @@ most of them in the strip above bank 2 and the cache data macros of the
 east side, below the port edges of the north row's middle tiles; so the
 top is not yet routed clean. A stage that routes those nets again
 (`make top-clean`, `flow/top/drt_clean.tcl`) is in the flow but has not
-made the signed layout (runs/top-route.rst, R34).
+made the signed layout: its one start had 1,034 violations after its
+second iteration when it was stopped (runs/top-route.rst, R34 and R34c).
 
 R34's whole sign-off run with `--record` (at 2d870ba, 33 minutes at 14
 threads) gives SIGNOFF OPEN with 23 checks passed; each open check has

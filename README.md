@@ -161,7 +161,7 @@ described in `runs/`, whose table (runs/README.rst) lists every run.
 | Scan shift through every chain | every chain | tile: 4 of 4 chains, top: 41 of 41 chains, on the routed netlists (R34t's tile in R34's top; 202 s) (met) | c062089, R34t and R34, `make scan-shift` |
 | RTL coverage, lines and branches | 90% each | mtp 99.11% and 98.43%; mtp_tile 100% and 100% | mtp: 932ee22, `make coverage-top`; mtp_tile: 0cc44d2, CI of a clean clone (`make coverage`) |
 | Mutants caught | 26 of 30 and 14 of 20 | mtp 28 and 20 (survivors 10 and 24; the fetch reservation's mutant 5 is caught by `test=fetch_entry_one`); mtp_tile 30 and 19 | mtp: 932ee22, `make mutants-top`; mtp_tile: 81ff85a, CI of a clean clone (survivors in runs/bench.rst) |
-| CI time (`.ci/run`, the flow's aim) | about 20 minutes | 9 min 29 s on a clean clone with an empty HOME, every job passing | ec354d0 |
+| CI time (`.ci/run`, the flow's aim) | about 20 minutes | 12 min 37 s on a clean clone with an empty HOME, every job passing (met) | e2a4751 (the commits after it change only the docs and run records) |
 | Tile DRC, LVS, routing | clean | DRC passed, LVS passed (metal traced to cell pins), 0 router violations (met) | c062089, R34t's sign-off run |
 | Top LVS, routing | clean | LVS: 44 shorts, VDD and VSS to signal nets among them; routing: 21 of 25 items fail on the router's 381 leftover violations as sign-off counts them (miss) | 2d870ba on R34, recorded run |
 | Top DRC | clean | 8 of 11 items fail, 87 markers at the top of bank 2 and in the strip above the centre's east side (M4 may not bend 44, M4 spacing 28 and 8, M5 spacing 2, V3, V4 and V5 spacing) (miss) | 2d870ba on R34, recorded run |

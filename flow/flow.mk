@@ -414,9 +414,8 @@ top-eco: $(TOP_BUILD)/eco.done
 # names, and the signal nets with wire in a violation's box, lose their
 # wires and are routed again, globally and in detail, with every other
 # wire kept; then the final report and the GDS again in flow variant
-# clean. On R34 that is 261 nets named and 178 more in the boxes (a
-# margin of 1 um round the boxes took in 1,739). Its result depends on
-# the thread count, which is fixed.
+# clean. It is not the signed layout (runs/top-route.rst, R34c). Its
+# result depends on the thread count, which is fixed.
 TOP_CLEAN_SETTINGS := CLEAN_MARGIN=0 CLEAN_DRT_ITERATIONS=16
 TOP_CLEAN_THREADS := 14
 TOP_CLEAN_RESULTS := $(TOP_BUILD)/results/asap7/mtp/clean

@@ -1,15 +1,17 @@
 # Top: routing again the nets at detailed routing's last violations
 #
 # Detailed routing stops at its iteration cap with violations left in a
-# few crowded strips (R34: 436 after iteration 8, most of them in the
-# strips above bank 2 and the cache data macros, runs/top-route.rst).
-# This stage keeps every cell and every other wire, takes the wires off
+# few crowded strips. This stage keeps every cell and every other wire, takes the wires off
 # the signal and clock nets that the router's last report names, and off
 # the signal nets with a wire shape inside a violation's box grown by
 # CLEAN_MARGIN um, routes them globally on their own against the wires
 # that stay, and lets detailed routing route them along the new guides
 # with CLEAN_DRT_ITERATIONS iterations of its own. Supply nets keep their
 # shapes.
+#
+# The global and detailed routing of the chosen nets follows
+# flow/top/eco_reroute.tcl, which chose its nets by wire length and is
+# kept outside the flow.
 #
 # Inputs: CLEAN_ODB (the routed database), CLEAN_DRC (the router's last
 # report), CLEAN_OUT (the database written), CLEAN_MARGIN, and
